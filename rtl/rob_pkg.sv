@@ -1,0 +1,18 @@
+// Manganite-ROB sizes shared by the partitions and the top
+package rob_pkg;
+
+  localparam int QUEUE_DEPTH = 4;
+  localparam int EGRESS_DEPTH = 10;
+
+  localparam int SLOTS = 512;
+  localparam int BANKS = 4;
+  localparam int ROWS = 128;
+  localparam int DOMAINS = 64;
+  localparam int FIELDS = 16;
+
+  localparam int DATA_BITS = 256;
+  localparam int ROW_BITS = 384;
+  localparam int CODEWORD_BITS = 22;
+  localparam int HANDLE_BITS = 32;
+
+endpackage

@@ -224,7 +224,8 @@ Port                          Dir   Width Meaning
 ============================= ===== ===== ==============================================================
 ``core_clk``, ``rst_n``       in    1     Clock, and reset from the top's reset pipeline (synchronous)
 ``scan_en``                   in    1     Scan shift enable
-``scan_in``, ``scan_out``     in,out 3    Scan chains
+``scan_in``                   in    3     Scan chain inputs
+``scan_out``                  out   3     Scan chain outputs
 ``wr_valid``                  in    1     Write from the crossbar output register
 ``wr_row``                    in    7     Slot row (slot bits 8 to 2)
 ``wr_data``                   in    256   Header vector
@@ -256,23 +257,23 @@ Port                          Dir   Width Meaning
 ``rob_release`` (``u_release``) has the dispatch, token and egress ports of the top under the same names, its own
 ``core_clk``, ``rst_n``, ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``, and:
 
-============================= ===== ===== ==============================================================
-Port                          Dir   Width Meaning
-============================= ===== ===== ==============================================================
-``evtB_complete`` and the     in    as    Completion event bus of bank B (0 to 3), one port per bus
-rest of ``evtB_*``                  above signal above
-``init_valid``                out   4     Slot initialization, one bit per bank
-``init_row``, ``init_domain``, out  as    Shared by the four banks
-``init_expected``,                  above
+================================ ===== ===== ==============================================================
+Port                             Dir   Width Meaning
+================================ ===== ===== ==============================================================
+``evtB_complete`` and the rest   in    as    Completion event bus of bank B (0 to 3), one port per signal
+of ``evtB_*``                                of ``rob_bank``
+``init_valid``                   out   4     Slot initialization, one bit per bank
+``init_row``, ``init_domain``,   out   as    Shared by the four banks
+``init_expected``,                           of ``rob_bank``
 ``init_handle``
-``rd_valid``                  out   4     Read request, one bit per bank
-``rd_row``                    out   7     Shared by the four banks
-``rd_data``                   in    384   OR of the four banks' ``rd_data``
-``inj_valid``                 out   4     Error injection, one bit per bank
-``inj_tag``, ``inj_field``,   out   as    Shared by the four banks
-``inj_bit_a``, ``inj_bit_b``,       above
+``rd_valid``                     out   4     Read request, one bit per bank
+``rd_row``                       out   7     Shared by the four banks
+``rd_data``                      in    384   OR of the four banks' ``rd_data``
+``inj_valid``                    out   4     Error injection, one bit per bank
+``inj_tag``, ``inj_field``,      out   as    Shared by the four banks
+``inj_bit_a``, ``inj_bit_b``,                of ``rob_bank``
 ``inj_double``
-============================= ===== ===== ==============================================================
+================================ ===== ===== ==============================================================
 
 Partition timing, counted from edge 0 at which the top accepts an engine write, and edge d at which the release
 partition accepts a data record:

@@ -1,0 +1,163 @@
+Manganite-ROB design review
+===========================
+
+The plan was reviewed against the requirements before any design work started. Every finding was shown with a
+concrete failing case, and the plan was fixed before the RTL was written. R1 to R16 come from the review of the plan.
+S1 to S4 come from the second review of the plan, which worked through the release loop and the reset rules in the
+same way. The fixes are part of Manganite-ROB design specification, and the outcomes seen at the ports are stated in
+Manganite-ROB interface. A later change to the architecture is reviewed the same way and added here.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With egress held low, a configuration packet waits in the dispatch skid buffer with the record for slot s behind
+       it. The write for s, sent in the first allowed cycle, reaches M2 before the initialization and is dropped, and
+       s never completes.
+     - Serious
+     - Configuration packets wait in their own answer register beside the data path, and a data record reaches its
+       bank at a fixed latency without waiting.
+     - ``test=config``, ``model/slot_life.m``
+   * - R2
+     - A reset in mid-traffic leaves slot 5 half merged. Its second write, in the first cycle after reset, completes
+       the stale tag word and the slot is released early on its next use. Power-up contents do the same.
+     - Serious
+     - A live bit per slot in registers, cleared by reset, set by the initialization and cleared by the completing
+       write. A write to a slot that is not live is dropped and counted.
+     - ``test=reset``, ``model/slot_life.m``
+   * - R3
+     - A packet with expected count 1 gets one write with mask 0x00FF. Fields 8 to 15 decode power-up contents and the
+       header carries ``egr_err[1]``, and on a reused slot they carry the previous packet's fields.
+     - Serious
+     - The initialization writes the whole row with a full mask, zero codewords and the handle.
+     - ``test=merge``, ``test=reuse``
+   * - R4
+     - An upset turns the received count of a slot expecting 2 from 1 into 3. The next write wraps it to 0, the slot
+       never completes, and its domain holds slots until all 512 are taken. A flipped link bit breaks a list the same
+       way.
+     - Serious
+     - A (15,10) SEC-DED code over the counts and domain, corrected in M2, and parity over the stage tags. A (14,9)
+       SEC-DED code in each link lane, with the pop replayed on a correction.
+     - ``test=errors``
+   * - R5
+     - In a 28.5 um strip at 50% the release partition has 2,569 um2 for cells, and its flip-flops alone take about
+       2,040 um2 as scan flip-flops.
+     - Serious
+     - The partition is sized from its own estimate (about 7,600 um2, 38 um wide), and the crossbar region gives up
+       10 um.
+     - First synthesis and floorplan sizing, ``scripts/check_floorplan.py``
+   * - R6
+     - Two facing SRAMs bring about 281 nets out of a 6 um pin channel on M3 and M5, which offers about 218 tracks
+       after the global router's adjustment (129% demand).
+     - Serious
+     - Two SRAM rows in each bank, with pin channels at least 10 um wide.
+     - Bank global route, SRAM channel track report
+   * - R7
+     - A credit taken at edge 1 carries the next write at edge 5. The loop is four cycles, not three, and depths 2 and
+       3 give 0.5 and 0.75 writes per cycle.
+     - Minor
+     - Full rate needs ``QUEUE_DEPTH`` of at least 4 and no register in the loop. The bank rate is measured with
+       dispatch idle.
+     - ``test=bank_rate``
+   * - R8
+     - With one repeater register on bank 0's return only, reads of bank 0 at edge t and of bank 1 at t+1 arrive
+       together and the OR corrupts both headers.
+     - Minor
+     - Every bank's read request and return path has the same number of registers.
+     - ``test=workload``
+   * - R9
+     - Domain A's head is slot 8 while domain B appends after slot 9. P0 reads row 2 on the edge that the append
+       writes it, and lane 0's link is lost.
+     - Medium
+     - Link writes are posted through a two-entry buffer that waits while P0 reads the same row, and link reads take
+       the buffered lanes.
+     - ``model/release_loop.m``, ``test=collisions``
+   * - R10
+     - A write dropped in a bank has no path to the drop counter.
+     - Minor
+     - A drop flag on the bank's completion event bus.
+     - ``test=collisions``
+   * - R11
+     - A slot released, freed and dispatched again as its domain's only slot is released before any write, because
+       its complete bit was still set.
+     - Minor
+     - The complete bit is cleared at append.
+     - ``test=reuse``
+   * - R12
+     - An initialization sent straight to M2 collides with the operation coming from M1, and a write in the first
+       allowed cycle has no defined order against it.
+     - Minor
+     - The initialization takes M1 in the cycle after it arrives, and M2 forwards its tag word like a write's.
+     - ``test=collisions``
+   * - R13
+     - Two writes of the same stage to one field, and the exact token order, had no stated outcome.
+     - Minor
+     - The order is free for equal stages. Manganite-ROB interface gives the token rule.
+     - ``test=merge``, ``test=backpressure``
+   * - R14
+     - Four chains in every level cannot be balanced within 10%, because the levels' register counts differ widely.
+     - Minor
+     - Chains are allotted by register count: three in each bank, eight in the release partition and four at the
+       top.
+     - Chain lengths from ``flow/scripts/scan_stitch.tcl`` at each level
+   * - R15
+     - The SRAM's hold at FF is a flat 50 ps plus 8 ps of uncertainty, against about 40 ps of clock-to-output from a
+       flip-flop.
+     - Minor
+     - About 400 hold buffers per bank are budgeted, and the SRAM channels leave room for them.
+     - Fast-corner hold after the clock tree, bank level
+   * - R16
+     - Utilization taken over the outline reads low, so a release partition that meets 50% that way passes 56% once
+       revision B takes its strip.
+     - Minor
+     - Utilization is taken over each partition's core area, and revision A's release stays at or below about 51%.
+     - First synthesis and floorplan sizing, ``scripts/check_floorplan.py`` on both revisions
+   * - S1
+     - Domains A to D each hold one complete slot in link row 0 and E and F are not empty elsewhere. P0 pops slots 0
+       to 3 in four consecutive cycles while records for D, E and F arrive. D's link write waits on row 0 at the head
+       of the FIFO, and the third write finds no entry.
+     - Serious
+     - Each entry holds a whole row image with a lane mask, writes to a buffered row merge, and each cycle one entry
+       whose row P0 is not reading is written. Two entries then always suffice at one record per cycle, and no record
+       stalls.
+     - ``model/release_loop.m``, ``test=collisions``
+   * - S2
+     - After a link upset P1 loads the raw link into the head, and P0 can pick the domain again before the replay and
+       read and free the wrong slot.
+     - Serious
+     - A nonzero syndrome sets a registered replay-pending flag that keeps the domain out of P0 until the replay has
+       corrected head and ``head_complete``. The error-free rate is unchanged.
+     - ``model/release_loop.m``, ``test=errors``
+   * - S3
+     - Popping a domain's last slot checks a link lane that was never written. Its random syndrome counts a false
+       error, and the replay can overwrite a head that an append has just set.
+     - Serious
+     - A link is checked and replayed only when the popped slot had a successor.
+     - ``model/release_loop.m``, ``test=errors``
+   * - S4
+     - A write left over from before a reset merges into its slot once the slot is dispatched again, as part of the
+       new packet.
+     - Medium
+     - None in the block, because a write carries no epoch to tell old from new. It is an interface rule: a reset
+       cancels every token and record issued before it, engines must be reset or drained before the first record
+       after a reset, and the block drops an old write only until its slot is dispatched again.
+     - ``test=reset``, ``model/slot_life.m``
+
+Found sound
+-----------
+
+The review recomputed these parts of the plan and found them sound: the storage (384-bit rows, 58 tag bits before the
+codes), one level of tag forwarding for back-to-back writes, the release rates from one and from two ready domains, the
+13-cycle latency, and the egress depth of 10 against the seven-cycle reservation loop. It estimated the bank merge loop
+at about 680 ps of 909 at SS in RVT and the release P1 at about 0.73 ns with SLVT on the 512-to-1 lookup. Both are
+estimates because they rest on the typical-only SRAM model. The keep-out, the outline and the revision B arithmetic also
+hold.

@@ -1,0 +1,101 @@
+#!/usr/bin/env bash
+# Checks of every landing: sign-off of the sources, the bank flow through global placement,
+# early constraint checks at every level and the floorplan targets.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+export TMPDIR=/tmp
+build=build
+mkdir -p "$build/ci"
+log=$build/ci
+
+passed=0
+failed=0
+failures=()
+
+# Run one named check in the background; its log goes to build/ci/NAME.log
+start() {
+    local name=$1
+    shift
+    ( "$@" ) > "$log/$name.log" 2>&1 &
+    pids[$name]=$!
+}
+
+declare -A pids
+
+finish() {
+    local name=$1
+    if wait "${pids[$name]}"; then
+        passed=$((passed + 1))
+        echo "pass  $name"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name (last lines of $log/$name.log below)"
+        tail -25 "$log/$name.log" | sed 's/^/      /'
+    fi
+}
+
+verdict() {
+    # signoff's last line must be PASS, OPEN or PARTIAL; anything else fails
+    local report=$1
+    tail -1 "$report" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+quick() {
+    local level=$1
+    signoff run "signoff/$level.toml" --only lock,design,bench,mutants -j 3 --out "$build/signoff/$level.ci" | tee "$log/$level.quick.txt"
+    verdict "$log/$level.quick.txt"
+}
+
+bank_flow() {
+    make --no-print-directory global-place-rob_bank
+}
+
+synth_level() {
+    make --no-print-directory "synth-$1"
+}
+
+early() {
+    local level=$1 database=$2
+    signoff run "signoff/$level.toml" --early "$database" -j 2 --out "$build/signoff/$level.early" | tee "$log/$level.early.txt"
+    verdict "$log/$level.early.txt"
+}
+
+floorplan_targets() {
+    python3 scripts/check_floorplan.py --level rob_bank --database "$build/rob_bank/gpl.odb"
+    # The same check must fail on a floorplan that breaks its targets
+    if python3 scripts/check_floorplan.py --case tests/cases/floorplan_bad.json; then
+        echo "check_floorplan.py passed a bad floorplan"
+        return 1
+    fi
+}
+
+# Sources, and the flow of the main partition, side by side
+start rob.quick quick rob
+start rob_bank.quick quick rob_bank
+start rob_release.quick quick rob_release
+start rob_bank.flow bank_flow
+start rob_release.synth synth_level rob_release
+start rob.synth synth_level rob
+
+for name in rob.quick rob_bank.quick rob_release.quick rob_bank.flow rob_release.synth rob.synth; do
+    finish "$name"
+done
+
+# Early constraint checks: the placed bank, the synthesized netlists of the others
+start rob_bank.early early rob_bank "$build/rob_bank/gpl.odb"
+start rob_release.early early rob_release "$build/rob_release/1_synth.v"
+start rob.early early rob "$build/rob/1_synth.v"
+start floorplan.targets floorplan_targets
+
+for name in rob_bank.early rob_release.early rob.early floorplan.targets; do
+    finish "$name"
+done
+
+echo
+if ((failed)); then
+    echo "failed: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+((failed == 0))

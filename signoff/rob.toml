@@ -1,0 +1,43 @@
+include = "signoff/rob.limits.toml"
+design = "designs/rob.json"
+
+[files]
+synth = "build/rob/1_synth.v"
+odb = "build/rob/final.odb"
+gds = "build/rob/final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "rob_bank"
+lef = "build/rob_bank/views/rob_bank.lef"
+gds = "build/rob_bank/final.gds"
+lib = { slow = "build/rob_bank/views/rob_bank_slow.lib", fast = "build/rob_bank/views/rob_bank_fast.lib", typical = "build/rob_bank/views/rob_bank_typical.lib" }
+
+[[macro]]
+name = "rob_release"
+lef = "build/rob_release/views/rob_release.lef"
+gds = "build/rob_release/final.gds"
+lib = { slow = "build/rob_release/views/rob_release_slow.lib", fast = "build/rob_release/views/rob_release_fast.lib", typical = "build/rob_release/views/rob_release_typical.lib" }
+
+# Modes: one SDC, read with SIGNOFF_MODE set
+[[mode]]
+name = "func"
+sdc = ["constraints/rob.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rob.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "asynchronous reset, synchronized by the two flip-flops of u_reset_sync ahead of the reset pipeline"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"

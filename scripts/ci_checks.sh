@@ -63,12 +63,15 @@ early() {
 }
 
 floorplan_targets() {
-    python3 scripts/check_floorplan.py --level rob_bank --database "$build/rob_bank/gpl.odb"
-    # The same check must fail on a floorplan that breaks its targets
-    if python3 scripts/check_floorplan.py --case tests/cases/floorplan_bad.json; then
-        echo "check_floorplan.py passed a bad floorplan"
-        return 1
-    fi
+    python3 scripts/check_floorplan.py "$build/rob_bank/gpl.odb"
+    # The same check must fail on floorplans that break their targets
+    local case
+    for case in tests/cases/floorplan_bank_bad.json tests/cases/floorplan_top_keepout.def; do
+        if python3 scripts/check_floorplan.py "$case"; then
+            echo "check_floorplan.py passed the bad floorplan $case"
+            return 1
+        fi
+    done
 }
 
 # Sources, and the flow of the main partition, side by side

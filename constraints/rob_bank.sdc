@@ -1,0 +1,90 @@
+# Manganite-ROB bank partition constraints (rob_bank)
+
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {flow func shift}} {
+    error "rob_bank.sdc: unknown SIGNOFF_MODE '$mode'"
+}
+
+# Clock
+if {$mode eq "shift"} {
+    set clock scan_clk
+    set period 10000
+} else {
+    set clock core_clk
+    set period 909
+}
+create_clock -name $clock -period $period [get_ports core_clk]
+set_clock_uncertainty -setup 27 [get_clocks $clock]
+set_clock_uncertainty -hold 8 [get_clocks $clock]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM has only a typical view, so its delays take 10% instead of 5%.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# Test mode
+if {$mode eq "func"} {
+    # Functional operation holds scan_en low. The flow leaves it free so that shift paths get hold repair.
+    set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+    # Shifting holds scan_en high, which also opens every clock gate.
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# Boundary
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival $clock]
+
+# Every partition port is registered inside with at most one buffer, so a path between partitions is register, top
+# wiring, register. With 600 ps outside each port a partition keeps 909 - 27 - 600 = 282 ps for its end of the path
+# (clock-to-output and a buffer take about 120 ps at SS, a buffer and setup about 60), and the top wiring keeps at least
+# 288 ps after 30 ps of skew between partitions. Inputs assume 30 ps at least from the driving register and wiring at FF,
+# and the top times the real hold with the partition views.
+set external 600
+set external_min 30
+set scan_external [expr {0.4 * $period}]
+
+# While shifting every port gets 40% of the scan clock. The 30 ps minimum stays, because the flow repairs hold against it.
+if {$mode eq "shift"} {
+    set external $scan_external
+}
+
+# Reset from the top pipeline
+set_input_delay {*}$outside -max $external [get_ports rst_n]
+set_input_delay {*}$outside -min $external_min [get_ports rst_n]
+
+# Write queue
+set write_inputs [get_ports {wr_valid wr_row wr_data wr_mask wr_stage}]
+set_input_delay {*}$outside -max $external $write_inputs
+set_input_delay {*}$outside -min $external_min $write_inputs
+set_output_delay {*}$outside -max $external [get_ports wr_credit]
+set_output_delay {*}$outside -min 0 [get_ports wr_credit]
+
+# Slot initialization and error injection
+set init_inputs [get_ports {init_* inj_*}]
+set_input_delay {*}$outside -max $external $init_inputs
+set_input_delay {*}$outside -min $external_min $init_inputs
+
+# Merge events
+set_output_delay {*}$outside -max $external [get_ports evt_*]
+set_output_delay {*}$outside -min 0 [get_ports evt_*]
+
+# Release reads
+set_input_delay {*}$outside -max $external [get_ports {rd_valid rd_row}]
+set_input_delay {*}$outside -min $external_min [get_ports {rd_valid rd_row}]
+set_output_delay {*}$outside -max $external [get_ports rd_data]
+set_output_delay {*}$outside -min 0 [get_ports rd_data]
+
+# Scan ports at 40% of the clock
+set_input_delay {*}$outside -max $scan_external [get_ports {scan_en scan_in}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in}]
+set_output_delay {*}$outside -max $scan_external [get_ports scan_out]
+set_output_delay {*}$outside -min 0 [get_ports scan_out]

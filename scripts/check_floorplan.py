@@ -1,0 +1,532 @@
+#!/usr/bin/env python3
+"""Floorplan and scan targets of a placed Manganite-ROB level."""
+
+import argparse
+import json
+import os
+import subprocess
+import sys
+import tempfile
+
+# Utilization over the core area in percent, by revision
+UTILIZATION = {
+    "A": {"rob_bank": 53.0, "rob_release": 51.0},
+    "B": {"rob_bank": 53.0, "rob_release": 54.5},
+}
+UTILIZATION_OVER = 1.0
+UTILIZATION_UNDER = 5.0
+
+TOP_LAYER = {"rob_bank": "M5", "rob_release": "M6", "rob": "M7"}
+CHANNEL_UM = 12.0
+PIN_CHANNEL_UM = 10.0
+KEEPOUT_UM = 24.0
+BALANCE = 0.10
+SRAM = "fakeregfile_128x64"
+
+# Top chains 0 to 19 pass through the partitions, 20 to 23 run through the top's own flip-flops
+TOP_THROUGH = {3 * bank + k: (f"u_bank{bank}", k) for bank in range(4) for k in range(3)}
+TOP_THROUGH.update({12 + k: ("u_release", k) for k in range(8)})
+OWN_CHAINS = {"rob_bank": list(range(3)), "rob_release": list(range(8)), "rob": list(range(20, 24))}
+
+# Port groups and the die edge that each must sit on
+PIN_EDGES = {
+    "rob": [
+        (("eng0_", "eng1_"), "west"),
+        (("eng2_", "eng3_"), "south"),
+        (("disp_", "tok_", "egr_"), "east"),
+    ],
+    "rob_bank": [
+        (("",), "south"),
+    ],
+    "rob_release": [
+        (("disp_", "tok_", "egr_"), "east"),
+        (("evt", "init_", "rd_", "inj_"), "west"),
+    ],
+}
+
+
+def keepout_box(die):
+    """The monitor's keep-out, centred a third of the width in and 60 um up."""
+    x = die[0] + (die[2] - die[0]) / 3.0
+    y = die[1] + 60.0
+    half = KEEPOUT_UM / 2
+    return [x - half, y - half, x + half, y + half]
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def inside(inner, outer, slack=1e-3):
+    return (inner[0] >= outer[0] - slack and inner[1] >= outer[1] - slack
+            and inner[2] <= outer[2] + slack and inner[3] <= outer[3] + slack)
+
+
+# Dump, run under `openroad -python`
+
+def dump(path, lefs, out):
+    from openroad import Design, Tech
+    import odb
+
+    tech = Tech()
+    if path.endswith(".def"):
+        for lef in lefs:
+            tech.readLef(lef)
+        design = Design(tech)
+        design.readDef(path)
+    else:
+        design = Design(tech)
+        design.readDb(path)
+    block = design.getBlock()
+    if block is None:
+        raise RuntimeError(f"{path} holds no block")
+    dbu = block.getDbUnitsPerMicron()
+
+    def um(box):
+        return [box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu]
+
+    die = um(block.getDieArea())
+    keepout = keepout_box(die)
+    top_level = {"rob_bank": 5, "rob_release": 6}.get(block.getName(), 7)
+    levels = {layer.getName(): layer.getRoutingLevel() for layer in block.getDataBase().getTech().getLayers()}
+    data = {
+        "level": block.getName(),
+        "die": die,
+        "core": um(block.getCoreArea()),
+        "utilization_pct": 100.0 * float(design.evalTclString("rsz::utilization")),
+        "max_routing_layer": block.getMaxRoutingLayer(),
+        "routing_levels": levels,
+        "macros": [],
+        "keepout_instances": [],
+        "shapes": [],
+        "pins": [],
+        "chains": {},
+        "scan_flops": 0,
+        "plain_flops": [],
+    }
+
+    def note_shape(owner, layer_names, box):
+        # Only shapes that a rule can fail on: in the keep-out, or above the level's top layer
+        high = [name for name in layer_names if levels.get(name, 0) > top_level]
+        if high or overlaps(box, keepout):
+            data["shapes"].append({"owner": owner, "layers": layer_names, "box": box})
+
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        box = um(inst.getBBox())
+        if master.isBlock():
+            data["macros"].append({"name": inst.getName(), "master": master.getName(),
+                                   "orient": inst.getOrient(), "box": box,
+                                   "status": inst.getPlacementStatus()})
+        if overlaps(box, keepout):
+            data["keepout_instances"].append(inst.getName())
+
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        boxes = []
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                layer = box.getTechLayer()
+                boxes.append({"layer": layer.getName() if layer else "", "box": um(box)})
+                note_shape(f"pin {bterm.getName()}", [layer.getName()] if layer else [], um(box))
+        data["pins"].append({"name": bterm.getName(), "io": bterm.getIoType(), "boxes": boxes})
+
+    def via_layers(box):
+        via = box.getTechVia() or box.getBlockVia()
+        if via is None:
+            return []
+        return [layer.getName() for layer in (via.getBottomLayer(), via.getTopLayer()) if layer]
+
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                layers = via_layers(box) if box.isVia() else [box.getTechLayer().getName()]
+                note_shape(f"special wire of {net.getName()}", layers, um(box))
+        wire = net.getWire()
+        if wire is None:
+            continue
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        path_shape = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(path_shape):
+                shape = path_shape.shape
+                if shape.isVia():
+                    via = shape.getTechVia() or shape.getVia()
+                    layers = [layer.getName() for layer in (via.getBottomLayer(), via.getTopLayer())]
+                else:
+                    layers = [shape.getTechLayer().getName()]
+                note_shape(f"wire of {net.getName()}", layers, um(shape.getBox()))
+
+    def fed_flops(net):
+        """Flip-flops reached from a net through buffers and inverters only."""
+        found = set()
+        pending = [net] if net else []
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net.getName() in seen:
+                continue
+            seen.add(net.getName())
+            for iterm in net.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                inst = iterm.getInst()
+                name = inst.getMaster().getName()
+                if name.startswith(("DFF", "SDFH")):
+                    found.add(inst)
+                elif name.startswith(("BUF", "INV", "HB")):
+                    output = inst.getFirstOutput()
+                    if output and output.getNet():
+                        pending.append(output.getNet())
+        return found
+
+    # The top's reset synchronizer: the flip-flops that rst_n reaches, and those that the first stage reaches
+    reset_fed = set()
+    synchronizer = set()
+    reset_port = block.findBTerm("rst_n")
+    if block.getName() == "rob" and reset_port is not None:
+        for first in fed_flops(reset_port.getNet()):
+            reset_fed.add(first.getName())
+            synchronizer.add(first.getName())
+            output = first.findITerm("QN")
+            for second in fed_flops(output.getNet() if output else None):
+                synchronizer.add(second.getName())
+
+    for inst in block.getInsts():
+        name = inst.getMaster().getName()
+        if name.startswith("SDFH"):
+            data["scan_flops"] += 1
+        elif name.startswith(("DFF", "SDFL", "DHL", "DLL")):
+            data["plain_flops"].append({"name": inst.getName(), "synchronizer": inst.getName() in synchronizer})
+
+    # Chains, traced back from each scan_out port through SI pins, port buffers and partitions
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        if not name.startswith("scan_out["):
+            continue
+        elements = []
+        start = None
+        net = bterm.getNet()
+        visited = set()
+        while net is not None and net.getName() not in visited:
+            visited.add(net.getName())
+            inputs = [term.getName() for term in net.getBTerms() if term.getIoType() == "INPUT"]
+            if inputs:
+                start = inputs[0]
+                break
+            driver = net.getFirstOutput()
+            if driver is None:
+                start = "undriven"
+                break
+            inst = driver.getInst()
+            master = inst.getMaster()
+            if master.isBlock():
+                pin = driver.getMTerm().getName()
+                elements.append({"through": inst.getName(), "pin": pin})
+                input_pin = inst.findITerm(pin.replace("scan_out", "scan_in"))
+                net = input_pin.getNet() if input_pin else None
+            elif master.getName().startswith("SDFH"):
+                elements.append({"flop": inst.getName(), "reset_fed": inst.getName() in reset_fed})
+                net = inst.findITerm("SI").getNet()
+            elif master.getName().startswith(("BUF", "HB")):
+                net = inst.findITerm("A").getNet()
+            else:
+                start = f"{inst.getName()} ({master.getName()})"
+                break
+        data["chains"][name] = {"start": start or "undriven", "elements": elements}
+
+    with open(out, "w") as channel:
+        json.dump(data, channel)
+
+
+# Checks, plain Python on the dump
+
+def edge_of(box, die, slack=1e-3):
+    edges = []
+    if box[0] <= die[0] + slack:
+        edges.append("west")
+    if box[2] >= die[2] - slack:
+        edges.append("east")
+    if box[1] <= die[1] + slack:
+        edges.append("south")
+    if box[3] >= die[3] - slack:
+        edges.append("north")
+    return edges
+
+
+def check_utilization(data, revision, failures):
+    level = data["level"]
+    value = data["utilization_pct"]
+    if level not in UTILIZATION[revision]:
+        print(f"utilization {value:.1f}% (no target at this level)")
+        return
+    target = UTILIZATION[revision][level]
+    print(f"utilization {value:.1f}% against {target:.1f}% in revision {revision}")
+    if value > target + UTILIZATION_OVER:
+        failures.append(f"utilization {value:.1f}% is above the target {target:.1f}% by more than {UTILIZATION_OVER:.0f} point")
+    if value < target - UTILIZATION_UNDER:
+        failures.append(f"utilization {value:.1f}% is more than {UTILIZATION_UNDER:.0f} points below the target {target:.1f}%")
+
+
+def check_keepout(data, failures):
+    if data["level"] != "rob":
+        return
+    for name in data["keepout_instances"]:
+        failures.append(f"instance {name} lies in the keep-out")
+    keepout = keepout_box(data["die"])
+    for shape in data["shapes"]:
+        if overlaps(shape["box"], keepout):
+            failures.append(f"{shape['owner']} on {'/'.join(shape['layers'])} lies in the keep-out")
+
+
+def check_layers(data, failures):
+    level = data["level"]
+    top = TOP_LAYER[level]
+    levels = data["routing_levels"]
+    setting = data["max_routing_layer"]
+    if setting is None or setting < 1:
+        failures.append("the database records no routing layer setting")
+    elif setting > levels[top]:
+        failures.append(f"routing layers reach level {setting}, above {top}")
+    for shape in data["shapes"]:
+        high = [name for name in shape["layers"] if levels.get(name, 0) > levels[top]]
+        if high:
+            failures.append(f"{shape['owner']} on {'/'.join(high)} lies above {top}")
+
+
+def check_pins(data, failures):
+    die = data["die"]
+    misplaced = {}
+    for pin in data["pins"]:
+        name = pin["name"]
+        if not pin["boxes"]:
+            misplaced.setdefault("placed", []).append(name)
+            continue
+        for prefixes, edge in PIN_EDGES[data["level"]]:
+            if not name.startswith(prefixes):
+                continue
+            if edge not in edge_of(pin["boxes"][0]["box"], die):
+                misplaced.setdefault(edge, []).append(name)
+            break
+    for edge, names in misplaced.items():
+        where = "are not placed" if edge == "placed" else f"are off the {edge} edge"
+        failures.append(f"{len(names)} ports {where}, for example {', '.join(sorted(names)[:4])}")
+    if data["level"] == "rob_bank":
+        write = [p["boxes"][0]["box"][2] for p in data["pins"] if p["boxes"] and p["name"].startswith(("wr_", "init_", "inj_"))]
+        read = [p["boxes"][0]["box"][0] for p in data["pins"] if p["boxes"] and p["name"].startswith(("rd_", "evt_"))]
+        if write and read and max(write) > min(read):
+            failures.append("the write group's pins reach east of the read group's")
+
+
+def pin_side(orient):
+    return {"R0": "west", "MX": "west", "MY": "east", "R180": "east"}.get(orient)
+
+
+def check_srams(data, failures):
+    core = data["core"]
+    srams = [m for m in data["macros"] if m["master"] == SRAM]
+    expected = {"rob_bank": 7, "rob_release": 1}[data["level"]]
+    if len(srams) != expected:
+        failures.append(f"{len(srams)} SRAMs, expected {expected}")
+    for sram in srams:
+        name, box = sram["name"], sram["box"]
+        if sram["status"] not in ("FIRM", "LOCKED", "COVER"):
+            failures.append(f"SRAM {name} is not fixed ({sram['status']})")
+        if not inside(box, core):
+            failures.append(f"SRAM {name} lies outside the core")
+        if sram["orient"] not in ("R0", "MY"):
+            failures.append(f"SRAM {name} has orientation {sram['orient']}, not R0 or MY")
+            continue
+        # Free room in front of the pin edge, up to the next macro or the core edge
+        row = [m for m in srams if m is not sram and m["box"][1] < box[3] and box[1] < m["box"][3]]
+        if pin_side(sram["orient"]) == "west":
+            front = max([m["box"][2] for m in row if m["box"][2] <= box[0] + 1e-3] + [core[0]])
+            room = box[0] - front
+        else:
+            front = min([m["box"][0] for m in row if m["box"][0] >= box[2] - 1e-3] + [core[2]])
+            room = front - box[2]
+        if room < PIN_CHANNEL_UM:
+            failures.append(f"SRAM {name} has {room:.1f} um in front of its pins, less than {PIN_CHANNEL_UM:.0f}")
+    for i, first in enumerate(srams):
+        for second in srams[i + 1:]:
+            if overlaps(first["box"], second["box"]):
+                failures.append(f"SRAMs {first['name']} and {second['name']} overlap")
+    if data["level"] != "rob_bank" or len(srams) != 7:
+        return
+
+    # Four SRAMs along the outer (north) edge, three along the inner edge with the tag SRAM in the middle
+    middle = (core[1] + core[3]) / 2
+    north = sorted((m for m in srams if m["box"][1] > middle), key=lambda m: m["box"][0])
+    south = sorted((m for m in srams if m["box"][1] <= middle), key=lambda m: m["box"][0])
+    if len(north) != 4 or len(south) != 3:
+        failures.append(f"SRAM rows hold {len(north)} (outer) and {len(south)} (inner), not 4 and 3")
+    elif "tag" not in south[1]["name"].lower():
+        failures.append(f"the inner row's middle SRAM is {south[1]['name']}, not the tag SRAM")
+    pairs = 0
+    for row in (north, south):
+        for west, east in zip(row, row[1:]):
+            if west["orient"] == "MY" and east["orient"] == "R0":
+                pairs += 1
+    if pairs < 3:
+        failures.append(f"{pairs} facing SRAM pairs, expected 3")
+
+
+def check_partitions(data, failures):
+    die = data["die"]
+    macros = {m["name"]: m for m in data["macros"]}
+    plan = {"u_bank0": ("R0", "west", "north"), "u_bank2": ("MX", "west", "south"),
+            "u_bank1": ("R0", None, "north"), "u_bank3": ("MX", None, "south"),
+            "u_release": ("R0", "east", None)}
+    for name, (orient, side, end) in plan.items():
+        macro = macros.get(name)
+        if macro is None:
+            failures.append(f"partition {name} is missing")
+            continue
+        if macro["orient"] != orient:
+            failures.append(f"partition {name} has orientation {macro['orient']}, not {orient}")
+        if not inside(macro["box"], data["core"]):
+            failures.append(f"partition {name} lies outside the core")
+        edges = edge_of(macro["box"], die)
+        for wanted in (side, end):
+            if wanted and wanted not in edges:
+                failures.append(f"partition {name} does not reach the {wanted} edge")
+    names = sorted(macros)
+    for i, first in enumerate(names):
+        for second in names[i + 1:]:
+            if overlaps(macros[first]["box"], macros[second]["box"]):
+                failures.append(f"partitions {first} and {second} overlap")
+    if "u_release" in macros and "south" not in edge_of(macros["u_release"]["box"], die):
+        failures.append("partition u_release does not span the full height")
+
+    # Plain channels between the north and south banks of each column
+    for north, south in (("u_bank0", "u_bank2"), ("u_bank1", "u_bank3")):
+        if north in macros and south in macros:
+            channel = macros[north]["box"][1] - macros[south]["box"][3]
+            print(f"channel between {north} and {south}: {channel:.2f} um")
+            if channel > CHANNEL_UM + 1e-3:
+                failures.append(f"channel between {north} and {south} is {channel:.2f} um, wider than {CHANNEL_UM:.0f}")
+    if "u_bank1" in macros and "u_release" in macros:
+        channel = macros["u_release"]["box"][0] - macros["u_bank1"]["box"][2]
+        print(f"read-return channel: {channel:.2f} um")
+
+
+def check_chains(data, failures):
+    level = data["level"]
+    chains = data["chains"]
+    own = OWN_CHAINS[level]
+    wanted = own + (sorted(TOP_THROUGH) if level == "rob" else [])
+    lengths = {}
+    stitched = 0
+    for index in wanted:
+        port = f"scan_out[{index}]"
+        chain = chains.get(port)
+        if chain is None:
+            failures.append(f"port {port} is missing")
+            continue
+        if chain["start"] != f"scan_in[{index}]":
+            failures.append(f"chain {index} starts at {chain['start']}, not scan_in[{index}]")
+        elements = chain["elements"]
+        flops = [e for e in elements if "flop" in e]
+        through = [e for e in elements if "through" in e]
+        stitched += len(flops)
+        if index in own:
+            if through:
+                failures.append(f"chain {index} passes through {through[0]['through']}")
+            if not flops:
+                failures.append(f"chain {index} holds no flip-flop")
+                continue
+            lengths[index] = len(flops)
+            # Traced backwards, so the first element is the chain's last flip-flop
+            if flops[0]["reset_fed"]:
+                failures.append(f"chain {index} ends on the synchronizer stage {flops[0]['flop']}")
+        else:
+            instance, k = TOP_THROUGH[index]
+            expected = [{"through": instance, "pin": f"scan_out[{k}]"}]
+            if flops or [{"through": e["through"], "pin": e["pin"]} for e in through] != expected:
+                failures.append(f"chain {index} does not pass straight through {instance} chain {k}")
+    if lengths:
+        print("chain lengths: " + ", ".join(f"{index}:{length}" for index, length in sorted(lengths.items())))
+        longest, shortest = max(lengths.values()), min(lengths.values())
+        if shortest < (1 - BALANCE) * longest:
+            failures.append(f"chains range from {shortest} to {longest} flip-flops, more than {BALANCE:.0%} apart")
+    if stitched != data["scan_flops"]:
+        failures.append(f"{data['scan_flops'] - stitched} of {data['scan_flops']} scan flip-flops are in no chain")
+    plain = [f["name"] for f in data["plain_flops"] if not f["synchronizer"]]
+    synchronizer = [f["name"] for f in data["plain_flops"] if f["synchronizer"]]
+    if plain:
+        failures.append(f"{len(plain)} flip-flops were not swapped for scan, for example {plain[0]}")
+    if len(synchronizer) > 2:
+        failures.append(f"{len(synchronizer)} plain flip-flops form the reset synchronizer, expected 2")
+
+
+def run_checks(data, revision):
+    failures = []
+    level = data.get("level")
+    if level not in TOP_LAYER:
+        return [f"unknown level {level}"]
+    check_utilization(data, revision, failures)
+    check_keepout(data, failures)
+    check_layers(data, failures)
+    check_pins(data, failures)
+    if level == "rob":
+        check_partitions(data, failures)
+    else:
+        check_srams(data, failures)
+    check_chains(data, failures)
+    return failures
+
+
+def default_lefs():
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+    lefs = [os.path.join(platform, "asap7_tech_1x_201209.lef")]
+    lefs += [os.path.join(platform, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
+    lefs.append(os.path.join(platform, f"{SRAM}.lef"))
+    return lefs
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("design", help="placed database (.odb), DEF, or a dump (.json) from --dump")
+    parser.add_argument("--revision", choices=sorted(UTILIZATION), default="A")
+    parser.add_argument("--lef", action="append", default=[], help="extra LEF for a DEF, such as a partition abstract")
+    parser.add_argument("--dump", help="write the dump here and stop (used under openroad -python)")
+    args = parser.parse_args()
+
+    if args.dump:
+        dump(args.design, default_lefs() + args.lef, args.dump)
+        return 0
+
+    try:
+        if args.design.endswith(".json"):
+            with open(args.design) as channel:
+                data = json.load(channel)
+        else:
+            if not os.path.isfile(args.design):
+                raise RuntimeError(f"{args.design} does not exist")
+            with tempfile.TemporaryDirectory() as folder:
+                out = os.path.join(folder, "dump.json")
+                command = ["openroad", "-python", "-exit", os.path.abspath(__file__), args.design, "--dump", out]
+                for lef in args.lef:
+                    command += ["--lef", lef]
+                result = subprocess.run(command, capture_output=True, text=True)
+                if result.returncode != 0 or not os.path.isfile(out):
+                    raise RuntimeError(f"openroad could not read {args.design}:\n{result.stdout[-2000:]}{result.stderr[-2000:]}")
+                with open(out) as channel:
+                    data = json.load(channel)
+        print(f"{data['level']} from {args.design}")
+        failures = run_checks(data, args.revision)
+    except (OSError, ValueError, KeyError, RuntimeError) as error:
+        print(f"FAIL cannot check {args.design}: {error}")
+        return 2
+
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print("floorplan check " + ("failed" if failures else "passed"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

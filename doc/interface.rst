@@ -190,6 +190,7 @@ Case                                                         Outcome
 ============================================================ ======================================================
 Write in the first allowed cycle after its record (R12)      Merges after the initialization
 Write to a slot that is not live (R2, R10)                   Dropped, counted in DROPPED, no header
+Write accepted before its slot's record (a protocol error)   Merges into the new packet or is dropped
 Write left over from before a reset, slot not dispatched     Dropped and counted
 since
 Write left over from before a reset, slot dispatched again   Merges into the new packet (engines must be drained)
@@ -297,4 +298,5 @@ Initialization in M2                                        d+4
 A read request leaves the release output register at edge r, is captured by the bank at r+1, addresses the data SRAMs
 at r+2 and returns in the bank output register at r+3. The release partition captures the OR of the returns at r+4.
 A write credit is taken when the crossbar output register loads, and is counted back when the bank's ``wr_credit``
-register is seen by the counter. The loop is four cycles, so a ``QUEUE_DEPTH`` of 4 gives one write per bank per cycle.
+register is seen by the counter. The loop is four cycles, so a ``QUEUE_DEPTH`` of 4 or more gives one write per bank
+per cycle. The design is built with 6.

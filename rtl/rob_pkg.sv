@@ -1,7 +1,10 @@
 // Manganite-ROB sizes shared by the partitions and the top
+// verilator lint_off UNUSEDPARAM
 package rob_pkg;
 
-  localparam int QUEUE_DEPTH = 4;
+  // Bank write queue depth, 2 to 6. Full rate needs 4 because the credit loop is four cycles, and 6
+  // brings the bank nearest its planned size.
+  localparam int QUEUE_DEPTH = 6;
   localparam int EGRESS_DEPTH = 10;
 
   localparam int SLOTS = 512;
@@ -16,3 +19,4 @@ package rob_pkg;
   localparam int HANDLE_BITS = 32;
 
 endpackage
+// verilator lint_on UNUSEDPARAM

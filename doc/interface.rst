@@ -66,8 +66,8 @@ Slot tokens
 
 The block offers free slots, one per cycle at most. A slot is free after reset, and again from the cycle after its
 header's read data has come back from its bank, until its token is taken. The offered slot is the lowest-numbered free
-slot that is not already offered, as the free-slot bitmap stands when ``tok_slot`` is loaded. An offered token is held
-until it is taken, even if a lower slot becomes free meanwhile. After a reset with no slot in use the tokens come out as
+slot that is not already offered, among the slots whose read data arrived at least three edges before ``tok_slot``
+is loaded. An offered token is held until it is taken, even if a lower slot becomes free meanwhile. After a reset with no slot in use the tokens come out as
 0, 1, 2 and so on, one per cycle while ``tok_ready`` is high. A slot that is freed is not offered again before the third
 edge after its egress read data has arrived.
 
@@ -134,7 +134,8 @@ Configuration registers
 -----------------------
 
 Addresses are ``disp_slot`` values. Every register is 32 bits, and unused bits read as zero. A write to a counter clears
-it, whatever the data. Counters are 16 bits wide and saturate at 65,535.
+it, whatever the data, and a write to FREE_SLOTS changes nothing. Counters are 16 bits wide and saturate at 65,535.
+DATA_CORRECTED and DATA_UNCORRECTABLE count on the edge after the header's egress transfer.
 
 ======= ===================== ====== ========= ==================================================================
 Address Name                  Access Reset     Contents
@@ -169,7 +170,8 @@ Bits   Name      Meaning
 20     double    Flip both bits
 ====== ========= =================================================================================
 
-Targets 1 and 2 are handed to the bank on the cycle after the write. The bank applies them to the next engine write
+A bit number beyond the codeword (22 to 63 in a field, 14 to 63 in a link lane) flips nothing. Targets 1 and 2 are
+handed to the bank on the cycle after the write. The bank applies them to the next engine write
 that merges there: target 1 flips bits of field ``field``'s codeword as written (a write that does not keep the field
 uses the injection up with no effect), and target 2 flips bits of the tag word as written. Target 3 flips bits of the
 next link lane written. The target bits read back as zero once the injection has been handed on (targets 1 and 2) or

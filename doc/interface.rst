@@ -59,7 +59,9 @@ A reset cancels every token and record issued before it. After a reset every slo
 counter reads zero and the configuration registers hold their reset values. The SRAM contents survive a reset and are
 never trusted, because every slot is initialized when it is dispatched. A write for a slot that was dispatched before
 the reset is dropped and counted, unless that slot has been dispatched again since, in which case it merges into the
-new packet. Engines must therefore be reset or drained before the dispatcher returns its first record after a reset.
+new packet. Engines must therefore be reset with the block, or the dispatcher must hold its first record after a reset until the
+DROPPED register has counted every write that the engines presented after the reset, because an accepted write can
+still wait in a skid buffer or bank queue and merge after a new initialization.
 
 Slot tokens
 -----------

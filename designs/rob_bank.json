@@ -38,7 +38,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=lone_domain",
+      "+test=latency",
+      "+test=bank_rate",
+      "+test=merge",
+      "+test=inject",
+      "+test=config",
+      "+test=collisions",
+      "+test=reset",
+      "+test=ordering",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "instance": "dut.u_bank0"
   },

@@ -39,7 +39,7 @@ Findings
        header carries ``egr_err[1]``, and on a reused slot they carry the previous packet's fields.
      - Serious
      - The initialization writes the whole row with a full mask, zero codewords and the handle.
-     - ``test=merge``, ``test=reuse``
+     - ``test=merge``
    * - R4
      - An upset turns the received count of a slot expecting 2 from 1 into 3. The next write wraps it to 0, the slot
        never completes, and its domain holds slots until all 512 are taken. A flipped link bit breaks a list the same
@@ -47,7 +47,7 @@ Findings
      - Serious
      - A (15,10) SEC-DED code over the counts and domain, corrected in M2, and parity over the stage tags. A (14,9)
        SEC-DED code in each link lane, with the pop replayed on a correction.
-     - ``test=errors``
+     - ``test=inject``
    * - R5
      - In a 28.5 um strip at 50% the release partition has 2,569 um2 for cells, and its flip-flops alone take about
        2,040 um2 as scan flip-flops.
@@ -73,36 +73,36 @@ Findings
        together and the OR corrupts both headers.
      - Minor
      - Every bank's read request and return path has the same number of registers.
-     - ``test=workload``
+     - ``test=ordering``, ``test=workload``
    * - R9
      - Domain A's head is slot 8 while domain B appends after slot 9. P0 reads row 2 on the edge that the append
        writes it, and lane 0's link is lost.
      - Medium
      - Link writes are posted through a two-entry buffer that waits while P0 reads the same row, and link reads take
        the buffered lanes.
-     - ``model/release_loop.m``, ``test=collisions``
+     - ``model/release_loop.m``, ``test=ordering``
    * - R10
      - A write dropped in a bank has no path to the drop counter.
      - Minor
      - A drop flag on the bank's completion event bus.
-     - ``test=collisions``
+     - ``test=config``, ``test=collisions``
    * - R11
      - A slot released, freed and dispatched again as its domain's only slot is released before any write, because
        its complete bit was still set.
      - Minor
      - The complete bit is cleared at append.
-     - ``test=reuse``
+     - ``test=ordering``
    * - R12
      - An initialization sent straight to M2 collides with the operation coming from M1, and a write in the first
        allowed cycle has no defined order against it.
      - Minor
      - The initialization takes M1 in the cycle after it arrives, and M2 forwards its tag word like a write's.
-     - ``test=collisions``
+     - ``test=merge``
    * - R13
      - Two writes of the same stage to one field, and the exact token order, had no stated outcome.
      - Minor
      - The order is free for equal stages. Manganite-ROB interface gives the token rule.
-     - ``test=merge``, ``test=backpressure``
+     - ``test=merge`` (either winner), every run (token rule)
    * - R14
      - Four chains in every level cannot be balanced within 10%, because the levels' register counts differ widely.
      - Minor
@@ -129,27 +129,28 @@ Findings
      - Each entry holds a whole row image with a lane mask, writes to a buffered row merge, and each cycle one entry
        whose row P0 is not reading is written. Two entries then always suffice at one record per cycle, and no record
        stalls.
-     - ``model/release_loop.m``, ``test=collisions``
+     - ``model/release_loop.m``, ``test=ordering``
    * - S2
      - After a link upset P1 loads the raw link into the head, and P0 can pick the domain again before the replay and
        read and free the wrong slot.
      - Serious
      - A nonzero syndrome sets a registered replay-pending flag that keeps the domain out of P0 until the replay has
        corrected head and ``head_complete``. The error-free rate is unchanged.
-     - ``model/release_loop.m``, ``test=errors``
+     - ``model/release_loop.m``, ``test=inject``
    * - S3
      - Popping a domain's last slot checks a link lane that was never written. Its random syndrome counts a false
        error, and the replay can overwrite a head that an append has just set.
      - Serious
      - A link is checked and replayed only when the popped slot had a successor.
-     - ``model/release_loop.m``, ``test=errors``
+     - ``model/release_loop.m``, ``test=reset``
    * - S4
      - A write left over from before a reset merges into its slot once the slot is dispatched again, as part of the
        new packet.
      - Medium
      - None in the block, because a write carries no epoch to tell old from new. It is an interface rule: a reset
-       cancels every token and record issued before it, engines must be reset or drained before the first record
-       after a reset, and the block drops an old write only until its slot is dispatched again.
+       cancels every token and record issued before it, engines must be reset with the block or drained until
+       DROPPED has counted their writes, and the block drops an old write only until its slot is dispatched again.
+       The slot-life model found that a write still waiting in a skid buffer or bank queue counts as not drained.
      - ``test=reset``, ``model/slot_life.m``
 
 Found sound

@@ -28,7 +28,8 @@ All SRAMs are ``fakeregfile_128x64`` macros (8.36 by 33.6 um, one read and one w
 bit, all signal pins on the west edge on M4). They are used only through the wrapper ``rob_sram_128x64``, with both
 clock pins on ``core_clk``. Clock gates (ICGx1 with the test enable on ``scan_en``) are placed behind
 ``rob_clock_gate`` and the reset synchronizer behind ``rob_reset_sync``. The shared sizes live in ``rob_pkg``.
-``QUEUE_DEPTH`` is 4, and any depth from 2 to 6 is accepted. ``EGRESS_DEPTH`` is 10.
+``QUEUE_DEPTH`` is 6, the depth from 2 to 6 that brings the bank nearest its planned size, and full rate needs at
+least 4. ``EGRESS_DEPTH`` is 10.
 
 Slot life
 ---------
@@ -536,24 +537,24 @@ Testbench runs
 ======================= ==========================================================================================
 Run                     Stimulus and check
 ======================= ==========================================================================================
-``test=workload``       Sustained traffic over many domains and all four banks, with pops in consecutive cycles
-                        across the banks. Gives the activity for power.
-``test=lone_domain``    One domain only, egress always ready
+``test=workload``       Sustained traffic on all four ports, many domains and all banks, with a backlog of complete
+                        headers released in consecutive cycles. Gives the activity for power.
+``test=lone_domain``    One domain only, headers held back by CONTROL and then released with egress ready
 ``test=latency``        A single packet with no contention, from the completing write to egress
-``test=bank_rate``      One write per cycle to one bank with dispatch idle, at the built ``QUEUE_DEPTH``
-``test=merge``          Partial masks, all stage orders, equal stages from two ports, back-to-back writes to one
-                        slot, and unwritten fields after reset and on a reused slot
-``test=errors``         All injection targets with single and double flips, link upsets on pops with and without
-                        a successor, counters read back
-``test=config``         All registers and an unknown address, and configuration packets with egress held low
-                        followed by a data record whose write comes in the first allowed cycle
-``test=collisions``     Writes in the first allowed cycle after their record, writes to slots that are not live in
-                        each bank, and several domains' heads and tails in one link row
-``test=backpressure``   ``egr_ready`` and ``tok_ready`` toggled, and all ports contending for one bank
-``test=reset``          Reset in mid-traffic with a half-merged slot, a transfer on each port in the first cycle
-                        after reset, and writes from before the reset before and after their slot's next dispatch
-``test=reuse``          A slot released, freed and dispatched again, with its writes delayed
-``test=random``         Constrained random mix of all of the above
+``test=bank_rate``      One port per bank streaming writes with dispatch idle, at the built ``QUEUE_DEPTH``
+``test=merge``          Partial masks after reset and on a reused slot (R3), writes in the first allowed cycle
+                        (R12), equal stages from two ports (R13), all stage orders and back-to-back writes
+``test=inject``         Every injection target with single and double flips, every decoder and error counter, and
+                        a corrected link that names a slot released earlier (S2)
+``test=config``         Every register and an unknown address, configuration packets with egress held low ahead of
+                        a data record whose write comes in the first allowed cycle (R1), drops in every bank (R10)
+``test=collisions``     All four ports on one bank, and DROPPED up to saturation
+``test=reset``          Reset in mid-traffic with half-merged slots (R2), a transfer on every port in the first
+                        cycle after reset, stale link lanes (S3) and writes left over from before the reset (S4)
+``test=ordering``       Pops of one link row against records for other domains (S1), pops across the four banks in
+                        consecutive cycles (R8), a head and a tail in one link row (R9), appends and pops meeting on
+                        one domain, and a slot released and dispatched again (R11)
+``test=random``         Seeded random mix of all of the above, run with seeds 1 and 2
 ======================= ==========================================================================================
 
 The testbench prints four ``FIGURE`` lines, each from one run only. Their limits are the throughput rules in

@@ -51,8 +51,8 @@ Reset
 ``rst_n`` is synchronized by two flip-flops and then passes through a reset pipeline, so that every register of every
 level leaves reset on the same edge. All registers have synchronous reset. While any level is in reset every ready,
 ``tok_valid`` and ``egr_valid`` is low, so no port accepts or offers a transfer. Each of them may rise from the second
-edge after the reset reaches the registers, and the reset takes effect at most 6 cycles after ``rst_n`` falls and ends
-at most 6 cycles after ``rst_n`` rises. Transfers made between the fall of ``rst_n`` and the moment that reset takes
+edge after the reset reaches the registers, and the reset takes effect 3 to 6 cycles after ``rst_n`` falls and ends 3
+to 6 cycles after ``rst_n`` rises. Transfers made between the fall of ``rst_n`` and the moment that reset takes
 effect are cancelled with everything else.
 
 A reset cancels every token and record issued before it. After a reset every slot is free, every list is empty, every

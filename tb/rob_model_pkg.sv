@@ -109,6 +109,7 @@ package rob_model_pkg;
     int overtaken[DOMAINS];
     int answers_sent;
     int writes_accepted;
+    int completions;
 
     // Registers
     bit control;
@@ -157,6 +158,7 @@ package rob_model_pkg;
       end
       headers_blocked = 0;
       list_broken = 0;
+      completions = 0;
     endfunction
 
     function void count(int address);
@@ -376,6 +378,7 @@ package rob_model_pkg;
       p.received++;
       if (p.complete()) begin
         p.complete_edge = cycle;
+        completions++;
       end
     endfunction
 

@@ -130,15 +130,25 @@ module rob_tb;
   int pool [$];
 
   int tok_ready_percent = 100;
+  bit tok_alternate = 0;
   int pool_target = 8;
   int egr_ready_percent = 100;
 
-  // Reset tracking
+  // Reset tracking. A reset has acted once the ports show it, or 7 edges after the fall of rst_n
+  // while it is still low. Transfers before that are cancelled and not given to the model.
   bit in_reset = 1;
+  bit reset_acted = 0;
+  bit reset_hold = 0;
+  bit reset_marked = 0;
   int reset_fall_edge = 0;
+  int reset_acted_edge = 0;
   int reset_rise_edge = -100;
   bit tok_rose, disp_rose;
   bit [PORTS-1:0] eng_rose;
+
+  // Accesses presented from the first cycle after a short reset
+  rob_write after_reset_writes [$];
+  rob_record after_reset_records [$];
 
   // Handshake history
   bit tok_valid_seen;
@@ -153,6 +163,8 @@ module rob_tb;
   int last_progress_edge;
   int tok_idle_cycles;
   int tokens_since_reset;
+  int token_after_reset [SLOTS];
+  int token_edge_after_reset [SLOTS];
   int header_stall_cycles;
   int port_blocked [PORTS];
   int port_accept_edges [PORTS][$];
@@ -189,14 +201,44 @@ module rob_tb;
       $finish;
     end
 
-    if (!rst_n) begin
-      if (!in_reset) begin
-        in_reset = 1;
-        reset_fall_edge = cycle;
-        model.reset();
+    if (!rst_n && !in_reset) begin
+      in_reset = 1;
+      reset_acted = 0;
+      reset_fall_edge = cycle;
+      reset_marked = reset_hold && tok_valid === 1'b1 && tok_ready === 1'b0;
+      model.reset();
+    end
+
+    if (in_reset) begin
+      if (rst_n && reset_rise_edge < reset_fall_edge) begin
+        reset_rise_edge = cycle;
       end
-      if (cycle >= reset_fall_edge + 7) begin
-        check_reset_outputs("during reset");
+
+      // A short pulse is marked by a token held on the fall, which only the reset can withdraw
+      if (!reset_acted) begin
+        if ((reset_marked && tok_valid !== 1'b1) || (!rst_n && cycle >= reset_fall_edge + 7)) begin
+          reset_acted = 1;
+          reset_acted_edge = cycle;
+          reset_has_acted();
+        end
+        else if (cycle >= reset_fall_edge + 7) begin
+          model.fail(reset_marked ? "reset did not act within 6 cycles of the fall of rst_n"
+                                  : "bench error: short reset pulse without a held token");
+          reset_acted = 1;
+          reset_acted_edge = cycle;
+          reset_has_acted();
+        end
+      end
+
+      if (reset_acted && (!rst_n || cycle <= reset_acted_edge || cycle <= reset_rise_edge + 2)) begin
+        check_reset_outputs(rst_n ? "before reset can have ended" : "during reset");
+      end
+      else if (reset_acted) begin
+        in_reset = 0;
+        tok_rose = 0;
+        tokens_since_reset = 0;
+        disp_rose = 0;
+        eng_rose = '0;
       end
       tok_valid_seen = 0;
       tok_taken_seen = 0;
@@ -205,18 +247,8 @@ module rob_tb;
       header_stall_cycles = 0;
       last_progress_edge = cycle;
     end
-    else begin
-      if (in_reset) begin
-        in_reset = 0;
-        reset_rise_edge = cycle;
-        tok_rose = 0;
-        tokens_since_reset = 0;
-        disp_rose = 0;
-        eng_rose = '0;
-      end
-      if (cycle <= reset_rise_edge + 2) begin
-        check_reset_outputs("before reset can have ended");
-      end
+
+    if (!in_reset) begin
       tok_rose |= tok_valid;
       disp_rose |= disp_ready;
       for (int p = 0; p < PORTS; p++) begin
@@ -254,6 +286,15 @@ module rob_tb;
     end
     if (tok_valid && tok_ready) begin
       tok_taken = 1;
+
+      // Until a packet completes, no slot can have been freed since the reset
+      if (model.completions == 0 && !model.list_broken && tokens_since_reset < SLOTS) begin
+        if (tok_slot != tokens_since_reset) begin
+          model.fail($sformatf("token %0d after reset is slot %0d", tokens_since_reset, tok_slot));
+        end
+        token_after_reset[tokens_since_reset] = tok_slot;
+        token_edge_after_reset[tokens_since_reset] = cycle;
+      end
       tokens_since_reset++;
       model.token_taken(tok_slot);
       pool.push_back(tok_slot);
@@ -402,7 +443,12 @@ module rob_tb;
   endfunction
 
   task automatic drive_edge();
-    tok_ready <= pool.size() < pool_target && $urandom_range(99) < tok_ready_percent;
+    if (tok_alternate) begin
+      tok_ready <= !tok_ready && pool.size() < pool_target;
+    end
+    else begin
+      tok_ready <= pool.size() < pool_target && $urandom_range(99) < tok_ready_percent;
+    end
     egr_ready <= ($urandom_range(99) < egr_ready_percent);
 
     if (disp_current == null) begin
@@ -489,6 +535,19 @@ module rob_tb;
     disp_current = null;
     disp_wait = 0;
     pool.delete();
+  endfunction
+
+  // Drop what the reset cancelled and present what was queued for the first cycle after it
+  function automatic void reset_has_acted();
+    flush_drivers();
+    foreach (after_reset_writes[i]) begin
+      port_queue[after_reset_writes[i].port].push_back(after_reset_writes[i]);
+    end
+    foreach (after_reset_records[i]) begin
+      disp_queue.push_back(after_reset_records[i]);
+    end
+    after_reset_writes.delete();
+    after_reset_records.delete();
   endfunction
 
   // Reset, with an access at every port in the first cycle after it ends. The engine writes go to
@@ -1199,6 +1258,234 @@ module rob_tb;
     drain();
   endtask
 
+  // Injections for the sweeps, target 1 (data codeword) or 2 (tag word)
+  typedef struct {
+    int target;
+    int bank;
+    int field;
+    int bit_a;
+    int bit_b;
+    bit double_flip;
+  } injection_t;
+
+  function automatic injection_t injection(int target, int bank, int field, int bit_a, int bit_b = 0,
+                                           bit double_flip = 0);
+    injection_t c;
+    c.target = target;
+    c.bank = bank;
+    c.field = field;
+    c.bit_a = bit_a;
+    c.bit_b = bit_b;
+    c.double_flip = double_flip;
+    return c;
+  endfunction
+
+  function automatic tag_effect_t tag_effect_of(injection_t c);
+    if (c.double_flip) begin
+      return TAG_UNCORRECTABLE;
+    end
+    return (c.bit_a >= 48 && c.bit_a <= 62) ? TAG_CORRECTED : TAG_PARITY;
+  endfunction
+
+  // Write INJECT and wait for the answer, by which time a bank injection has been handed on
+  task automatic arm_now(bit [31:0] value);
+    int start = cycle;
+    void'(config_packet(REG_INJECT, OP_WRITE, value, CHECK_VALUE, value));
+    while (disp_current != null || disp_queue.size() > 0 || model.answers.size() > 0) begin
+      tick(1);
+      if (cycle - start > 200) begin
+        model.fail($sformatf("no answer to the INJECT write %08h", value));
+        break;
+      end
+    end
+    tick(1);
+  endtask
+
+  // At most one injection per bank, all armed before any write, so that a bank must keep its own
+  // injection while the next one is handed to another bank. A data case is a one-write packet that
+  // keeps every field. A tag case is the only slot of its domain, so that a wrong domain hangs it.
+  // Its first write stores the flipped tag word, the second reads it back and a third, from the
+  // same port, reads what the second wrote. A field whose stage tag was flipped is not written
+  // again, which keeps its value defined.
+  task automatic injection_batch(injection_t cases [$], int first_domain);
+    rob_record records [$];
+    rob_write writes [$];
+    int slot;
+
+    foreach (cases[i]) begin
+      int domain = (first_domain + i) % DOMAINS;
+      get_slot_in_bank(cases[i].bank, slot);
+      records.push_back(data_record(slot, domain, (cases[i].target == 1) ? 1 : 2 + domain % 2));
+    end
+    wait_record(records[records.size() - 1]);
+    foreach (cases[i]) begin
+      arm_now(cases[i].target | (cases[i].bank << 2) | (cases[i].field << 4) | (cases[i].bit_a << 8) |
+              (cases[i].bit_b << 14) | (cases[i].double_flip << 20));
+    end
+
+    foreach (cases[i]) begin
+      rob_write w;
+      if (cases[i].target == 1) begin
+        w = engine_write(records[i], cases[i].bank, $urandom_range(3), 16'hFFFF);
+        w.inject_field = cases[i].field;
+        w.inject_flips = flip_mask(cases[i].bit_a, cases[i].bit_b, cases[i].double_flip);
+      end
+      else begin
+        w = engine_write(records[i], cases[i].bank, 0, 16'h00FF);
+      end
+      writes.push_back(w);
+    end
+    foreach (writes[i]) begin
+      wait_accepted(writes[i]);
+    end
+    tick(6);
+
+    foreach (cases[i]) begin
+      if (cases[i].target == 2) begin
+        bit [15:0] untouched = (cases[i].bit_a < 48) ? 16'(1) << (cases[i].bit_a / 3) : 16'h0;
+        int port = (cases[i].bank + 1) % PORTS;
+        rob_write w = engine_write(records[i], port, 2, ~untouched);
+        w.tag_effect = tag_effect_of(cases[i]);
+        if (records[i].expected == 3) begin
+          w = engine_write(records[i], port, 1, random_mask() & ~untouched, 4);
+          if (cases[i].double_flip) begin
+            w.tag_effect = TAG_UNCORRECTABLE;
+          end
+        end
+      end
+    end
+    drain();
+  endtask
+
+  // Single flips of every bit of every field codeword, of every control bit of the tag word and of
+  // some stage tag and parity bits, in every bank. Each batch holds one tag case, armed before or
+  // after the data cases of the other banks.
+  task automatic injection_sweep();
+    injection_t data_cases [PORTS][$];
+    injection_t tag_cases [PORTS][$];
+    int data_single = 0;
+    int data_double = 0;
+    int tag_control = 0;
+    int tag_parity = 0;
+    int base_data_corrected = model.counter[REG_DATA_CORRECTED];
+    int base_data_uncorrectable = model.counter[REG_DATA_UNCORRECTABLE];
+    int base_tag_corrected = model.counter[REG_TAG_CORRECTED];
+    int base_tag_parity = model.counter[REG_TAG_PARITY];
+    int batch = 0;
+
+    // Every bit of every field, spread over the banks, and every bit of one field in each bank
+    for (int field = 0; field < FIELDS; field++) begin
+      for (int bit_index = 0; bit_index < CODEWORD_BITS; bit_index++) begin
+        int bank = (field + bit_index) % PORTS;
+        data_cases[bank].push_back(injection(1, bank, field, bit_index));
+      end
+    end
+    for (int bank = 0; bank < PORTS; bank++) begin
+      for (int bit_index = 0; bit_index < CODEWORD_BITS; bit_index++) begin
+        data_cases[bank].push_back(injection(1, bank, (5 * bank + 2) % FIELDS, bit_index));
+      end
+    end
+    for (int field = 0; field < FIELDS; field++) begin
+      int bit_a = (3 * field) % CODEWORD_BITS;
+      int bit_b = (bit_a + 1 + (5 * field) % 20) % CODEWORD_BITS;
+      data_cases[field % PORTS].push_back(injection(1, field % PORTS, field, bit_a, bit_b, 1));
+    end
+
+    // Control bits 48 to 62, the parity bit and stage tags of written and unwritten fields
+    for (int bank = 0; bank < PORTS; bank++) begin
+      for (int bit_index = 48; bit_index <= 62; bit_index++) begin
+        tag_cases[bank].push_back(injection(2, bank, 0, bit_index));
+      end
+      tag_cases[bank].push_back(injection(2, bank, 0, 63));
+      tag_cases[bank].push_back(injection(2, bank, 0, 3 * (8 + 2 * bank) + bank % 3));
+      tag_cases[bank].push_back(injection(2, bank, 0, 3 * (2 * bank + 1) + 2));
+    end
+
+    while (data_cases[0].size() + data_cases[1].size() + data_cases[2].size() + data_cases[3].size() +
+           tag_cases[0].size() + tag_cases[1].size() + tag_cases[2].size() + tag_cases[3].size() > 0) begin
+      injection_t cases [$];
+      int tag_bank = batch % PORTS;
+      bit tag_first = (batch / PORTS) % 2 == 0;
+      for (int n = 1; n < PORTS; n++) begin
+        int bank = (tag_bank + n) % PORTS;
+        if (data_cases[bank].size() > 0) begin
+          cases.push_back(data_cases[bank].pop_front());
+        end
+      end
+      if (tag_cases[tag_bank].size() > 0) begin
+        if (tag_first) begin
+          cases.push_front(tag_cases[tag_bank].pop_front());
+        end
+        else begin
+          cases.push_back(tag_cases[tag_bank].pop_front());
+        end
+      end
+      else if (data_cases[tag_bank].size() > 0) begin
+        cases.push_back(data_cases[tag_bank].pop_front());
+      end
+
+      foreach (cases[i]) begin
+        if (cases[i].target == 1 && cases[i].double_flip) begin
+          data_double++;
+        end
+        else if (cases[i].target == 1) begin
+          data_single++;
+        end
+        else if (tag_effect_of(cases[i]) == TAG_CORRECTED) begin
+          tag_control++;
+        end
+        else begin
+          tag_parity++;
+        end
+      end
+      injection_batch(cases, 4 * batch);
+      batch++;
+    end
+
+    expect_counter(REG_DATA_CORRECTED, base_data_corrected + data_single);
+    expect_counter(REG_DATA_UNCORRECTABLE, base_data_uncorrectable + data_double);
+    expect_counter(REG_TAG_CORRECTED, base_tag_corrected + tag_control);
+    expect_counter(REG_TAG_PARITY, base_tag_parity + tag_parity);
+  endtask
+
+  // Two corrected links in every domain: one flip of bit d % 14 and one of a link data bit, so that
+  // each domain's replay must move its own head
+  task automatic link_sweep();
+    rob_record lists [DOMAINS][$];
+    int slot;
+    int base_link_corrected = model.counter[REG_LINK_CORRECTED];
+
+    for (int domain = 0; domain < DOMAINS; domain++) begin
+      get_slot(slot);
+      lists[domain].push_back(data_record(slot, domain, 1 + domain % 3));
+    end
+    wait_record(lists[DOMAINS - 1][0]);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int domain = 0; domain < DOMAINS; domain++) begin
+        int bit_index = (pass == 0) ? domain % 14 : (5 * domain + 3) % 9;
+        rob_record r;
+        arm_now(3 | (bit_index << 8));
+        get_slot(slot);
+        r = data_record(slot, domain, 1 + (domain + pass) % 3);
+        r.link_flips = 1;
+        wait_record(r);
+        tick(3);
+        lists[domain].push_back(r);
+      end
+    end
+
+    // Tails first, so that every pop finds its successor complete
+    for (int domain = 0; domain < DOMAINS; domain++) begin
+      for (int i = lists[domain].size() - 1; i >= 0; i--) begin
+        for (int n = 0; n < lists[domain][i].expected; n++) begin
+          void'(engine_write(lists[domain][i], (domain + i + n) % PORTS, $urandom_range(3), random_mask()));
+        end
+      end
+    end
+    drain();
+    expect_counter(REG_LINK_CORRECTED, base_link_corrected + 2 * DOMAINS);
+  endtask
+
   // inject: R4, every decoder and every error counter
   task automatic test_inject();
     int slot;
@@ -1238,6 +1525,7 @@ module rob_tb;
     expect_counter(REG_TAG_PARITY, 2);
     expect_counter(REG_TAG_UNCORRECTABLE, 0);
     read_all_counters();
+    injection_sweep();
 
     // Links. Slot 7 is released first, then a lone domain holds slots 4 and 5 with one bit flipped
     // in link[4], so that the raw link names slot 7. Slot 7 must not be sent or offered twice.
@@ -1283,6 +1571,7 @@ module rob_tb;
       drain();
     end
     expect_counter(REG_LINK_CORRECTED, 3);
+    link_sweep();
 
     // Clearing counters
     quiet_write(REG_DATA_CORRECTED, 32'hFFFF_FFFF);
@@ -1295,6 +1584,17 @@ module rob_tb;
     // is left open, so stray headers are let through until the reset below.
     tag_injection_case(2, 49, 57, 1, TAG_UNCORRECTABLE, 50);
     expect_counter(REG_TAG_UNCORRECTABLE, 1);
+
+    // Double flips in the other banks. The word stays uncorrectable, so every later write to the slot
+    // is counted and dropped as well.
+    begin
+      injection_t doubles [$];
+      doubles.push_back(injection(2, 0, 0, 48, 62, 1));
+      doubles.push_back(injection(2, 1, 0, 53, 58, 1));
+      doubles.push_back(injection(2, 3, 0, 55, 56, 1));
+      injection_batch(doubles, 53);
+      expect_counter(REG_TAG_UNCORRECTABLE, 1 + 2 + 1 + 2);
+    end
     expect_counter(REG_DROPPED, 4);
     get_slot(slot);
     first = data_record(slot, 51, 1);
@@ -1482,6 +1782,144 @@ module rob_tb;
     expect_counter(REG_DROPPED, 0);
   endtask
 
+  // A short rst_n pulse with the ports still busy. A token is held on the fall, so its loss shows when
+  // the reset has acted. Until then one record (a configuration read, or a data record for slot 0 of
+  // domain 9) is presented from record_offset cycles after the fall, so that one of its transfers
+  // meets the edge where the reset acts, and it must be cancelled with the rest. Every port makes an
+  // access in the first cycle after the reset, and slots 0 and 1 then carry packets of domains 10
+  // and 9, which a surviving record would break.
+  task automatic reset_pulse(int low_cycles, int record_offset, bit record_is_config);
+    int start;
+    rob_record late = new;
+    rob_record answer = new;
+    rob_record first;
+    rob_record second;
+
+    tok_ready_percent = 0;
+    start = cycle;
+    while (tok_valid !== 1'b1 || tok_ready !== 1'b0) begin
+      tick(1);
+      if (cycle - start > 100) begin
+        model.fail("no token to hold ahead of a reset pulse");
+        break;
+      end
+    end
+
+    late.slot = record_is_config ? REG_CONTROL : 0;
+    late.domain = record_is_config ? OP_READ : 9;
+    late.expected = record_is_config ? 0 : 1;
+    late.handle = new_handle();
+    for (int p = 0; p < PORTS; p++) begin
+      rob_write w = new;
+      w.port = p;
+      w.slot = 508 + p;
+      w.stage = p;
+      w.mask = 16'hFFFF;
+      w.data = random_data();
+      after_reset_writes.push_back(w);
+    end
+    answer.slot = REG_TAG_UNCORRECTABLE;
+    answer.domain = OP_READ;
+    answer.check = CHECK_VALUE;
+    after_reset_records.push_back(answer);
+
+    reset_hold = 1;
+    reset_acted = 0;
+    rst_n = 0;
+    for (int t = 0; !reset_acted || !rst_n; t++) begin
+      if (t == record_offset && !reset_acted) begin
+        disp_current = late;
+      end
+      if (t == low_cycles) begin
+        rst_n = 1;
+      end
+      tick(1);
+      if (t > 40) begin
+        model.fail("reset pulse never acted");
+        rst_n = 1;
+        break;
+      end
+    end
+    reset_hold = 0;
+    tok_ready_percent = 100;
+    egr_ready_percent = 100;
+    wait_until_up();
+    wait_ports_idle(100);
+
+    take_slot(0);
+    take_slot(1);
+    first = data_record(0, 10, 1);
+    second = data_record(1, 9, 1);
+    void'(engine_write(first, 0, 1, 16'hFFFF));
+    void'(engine_write(second, 1, 2, 16'hFFFF));
+    drain();
+    read_all_counters();
+  endtask
+
+  // Traffic for a short reset: per port, writes to a slot whose tag word is uncorrectable, writes to a
+  // slot that is not live, or packets in its own bank, so that every bank has an event in every cycle
+  // and no port waits for another. Configuration reads go on beside them.
+  task automatic short_reset_round(int round);
+    rob_record poisoned [PORTS];
+    rob_record packets [PORTS][$];
+    int dead [PORTS];
+    int kind [PORTS];
+    int slot;
+
+    model.exact_reads = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      kind[p] = (round + p) % 3;
+      case (kind[p])
+        0: begin
+          get_slot_in_bank(p, slot);
+          poisoned[p] = data_record(slot, 56 + p, 3);
+        end
+        1: begin
+          get_slot_in_bank(p, dead[p]);
+        end
+        default: begin
+          for (int n = 0; n < 16; n++) begin
+            get_slot_in_bank(p, slot);
+            packets[p].push_back(data_record(slot, 40 + 2 * p + n % 2, 1 + n % 3));
+          end
+        end
+      endcase
+    end
+    wait_ports_idle(300);
+
+    for (int p = 0; p < PORTS; p++) begin
+      if (kind[p] == 0) begin
+        arm_now(2 | (p << 2) | ((48 + p + round % 5) << 8) | ((58 + p) << 14) | (1 << 20));
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (kind[p] == 0) begin
+        void'(engine_write(poisoned[p], p, 0, 16'hFFFF));
+      end
+    end
+    wait_ports_idle(100);
+    tick(6);
+
+    for (int p = 0; p < PORTS; p++) begin
+      for (int n = 0; n < 48 && kind[p] != 2; n++) begin
+        rob_write w = loose_write((kind[p] == 0) ? poisoned[p].slot : dead[p], p, n % 4, random_mask());
+        if (kind[p] == 0) begin
+          w.tag_effect = TAG_UNCORRECTABLE;
+        end
+      end
+      foreach (packets[p][i]) begin
+        for (int n = 0; n < packets[p][i].expected; n++) begin
+          void'(engine_write(packets[p][i], p, $urandom_range(3), random_mask()));
+        end
+      end
+    end
+    void'(config_packet(REG_DROPPED, OP_READ, 0));
+    void'(config_packet(REG_CONTROL, OP_READ, 0));
+    tick(8 + (7 * round) % 23);
+    reset_pulse((round % 2 == 0) ? 1 : 1 + (round / 2) % 6, round % 7, round % 3 != 2);
+    model.exact_reads = 1;
+  endtask
+
   // reset: R2, stale links and leftover writes
   task automatic test_reset();
     int slot;
@@ -1631,6 +2069,80 @@ module rob_tb;
     end
     drain();
     read_all_counters();
+
+    // Short pulses at many offsets into busy traffic
+    for (int round = 0; round < 28; round++) begin
+      short_reset_round(round);
+    end
+  endtask
+
+  // Tokens after a reset come out as 0 to 511, in consecutive cycles with tok_ready held high. With
+  // tok_ready alternating, every token is found by a fresh search instead of following the last one.
+  task automatic token_sweep(bit alternate);
+    int start;
+    int spacing = alternate ? 2 : 1;
+    pool_target = SLOTS + 1;
+    tok_ready_percent = 100;
+    tok_alternate = alternate;
+    apply_reset();
+    start = cycle;
+    while (pool.size() < SLOTS) begin
+      tick(1);
+      if (cycle - start > 2 * SLOTS + 100) begin
+        model.fail($sformatf("token sweep stopped at %0d of %0d tokens", pool.size(), SLOTS));
+        break;
+      end
+    end
+    tok_alternate = 0;
+    pool_target = 8;
+
+    if (tokens_since_reset < SLOTS) begin
+      model.fail($sformatf("token sweep: only %0d tokens after the reset", tokens_since_reset));
+    end
+    for (int i = 0; i < SLOTS && i < tokens_since_reset; i++) begin
+      if (token_after_reset[i] != i) begin
+        model.fail($sformatf("token sweep: token %0d is slot %0d", i, token_after_reset[i]));
+      end
+      if (i > 0 && token_edge_after_reset[i] - token_edge_after_reset[i-1] != spacing) begin
+        model.fail($sformatf("token sweep: token %0d came %0d cycles after the one before, %0d expected", i,
+                             token_edge_after_reset[i] - token_edge_after_reset[i-1], spacing));
+      end
+    end
+  endtask
+
+  // Every slot completes while the head of its domain is still incomplete, and leaves in order once
+  // the head is written. Records go in ascending or descending slot order with domain slot % 64, so
+  // the heads are slots 0 to 63 or 448 to 511. Needs all 512 tokens in the pool.
+  task automatic completion_sweep(bit descending);
+    rob_record records [SLOTS];
+    pool.delete();
+    for (int k = 0; k < SLOTS; k++) begin
+      int slot = descending ? SLOTS - 1 - k : k;
+      records[slot] = data_record(slot, slot % DOMAINS, 1 + k % 3);
+    end
+
+    for (int k = DOMAINS; k < SLOTS; k++) begin
+      int slot = descending ? SLOTS - 1 - k : k;
+      for (int n = 0; n < records[slot].expected; n++) begin
+        void'(engine_write(records[slot], slot % PORTS, $urandom_range(3), random_mask()));
+      end
+    end
+    wait_ports_idle(3000);
+    tick(20);
+    if (model.releasable_headers() != 0) begin
+      model.fail("completion sweep: headers releasable before any head was written");
+    end
+
+    for (int k = 0; k < DOMAINS; k++) begin
+      int slot = descending ? SLOTS - 1 - k : k;
+      for (int n = 0; n < records[slot].expected; n++) begin
+        void'(engine_write(records[slot], (slot + n) % PORTS, $urandom_range(3), random_mask()));
+      end
+    end
+    drain();
+    if (model.live_packets() != 0) begin
+      model.fail($sformatf("completion sweep: %0d packets never left", model.live_packets()));
+    end
   endtask
 
   // ordering: pops of one link row, R9, appends and pops meeting on one domain, R11
@@ -1731,6 +2243,46 @@ module rob_tb;
       drain();
     end
 
+    // In every domain, a lone slot popped while the next record of its domain arrives, over a range of
+    // offsets around the pop. The new slots are written only at the end, so that no other pop moves
+    // the timing. Slots repeat from round to round, so the new slot is chosen to differ from the
+    // successor that the popped slot had last time. Otherwise its stale link lane would already
+    // name the new slot, and a head taken from the lane would go unnoticed.
+    begin
+      int successor [int];
+      for (int offset = 2; offset < 10; offset++) begin
+        rob_record heads [DOMAINS];
+        rob_record nexts [DOMAINS];
+        for (int domain = 0; domain < DOMAINS; domain++) begin
+          get_slot(slot);
+          heads[domain] = data_record(slot, domain, 1);
+        end
+        wait_record(heads[DOMAINS - 1]);
+        for (int domain = 0; domain < DOMAINS; domain++) begin
+          int head_slot = heads[domain].slot;
+          w = engine_write(heads[domain], domain % PORTS, 0, 16'hFFFF);
+          wait_accepted(w);
+          tick(offset);
+          get_slot(slot);
+          if (successor.exists(head_slot) && successor[head_slot] == slot) begin
+            int other;
+            get_slot(other);
+            pool.push_front(slot);
+            slot = other;
+          end
+          successor[head_slot] = slot;
+          nexts[domain] = data_record(slot, domain, 1 + domain % 2);
+          tick(10 - offset);
+        end
+        for (int domain = 0; domain < DOMAINS; domain++) begin
+          for (int n = 0; n < nexts[domain].expected; n++) begin
+            void'(engine_write(nexts[domain], (domain + 1 + n) % PORTS, n, 16'hFFFF));
+          end
+        end
+        drain();
+      end
+    end
+
     // Completion of the slot that has just become head
     for (int offset = 0; offset < 12; offset++) begin
       rob_record second;
@@ -1770,6 +2322,12 @@ module rob_tb;
       random_packet($urandom_range(63), $urandom_range(1, 3), 4'hF, 4);
     end
     drain();
+
+    // Every token in order, and every slot completing behind an incomplete head
+    token_sweep(0);
+    completion_sweep(0);
+    token_sweep(1);
+    completion_sweep(1);
   endtask
 
   // random: a seeded mix of everything, with back-pressure and an occasional reset

@@ -1,0 +1,127 @@
+# Top floorplan: partitions by the region table, keep-out, ports and taps
+
+source $::env(ROB_ROOT)/flow/scripts/setup.tcl
+source $::env(ROB_ROOT)/flow/scripts/sizes.tcl
+
+read_physical
+read_verilog $work/1_synth.v
+link_design rob
+read_constraints
+check_constraints
+
+# Outline. The core is the die, so that the partitions can sit flush with its edges, but
+# the bottom and top rows are removed: their rails would lie on the die's edge and lose
+# their vias.
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  if { [$box yMin] == 0 || [$box yMax] >= [um $die_height] } {
+    odb::dbRow_destroy $row
+  }
+}
+source $platform/openRoad/make_tracks.tcl
+set_layers
+
+# Partitions. The east bank column ends one channel short of the release partition, and its
+# x is a multiple of 0.144 um so that the banks' M3 and M5 pins stay on the top's tracks.
+# Rounding it up keeps the read-return channel within 12 um.
+set banks {}
+foreach cell [get_cells -filter "ref_name == rob_bank"] {
+  lappend banks [get_full_name $cell]
+}
+set banks [lsort -dictionary $banks]
+set release [get_full_name [get_cells -filter "ref_name == rob_release"]]
+if { $banks != {u_bank0 u_bank1 u_bank2 u_bank3} || $release != "u_release" } {
+  utl::error FLW 12 "unexpected partitions: $banks $release"
+}
+set release_x [expr { $die_width - $release_width }]
+set east_bank_x [expr { ceil(($release_x - $channel - $bank_width) / 0.144) * 0.144 }]
+set north_bank_y [expr { $die_height - $bank_height }]
+
+# Banks 2 and 3 are mirrored (MX), so that every bank's inner edge faces the channel
+place_macro -macro_name u_bank0 -orientation R0 -location [list 0 $north_bank_y] -exact
+place_macro -macro_name u_bank2 -orientation MX -location [list 0 0] -exact
+place_macro -macro_name u_bank1 -orientation R0 -location [list $east_bank_x $north_bank_y] -exact
+place_macro -macro_name u_bank3 -orientation MX -location [list $east_bank_x 0] -exact
+place_macro -macro_name u_release -orientation R0 -location [list $release_x 0] -exact
+check_macros
+
+# Keep-out for the monitor: no cells, and no routing or power on M1 to M7
+set block [ord::get_db_block]
+set keepout [list [um $keepout_x] [um $keepout_y] \
+  [um [expr { $keepout_x + $keepout_size }]] [um [expr { $keepout_y + $keepout_size }]]]
+set blockage [odb::dbBlockage_create $block {*}$keepout]
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$keepout
+}
+
+# Rows through the keep-out are split around it, so that no tap or end cap lands inside
+lassign $keepout keepout_left keepout_bottom keepout_right keepout_top
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box yMin] >= $keepout_top || [$box yMax] <= $keepout_bottom } {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set site_step [$row getSpacing]
+  set orient [$row getOrient]
+  set row_left [$box xMin]
+  set row_right [$box xMax]
+  set row_y [$box yMin]
+  odb::dbRow_destroy $row
+  set west_sites [expr { ($keepout_left - $row_left) / $site_step }]
+  set east_start [expr { $row_left + int(ceil(double($keepout_right - $row_left) / $site_step)) * $site_step }]
+  set east_sites [expr { ($row_right - $east_start) / $site_step }]
+  if { $west_sites > 0 } {
+    odb::dbRow_create $block ${name}_west $site $row_left $row_y $orient HORIZONTAL $west_sites $site_step
+  }
+  if { $east_sites > 0 } {
+    odb::dbRow_create $block ${name}_east $site $east_start $row_y $orient HORIZONTAL $east_sites $site_step
+  }
+}
+
+# East ports at the release partition's pins, in the same order and at the same offsets
+set east_pins [concat \
+  [ordered_ports egr_data*] [ordered_ports egr_handle*] [ordered_ports egr_err*] \
+  [ordered_ports {egr_resp egr_valid egr_ready}] \
+  [ordered_ports tok_*] [ordered_ports disp_*]]
+set release_master [[ord::get_db] findMaster rob_release]
+foreach port $east_pins {
+  set shape [lindex [[lindex [[$release_master findMTerm $port] getMPins] 0] getGeometry] 0]
+  set y [expr { ([$shape yMin] + [$shape yMax]) / 2.0 / [ord::microns_to_dbu 1.0] }]
+  place_pin -pin_name $port -layer M4 -location [list $die_width $y] \
+    -force_to_die_boundary
+}
+
+# Engine ports 0 and 1 on M6 on the west edge around mid-height, two tracks apart and clear
+# of the M6 straps. They lie over the west banks, which place_pins counts as blocked, so
+# they are placed one by one.
+set west_pins [concat [ordered_ports eng0_*] [ordered_ports eng1_*]]
+set west_pitch 0.128
+set west_span [expr { [llength $west_pins] * $west_pitch / (1 - 0.672 / $strap_pitch) }]
+set west_start [expr { 0.016 + $west_pitch * round(($die_height - $west_span) / 2 / $west_pitch) }]
+place_pins_in_order $west_pins left M6 $west_start $west_pitch [strap_intervals M6 0 $die_height]
+
+# Engine ports 2 and 3 on the south edge under the crossbar region, with clock, reset and
+# scan at its west end. The region is only about 45 um wide, because the release partition
+# came out near twice its planned width, so the ports take all of it rather than only the
+# part east of the keep-out.
+set crossbar_west [expr { $bank_width + 1 }]
+set crossbar_east [expr { $east_bank_x - 1 }]
+set_io_pin_constraint -pin_names [get_ports {core_clk rst_n scan_*}] \
+  -region bottom:$crossbar_west-[expr { $crossbar_west + 4 }]
+set_io_pin_constraint -pin_names [get_ports {eng2_* eng3_*}] \
+  -region bottom:[expr { $crossbar_west + 4 }]-$crossbar_east
+
+suppress_message PPL 70
+place_pins -hor_layers M6 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks \
+  {*}[strap_exclusions bottom M5 0 $die_width]
+
+# Taps and end caps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 1.0 -halo_width_y 1.0
+
+write_db $work/2_floorplan.odb

@@ -1,0 +1,97 @@
+# Bank partition floorplan: outline, SRAM rows, pins and taps
+
+source $::env(ROB_ROOT)/flow/scripts/setup.tcl
+source $::env(ROB_ROOT)/flow/scripts/sizes.tcl
+
+read_physical
+read_verilog $work/1_synth.v
+link_design rob_bank
+read_constraints
+check_constraints
+
+# Outline
+set core_left $core_margin
+set core_bottom $core_margin
+set core_right [expr { $bank_width - $core_margin }]
+set core_top [expr { $bank_height - $core_margin }]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $bank_width $bank_height] \
+  -core_area [list $core_left $core_bottom $core_right $core_top]
+source $platform/openRoad/make_tracks.tcl
+set_layers
+
+# SRAMs: the tag word's macro is the only one whose path names the tag
+set srams [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"]
+set tag_sram ""
+set data_srams {}
+foreach sram $srams {
+  set name [get_full_name $sram]
+  if { [string match -nocase *tag* $name] } {
+    set tag_sram $name
+  } else {
+    lappend data_srams $name
+  }
+}
+
+# place_macro reads the name as a pattern, so the brackets of generate blocks are escaped
+set tag_sram [string map {[ \\[ ] \\]} $tag_sram]
+set data_srams [lsort -dictionary [string map {[ \\[ ] \\]} $data_srams]]
+if { $tag_sram == "" || [llength $data_srams] != 6 } {
+  utl::error FLW 10 "expected one tag SRAM and six data SRAMs, found tag '$tag_sram' and [llength $data_srams] data"
+}
+puts "tag SRAM $tag_sram"
+
+# Each pair faces across a pin channel: the west macro is mirrored (MY) so that its
+# pins, on the west edge in R0, face east.
+set sram_width 8.36
+set sram_height 33.6
+
+# Pin channels are wider than the 10 um that the pins need, so that after the 1 um halos
+# they keep rows of 14 um, with end caps as taps, for the SRAM inputs' hold buffers
+set pin_channel 16.0
+
+# place_macro puts the SRAM's M4 pins on the 48 nm track grid, so start the rows on it
+set track 0.048
+set north_y [expr { floor(($core_top - $sram_height) / $track) * $track }]
+set south_y [expr { ceil($core_bottom / $track) * $track }]
+
+# Outer (north) row: two facing pairs, flush with the core's sides
+place_macro -macro_name [lindex $data_srams 0] -orientation MY \
+  -location [list $core_left $north_y]
+place_macro -macro_name [lindex $data_srams 1] -orientation R0 \
+  -location [list [expr { $core_left + $sram_width + $pin_channel }] $north_y]
+place_macro -macro_name [lindex $data_srams 2] -orientation MY \
+  -location [list [expr { $core_right - 2 * $sram_width - $pin_channel }] $north_y]
+place_macro -macro_name [lindex $data_srams 3] -orientation R0 \
+  -location [list [expr { $core_right - $sram_width }] $north_y]
+
+# Inner (south) row: the tag SRAM in the middle faces the west data SRAM. The east one
+# faces the tag SRAM's back across the read group's channel.
+set tag_x [expr { ($core_left + $core_right - $sram_width) / 2 }]
+place_macro -macro_name [lindex $data_srams 4] -orientation MY \
+  -location [list $core_left $south_y]
+place_macro -macro_name $tag_sram -orientation R0 \
+  -location [list $tag_x $south_y]
+place_macro -macro_name [lindex $data_srams 5] -orientation R0 \
+  -location [list [expr { $core_right - $sram_width }] $south_y]
+
+check_macros
+
+# Pins on the inner (south) edge: the write group west of the tag SRAM, the read group
+# east of it, and clock, reset and scan just west of the tag SRAM
+set tag_left $tag_x
+set tag_right [expr { $tag_x + $sram_width }]
+set_io_pin_constraint -pin_names [get_ports {wr_* init_* inj_*}] \
+  -region bottom:[expr { $core_left + $sram_width + 1 }]-[expr { $tag_left - 4 }]
+set_io_pin_constraint -pin_names [get_ports {core_clk rst_n scan_*}] \
+  -region bottom:[expr { $tag_left - 4 }]-[expr { $tag_left - 1 }]
+set_io_pin_constraint -pin_names [get_ports {rd_* evt_*}] \
+  -region bottom:[expr { $tag_right + 1 }]-[expr { $core_right - $sram_width - 1 }]
+place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks \
+  {*}[strap_exclusions bottom M5 $core_left $core_right]
+
+# Taps and end caps, with the rows beside the SRAMs cut back by the halo
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 1.0 -halo_width_y 1.0
+
+write_db $work/2_floorplan.odb

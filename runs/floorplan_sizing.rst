@@ -1,0 +1,58 @@
+Floorplan sizes from the measured areas
+=======================================
+
+The first cut of the floorplan (banks 86 x 94 um, release 38 x 200 um, die 300 x 200 um)
+rested on the plan's estimates of 8,100 um2 per bank and 7,600 um2 for the release
+partition. We placed each partition with scan flip-flops and repair, read
+``report_design_area``, and resized so that the placed utilization lands on its target.
+Utilization here is standard cells, taps and macros over the core, and the core is the
+die less 1.08 um on every side.
+
+Measured on the RTL of this run:
+
+=================== =========== ============= ============== ==============
+Level               Synthesized Cells placed  Design area    Utilization
+                    cells       (no taps)     placed (um2)
+=================== =========== ============= ============== ==============
+rob_bank            9,367       10,415        3,849          53.0% (53)
+rob_release         41,219      42,601        6,527          50.7% (50, <51)
+rob                 10,921      12,779        2,181 [1]_     not fixed
+=================== =========== ============= ============== ==============
+
+.. [1] Standard cells only. The partitions count as macros at the top.
+
+The bank's placed area (3,849 um2, of which 1,926 um2 are the seven SRAMs) needs a core of
+3,849 / 0.53 = 7,262 um2. With the bank 8 um taller than wide, the core is
+(a - 2.16)(a + 5.84) = 7,262 um2, which gives a = 83.4 um. Snapped to four sites and whole
+rows the bank is 83.376 x 91.530 um.
+
+The die follows from the bank. H = max(2h + 12, 2a + 28) = max(195.06, 194.75) um, rounded
+down to whole rows so that the channel between the bank rows stays within 12 um, gives
+H = 194.94 um, and W = 1.5 H = 292.464 um. The keep-out then spans x = 85.49 to 109.49 um,
+2.1 um clear of the west bank column.
+
+The release partition, as first measured, needed 6,416 / 0.50 = 12,832 um2 of core. Over
+the core height of 192.78 um that is 66.6 um of core, so the strip is 68.904 um wide. Its
+revised RTL fills the same strip to 50.7%, still under 51%, so the strip was kept.
+Revision B takes 5.74 um off its east side and leaves 61.0 um of core, which puts the
+revised cells at 55.5%.
+
+The east bank column ends one channel (11.88 um after snapping) short of the release
+partition, at x = 211.68 um, so the crossbar region runs from 83.4 to 128.3 um and is
+45 um wide instead of the planned 78 um.
+
+===================== ================ ================
+Size                  First cut (um)   This run (um)
+===================== ================ ================
+Bank                  86 x 94          83.376 x 91.530
+Release partition     38 x 200         68.904 x 194.940
+Die                   300 x 200        292.464 x 194.940
+Crossbar region       78               44.9
+===================== ================ ================
+
+The release partition came out at about twice the plan's 22,000 cells, and this is what
+squeezes the crossbar region. Ports 2 and 3 (570 pins) do not fit on the 19 um of south
+edge east of the keep-out at two tracks apart (about 390 places on M3 and M5), so they use
+the whole south edge of the crossbar region, and clock, reset and scan take its west end.
+The sizes must be derived again once the RTL is frozen, because every change of a
+partition's area moves them.

@@ -17,8 +17,15 @@ if {$mode eq "shift"} {
     set period 909
 }
 create_clock -name $clock -period $period [get_ports core_clk]
-set_clock_uncertainty -setup 27 [get_clocks $clock]
-set_clock_uncertainty -hold 8 [get_clocks $clock]
+
+# The flow times the shift paths as well, with scan_clk on the same port. The chip's clock controller never runs the
+# two together, so no path between them is timed.
+if {$mode eq "flow"} {
+    create_clock -name scan_clk -period 10000 -add [get_ports core_clk]
+    set_clock_groups -physically_exclusive -group [get_clocks core_clk] -group [get_clocks scan_clk]
+}
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
 
 # On-chip variation
 set_timing_derate -early 0.95
@@ -77,8 +84,17 @@ if {$mode eq "shift"} {
     set_output_delay {*}$outside -min 0 $egress_outputs
 
     # Scan ports at 40% of the clock
-    set_input_delay {*}$outside -max $scan_external [get_ports {scan_en scan_in}]
-    set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in}]
+    set_input_delay {*}$outside -max $scan_external [get_ports scan_in]
+    set_input_delay {*}$outside -min 0 [get_ports scan_in]
+    if {$mode eq "flow"} {
+        # scan_en changes only while shifting, and func holds it constant
+        set shift_outside [at_mean_arrival scan_clk]
+        set_input_delay {*}$shift_outside -max 4000 [get_ports scan_en]
+        set_input_delay {*}$shift_outside -min 0 [get_ports scan_en]
+    } else {
+        set_input_delay {*}$outside -max $scan_external [get_ports scan_en]
+        set_input_delay {*}$outside -min 0 [get_ports scan_en]
+    }
     set_output_delay {*}$outside -max $scan_external [get_ports scan_out]
     set_output_delay {*}$outside -min 0 [get_ports scan_out]
 }

@@ -17,8 +17,15 @@ if {$mode eq "shift"} {
     set period 909
 }
 create_clock -name $clock -period $period [get_ports core_clk]
-set_clock_uncertainty -setup 27 [get_clocks $clock]
-set_clock_uncertainty -hold 8 [get_clocks $clock]
+
+# The flow times the shift paths as well, with scan_clk on the same port. The chip's clock controller never runs the
+# two together, so no path between them is timed.
+if {$mode eq "flow"} {
+    create_clock -name scan_clk -period 10000 -add [get_ports core_clk]
+    set_clock_groups -physically_exclusive -group [get_clocks core_clk] -group [get_clocks scan_clk]
+}
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
 
 # On-chip variation
 set_timing_derate -early 0.95
@@ -46,16 +53,26 @@ set outside [at_mean_arrival $clock]
 # Every partition port is registered inside with at most one buffer, so a path between partitions is register, top
 # wiring, register. With 600 ps outside each port a partition keeps 909 - 27 - 600 = 282 ps for its end of the path
 # (clock-to-output and a buffer take about 120 ps at SS, a buffer and setup about 60), and the top wiring keeps at least
-# 288 ps after 30 ps of skew between partitions. The dispatch, token and egress pins face the top's ports across a short
-# wire, which keeps at least 150 ps under the top's own port budgets. Inputs assume 30 ps at least from the driving
-# register and wiring at FF, and the top times the real hold with the partition views.
+# 288 ps after 30 ps of skew between partitions. Inputs assume 30 ps at least from the driving register and wiring at
+# FF, and the top times the real hold with the partition views.
 set external 600
 set external_min 30
 set scan_external [expr {0.4 * $period}]
 
+# The dispatch, token and egress pins face the top's own ports across a few microns of wire, and a valid/ready output
+# stage must use its ready before a register. These pins therefore take the top's port budgets plus 30 ps of top wire.
+set dispatch_external 480
+set token_external 480
+set egress_ready_external 430
+set egress_external 390
+
 # While shifting every port gets 40% of the scan clock. The 30 ps minimum stays, because the flow repairs hold against it.
 if {$mode eq "shift"} {
     set external $scan_external
+    set dispatch_external $scan_external
+    set token_external $scan_external
+    set egress_ready_external $scan_external
+    set egress_external $scan_external
 }
 
 # Reset from the top pipeline
@@ -64,22 +81,22 @@ set_input_delay {*}$outside -min $external_min [get_ports rst_n]
 
 # Dispatch
 set dispatch_inputs [get_ports {disp_valid disp_slot disp_domain disp_expected disp_handle}]
-set_input_delay {*}$outside -max $external $dispatch_inputs
+set_input_delay {*}$outside -max $dispatch_external $dispatch_inputs
 set_input_delay {*}$outside -min $external_min $dispatch_inputs
-set_output_delay {*}$outside -max $external [get_ports disp_ready]
+set_output_delay {*}$outside -max $dispatch_external [get_ports disp_ready]
 set_output_delay {*}$outside -min 0 [get_ports disp_ready]
 
 # Slot tokens
-set_input_delay {*}$outside -max $external [get_ports tok_ready]
+set_input_delay {*}$outside -max $token_external [get_ports tok_ready]
 set_input_delay {*}$outside -min $external_min [get_ports tok_ready]
-set_output_delay {*}$outside -max $external [get_ports {tok_valid tok_slot}]
+set_output_delay {*}$outside -max $token_external [get_ports {tok_valid tok_slot}]
 set_output_delay {*}$outside -min 0 [get_ports {tok_valid tok_slot}]
 
 # Egress
-set_input_delay {*}$outside -max $external [get_ports egr_ready]
+set_input_delay {*}$outside -max $egress_ready_external [get_ports egr_ready]
 set_input_delay {*}$outside -min $external_min [get_ports egr_ready]
 set egress_outputs [get_ports {egr_valid egr_data egr_handle egr_err egr_resp}]
-set_output_delay {*}$outside -max $external $egress_outputs
+set_output_delay {*}$outside -max $egress_external $egress_outputs
 set_output_delay {*}$outside -min 0 $egress_outputs
 
 # Bank merge events
@@ -98,7 +115,16 @@ set_input_delay {*}$outside -max $external [get_ports rd_data]
 set_input_delay {*}$outside -min $external_min [get_ports rd_data]
 
 # Scan ports at 40% of the clock
-set_input_delay {*}$outside -max $scan_external [get_ports {scan_en scan_in}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in}]
+set_input_delay {*}$outside -max $scan_external [get_ports scan_in]
+set_input_delay {*}$outside -min 0 [get_ports scan_in]
+if {$mode eq "flow"} {
+    # scan_en changes only while shifting, and func holds it constant
+    set shift_outside [at_mean_arrival scan_clk]
+    set_input_delay {*}$shift_outside -max 4000 [get_ports scan_en]
+    set_input_delay {*}$shift_outside -min 0 [get_ports scan_en]
+} else {
+    set_input_delay {*}$outside -max $scan_external [get_ports scan_en]
+    set_input_delay {*}$outside -min 0 [get_ports scan_en]
+}
 set_output_delay {*}$outside -max $scan_external [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]

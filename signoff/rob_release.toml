@@ -19,12 +19,35 @@ sdc = ["constraints/rob_release.sdc"]
 name = "shift"
 sdc = ["constraints/rob_release.sdc"]
 
-# Partition port budgets: every port is registered inside, so a boundary path is register, top wire, register
+# Partition port budgets: every bank-facing port is registered inside, so a boundary path is register, top wire,
+# register. The dispatch, token and egress pins take the top's budgets plus 30 ps of top wire.
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "shift"]
 input_pct = [0, 40]
 output_pct = [0, 40]
+
+[[timing.port]]
+name = "egr_ready"
+modes = ["func"]
+input_ns = [0.03, 0.43]
+
+[[timing.port]]
+name = "egr_*"
+modes = ["func"]
+output_ns = [0.0, 0.39]
+
+[[timing.port]]
+name = "tok_*"
+modes = ["func"]
+input_ns = [0.03, 0.48]
+output_ns = [0.0, 0.48]
+
+[[timing.port]]
+name = "disp_*"
+modes = ["func"]
+input_ns = [0.03, 0.48]
+output_ns = [0.0, 0.48]
 
 [[timing.port]]
 name = "*"

@@ -1,4 +1,4 @@
-# Views of a placed partition for the top: abstract LEF and a slow-corner timing model
+# Views of a placed partition for the top: abstract LEF and a slow-corner timing model in mode func
 
 source $::env(ROB_ROOT)/flow/scripts/setup.tcl
 
@@ -18,6 +18,9 @@ foreach line [split $text "\n"] {
 }
 close $channel
 set ::env(ROB_SDC) $work/abstract.sdc
+
+# The model is the partition in mode func, where scan_en is held low
+set ::env(SIGNOFF_MODE) func
 read_constraints
 estimate_parasitics -placement
 

@@ -76,12 +76,13 @@ proc read_constraints { } {
   set_wire_rc -clock -layer M5
 }
 
-# Fail on any register input or output that no clock or delay constrains
+# Fail on any register input or output that no clock or delay constrains. The flow's view
+# puts core_clk and scan_clk on every register, so several clocks on a pin are expected.
 proc check_constraints { } {
   utl::teeStringBegin
-  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+  check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
   set report [utl::teeStringEnd]
-  if { [regexp -nocase {unconstrained|no clock|combinational loop|multiple clocks} $report] } {
+  if { [regexp -nocase {unconstrained|no clock|combinational loop} $report] } {
     utl::error FLW 2 "check_setup found problems:\n$report"
   }
 }

@@ -184,7 +184,8 @@ their parity. A single flip in 48 to 62 is corrected by the next write to that s
 double flip there is counted in TAG_UNCORRECTABLE, and a flip in 0 to 47 or 63 is counted in TAG_PARITY. A write whose
 tag word is uncorrectable is counted and dropped, and its slot stays live. Link lanes are (14,9) codewords, bits 0 to 8
 being the link. A single flip is corrected, counted in LINK_CORRECTED, and the list order is kept. A double flip is
-counted in LINK_UNCORRECTABLE and the list may break, which is the outcome of any uncorrectable error.
+counted in LINK_UNCORRECTABLE and the list may break, which is the outcome of any uncorrectable error. Until the
+next reset the domain may then stall or send the stale header of another slot, and a slot may be freed twice.
 
 Where requests meet
 -------------------

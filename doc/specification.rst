@@ -186,8 +186,13 @@ P1      8     The link lane returns. The head moves to the successor and ``head_
 
 A lone domain can be picked every other cycle, which gives one header per two cycles. With two or more ready domains
 the arbiter alternates between them and sends one header per cycle. P1 is the partition's critical path (link SRAM
-access, the buffer forward and a 512-to-1 lookup of the complete bits), estimated at about 0.73 ns with SLVT on the
-lookup. The complete register is placed beside the link SRAM for this reason.
+access, the buffer forward and a 512-to-1 lookup of the complete bits). To keep it short, P1 writes only a small
+lookup register with the popped domain, its new head and that head's complete bit. The head and ``head_complete``
+registers of the 64 domains take the result one edge later, and the arbiter reads the lookup register directly in
+between, so the domain can still be picked at the next edge but one. The lookup itself is an AND-OR over one-hot octal
+digits of the link. Whether the popped slot is the tail is decided in P0 and registered with the pop, so P1 needs no
+tail compare. The round-robin mask is loaded on the issue edge from the group choice and the choice inside the granted
+group, which the arbiter forms in parallel.
 
 Four cases meet inside the loop, and their results are given in the outcome table of Manganite-ROB interface. They are
 handled by these bypasses and by no others.
@@ -229,7 +234,8 @@ syndrome, the error-free rate is unchanged. A corrected link costs the domain on
 A link is checked, counted and replayed only when the popped slot had a successor (S3). A tail's link lane has not been
 written during the slot's current life. After power-up its syndrome is random, and checking it would count false errors
 and replay a pop on a domain that has just emptied. A single-bit link error is corrected and counted, and the order is
-kept. A double error is counted, and the list may break, as with any uncorrectable error.
+kept. A double error is counted, and the list may break, as with any uncorrectable error. Until the next reset the
+domain may then stall or send the stale header of another slot, and a slot may be freed twice.
 
 Egress
 ~~~~~~

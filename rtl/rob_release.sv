@@ -139,6 +139,7 @@ module rob_release
   rob_release_dispatch u_dispatch (
     .clk              (core_clk),
     .reset_n          (reset_n_q),
+    .reset_n_early    (rst_n),
     .disp_valid       (disp_valid),
     .disp_slot        (disp_slot),
     .disp_domain      (disp_domain),
@@ -207,6 +208,7 @@ module rob_release
   rob_release_egress u_egress (
     .clk                  (core_clk),
     .reset_n              (reset_n_q),
+    .reset_n_early        (rst_n),
     .scan_en              (scan_en),
     .issue_valid          (issue_valid),
     .issue_slot           (issue_slot),
@@ -232,14 +234,15 @@ module rob_release
   logic [9:0] free_count;
 
   rob_release_tokens u_tokens (
-    .clk        (core_clk),
-    .reset_n    (reset_n_q),
-    .free_valid (free_valid),
-    .free_slot  (free_slot),
-    .tok_valid  (tok_valid),
-    .tok_slot   (tok_slot),
-    .tok_ready  (tok_ready),
-    .free_count (free_count)
+    .clk           (core_clk),
+    .reset_n       (reset_n_q),
+    .reset_n_early (rst_n),
+    .free_valid    (free_valid),
+    .free_slot     (free_slot),
+    .tok_valid     (tok_valid),
+    .tok_slot      (tok_slot),
+    .tok_ready     (tok_ready),
+    .free_count    (free_count)
   );
 
   // Configuration

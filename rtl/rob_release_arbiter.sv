@@ -1,18 +1,26 @@
 // Round-robin pick of one ready domain per cycle
 //
-// The requests are split into groups of eight. Each group picks its lowest request and the
-// lowest group with a request wins, which keeps the priority chains eight bits long. Requests
-// above the last grant are served before the others, so every domain is served within one
-// round.
+// The requests are split into groups of eight. Each group picks its lowest request above the
+// mask, or else its lowest request, while the groups race for the same choice among
+// themselves, so the grant and the granted payload come out of two short trees in parallel.
+// The mask is the thermometer above the last grant. It is built from the group choice and the
+// choice inside the granted group, which come out of the two trees in parallel, so it loads on
+// the issue edge itself. One requester may have its payload replaced by a register outside the
+// array.
 module rob_release_arbiter #(
-  parameter int WIDTH = 64
+  parameter int WIDTH = 64,
+  parameter int PAYLOAD_BITS = 1
 ) (
-  input  logic             clk,
-  input  logic             reset_n,
-  input  logic [WIDTH-1:0] request,
-  input  logic             advance,
-  output logic [WIDTH-1:0] grant,
-  output logic             grant_any
+  input  logic                                clk,
+  input  logic                                reset_n,
+  input  logic [WIDTH-1:0]                    request,
+  input  logic                                advance,
+  input  logic [WIDTH-1:0][PAYLOAD_BITS-1:0]  payload,
+  input  logic [WIDTH-1:0]                    override,
+  input  logic [PAYLOAD_BITS-1:0]             override_payload,
+  output logic [WIDTH-1:0]                    grant,
+  output logic                                grant_any,
+  output logic [PAYLOAD_BITS-1:0]             selected
 );
 
   localparam int GROUP_SIZE = 8;
@@ -27,35 +35,65 @@ module rob_release_arbiter #(
     return value & ~(above << 1);
   endfunction
 
-  function automatic logic [WIDTH-1:0] lowest(input logic [WIDTH-1:0] value);
-    logic [GROUPS-1:0]     group_any;
-    logic [GROUPS-1:0]     group_first;
-    logic [WIDTH-1:0]      result;
-    for (int g = 0; g < GROUPS; g++) begin
-      group_any[g] = |value[GROUP_SIZE*g +: GROUP_SIZE];
+  function automatic logic [GROUP_SIZE-1:0] above_of_eight(input logic [GROUP_SIZE-1:0] onehot);
+    logic [GROUP_SIZE-1:0] above;
+    above = onehot << 1;
+    for (int shift = 1; shift < GROUP_SIZE; shift *= 2) begin
+      above |= above << shift;
     end
-    group_first = lowest_of_eight(group_any);
-    for (int g = 0; g < GROUPS; g++) begin
-      result[GROUP_SIZE*g +: GROUP_SIZE] = lowest_of_eight(value[GROUP_SIZE*g +: GROUP_SIZE])
-                                         & {GROUP_SIZE{group_first[g]}};
-    end
-    return result;
+    return above;
   endfunction
 
-  // Requests above the last grant go first
   logic [WIDTH-1:0] mask_q;
   logic [WIDTH-1:0] masked;
-  logic [WIDTH-1:0] above_grant;
 
   assign masked = request & mask_q;
-  assign grant = (|masked) ? lowest(masked) : lowest(request);
-  assign grant_any = |request;
 
-  // Thermometer above the grant, in log2(WIDTH) OR levels
+  // Choice inside each group
+  logic [GROUPS-1:0]       group_masked;
+  logic [GROUPS-1:0]       group_request;
+  logic [GROUP_SIZE-1:0]   local_grant [GROUPS];
+  logic [GROUPS-1:0]       local_override;
+  logic [PAYLOAD_BITS-1:0] group_payload [GROUPS];
+
   always_comb begin
-    above_grant = grant << 1;
-    for (int shift = 1; shift < WIDTH; shift *= 2) begin
-      above_grant |= above_grant << shift;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_masked[g] = |masked[GROUP_SIZE*g +: GROUP_SIZE];
+      group_request[g] = |request[GROUP_SIZE*g +: GROUP_SIZE];
+      local_grant[g] = group_masked[g] ? lowest_of_eight(masked[GROUP_SIZE*g +: GROUP_SIZE])
+                                       : lowest_of_eight(request[GROUP_SIZE*g +: GROUP_SIZE]);
+      local_override[g] = |(local_grant[g] & override[GROUP_SIZE*g +: GROUP_SIZE]);
+      group_payload[g] = override_payload & {PAYLOAD_BITS{local_override[g]}};
+      for (int i = 0; i < GROUP_SIZE; i++) begin
+        group_payload[g] |= payload[GROUP_SIZE*g + i]
+                          & {PAYLOAD_BITS{local_grant[g][i] & ~override[GROUP_SIZE*g + i]}};
+      end
+    end
+  end
+
+  // Choice between the groups
+  logic [GROUPS-1:0] group_grant;
+
+  assign group_grant = (|group_masked) ? lowest_of_eight(group_masked) : lowest_of_eight(group_request);
+  assign grant_any = |group_request;
+
+  always_comb begin
+    selected = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      grant[GROUP_SIZE*g +: GROUP_SIZE] = local_grant[g] & {GROUP_SIZE{group_grant[g]}};
+      selected |= group_payload[g] & {PAYLOAD_BITS{group_grant[g]}};
+    end
+  end
+
+  // Thermometer above the grant
+  logic [GROUPS-1:0] groups_above;
+  logic [WIDTH-1:0]  above_grant;
+
+  always_comb begin
+    groups_above = above_of_eight(group_grant);
+    for (int g = 0; g < GROUPS; g++) begin
+      above_grant[GROUP_SIZE*g +: GROUP_SIZE] = group_grant[g] ? above_of_eight(local_grant[g])
+                                                               : {GROUP_SIZE{groups_above[g]}};
     end
   end
 
@@ -65,6 +103,13 @@ module rob_release_arbiter #(
     end
     else if (advance) begin
       mask_q <= above_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert ((grant & (grant - 1'b1)) == '0);
+      assert (grant_any == |grant);
     end
   end
 

@@ -132,11 +132,14 @@ module rob_release_config
   assign increment[6] = 3'(link_uncorrectable);
   assign increment[7] = count_ones(dropped);
 
+  // The clear picks between two finished results, so the access decode does not feed the adder
   logic [16:0] sum [COUNTERS];
+  logic [15:0] counted [COUNTERS];
 
   always_comb begin
     for (int c = 0; c < COUNTERS; c++) begin
-      sum[c] = (clear_counter[c] ? 17'd0 : {1'b0, counter_q[c]}) + 17'(increment[c]);
+      sum[c] = {1'b0, counter_q[c]} + 17'(increment[c]);
+      counted[c] = sum[c][16] ? 16'hFFFF : sum[c][15:0];
     end
   end
 
@@ -145,8 +148,11 @@ module rob_release_config
       if (!reset_n) begin
         counter_q[c] <= '0;
       end
+      else if (clear_counter[c]) begin
+        counter_q[c] <= 16'(increment[c]);
+      end
       else begin
-        counter_q[c] <= sum[c][16] ? 16'hFFFF : sum[c][15:0];
+        counter_q[c] <= counted[c];
       end
     end
   end

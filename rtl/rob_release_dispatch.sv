@@ -9,6 +9,7 @@ module rob_release_dispatch
 (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             reset_n_early,
 
   input  logic             disp_valid,
   input  logic [8:0]       disp_slot,
@@ -65,6 +66,19 @@ module rob_release_dispatch
     record_domain_q <= disp_domain;
     record_expected_q <= disp_expected;
     record_handle_q <= disp_handle;
+  end
+
+  // The configuration decode has its own copy of the address and operation, away from the
+  // list and bank fanout of the record. It loads only with disp_valid, so that it stays a
+  // separate flip-flop from record_slot_q and record_domain_q.
+  logic [8:0] record_address_q;
+  logic [5:0] record_operation_q;
+
+  always_ff @(posedge clk) begin
+    if (disp_valid) begin
+      record_address_q <= disp_slot;
+      record_operation_q <= disp_domain;
+    end
   end
 
   logic record_data;
@@ -126,8 +140,8 @@ module rob_release_dispatch
 
   // The older packet enters the answer register first
   assign access_valid = answer_free & (waiting_valid_q | record_config);
-  assign access_address = waiting_valid_q ? waiting_address_q : record_slot_q;
-  assign access_operation = waiting_valid_q ? waiting_operation_q : record_domain_q;
+  assign access_address = waiting_valid_q ? waiting_address_q : record_address_q;
+  assign access_operation = waiting_valid_q ? waiting_operation_q : record_operation_q;
   assign access_data = waiting_valid_q ? waiting_data_q : record_handle_q[20:0];
 
   assign waiting_load = record_config & ~(answer_free & ~waiting_valid_q);
@@ -138,19 +152,30 @@ module rob_release_dispatch
     if (!reset_n) begin
       waiting_valid_q <= 1'b0;
       answer_valid_q <= 1'b0;
-      disp_ready_q <= 1'b0;
     end
     else begin
       waiting_valid_q <= waiting_valid_next;
       answer_valid_q <= answer_valid_next;
-      disp_ready_q <= ~(answer_valid_next & (waiting_valid_next | (accept & (disp_expected == 2'd0))));
     end
+  end
+
+  // Only the last gate sees the dispatch port. The port's reset also clears disp_ready,
+  // because reset_n_q falls one edge after it.
+  logic ready_kept;
+  logic config_would_block;
+
+  assign ready_kept = reset_n & ~(answer_valid_next & waiting_valid_next);
+  assign config_would_block = answer_valid_next & disp_ready_q;
+
+  always_ff @(posedge clk) begin
+    disp_ready_q <= reset_n_early & ready_kept
+                  & ~(config_would_block & disp_valid & (disp_expected == 2'd0));
   end
 
   always_ff @(posedge clk) begin
     if (waiting_load) begin
-      waiting_address_q <= record_slot_q;
-      waiting_operation_q <= record_domain_q;
+      waiting_address_q <= record_address_q;
+      waiting_operation_q <= record_operation_q;
       waiting_data_q <= record_handle_q[20:0];
     end
 

@@ -9,6 +9,7 @@ module rob_release_egress
 (
   input  logic                   clk,
   input  logic                   reset_n,
+  input  logic                   reset_n_early,
   input  logic                   scan_en,
 
   input  logic                   issue_valid,
@@ -92,17 +93,18 @@ module rob_release_egress
 
   // Space. Every read in flight and every queued beat holds a claim on a queue entry, and a
   // waiting configuration answer goes ahead of a new read.
-  logic [3:0] fifo_count_q;
+  logic [3:0] fifo_count;
   logic [2:0] in_flight;
   logic [4:0] claimed;
 
   assign in_flight = 3'(issue_valid) + 3'(return_valid_q[0]) + 3'(return_valid_q[1])
                    + 3'(return_valid_q[2]) + 3'(return_valid_q[3]);
-  assign claimed = 5'(fifo_count_q) + 5'(in_flight);
+  assign claimed = 5'(fifo_count) + 5'(in_flight);
   assign answer_taken = answer_valid & (claimed < 5'(EGRESS_DEPTH));
   assign release_allow = (claimed + 5'(answer_taken)) < 5'(EGRESS_DEPTH);
 
-  // Queue, with one-hot pointers
+  // Queue, with one-hot pointers. An answer taken on the edge of a return goes in ahead of
+  // it, which the interface allows, so that its entry is known from registers alone.
   logic [EGRESS_DEPTH-1:0] fifo_head_q;
   logic [EGRESS_DEPTH-1:0] fifo_tail_q;
   logic [DATA_BITS-1:0]    entry_data [EGRESS_DEPTH];
@@ -112,11 +114,9 @@ module rob_release_egress
 
   logic                    fifo_empty;
   logic                    output_free;
-  logic                    output_from_fifo;
-  logic                    output_from_return;
   logic                    return_to_fifo;
   logic [EGRESS_DEPTH-1:0] tail_next;
-  logic [EGRESS_DEPTH-1:0] answer_position;
+  logic [EGRESS_DEPTH-1:0] return_position;
   logic [EGRESS_DEPTH-1:0] return_write;
   logic [EGRESS_DEPTH-1:0] answer_write;
 
@@ -124,38 +124,58 @@ module rob_release_egress
     return {pointer[EGRESS_DEPTH-2:0], pointer[EGRESS_DEPTH-1]};
   endfunction
 
-  assign fifo_empty = fifo_count_q == 4'd0;
+  assign fifo_empty = fifo_count == 4'd0;
   assign output_free = ~egr_valid | egr_ready;
-  assign output_from_fifo = output_free & ~fifo_empty;
-  assign output_from_return = output_free & fifo_empty & arrive;
-  assign return_to_fifo = arrive & ~output_from_return;
+  assign return_to_fifo = arrive & ~(output_free & fifo_empty);
 
   assign tail_next = rotate(fifo_tail_q);
-  assign answer_position = return_to_fifo ? tail_next : fifo_tail_q;
-  assign return_write = return_to_fifo ? fifo_tail_q : '0;
-  assign answer_write = answer_taken ? answer_position : '0;
+  assign return_position = answer_taken ? tail_next : fifo_tail_q;
+  assign answer_write = answer_taken ? fifo_tail_q : '0;
+  assign return_write = return_to_fifo ? return_position : '0;
+
+  // Tail pointer for a held and for a free output, so that egr_ready only picks one
+  logic [EGRESS_DEPTH-1:0] tail_if_held;
+  logic [EGRESS_DEPTH-1:0] tail_if_free;
+
+  always_comb begin
+    tail_if_held = answer_taken ? tail_next : fifo_tail_q;
+    tail_if_held = arrive ? rotate(tail_if_held) : tail_if_held;
+    tail_if_free = answer_taken ? tail_next : fifo_tail_q;
+    tail_if_free = (arrive && !fifo_empty) ? rotate(tail_if_free) : tail_if_free;
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       fifo_head_q <= EGRESS_DEPTH'(1);
       fifo_tail_q <= EGRESS_DEPTH'(1);
-      fifo_count_q <= '0;
+    end
+    else if (output_free) begin
+      fifo_head_q <= fifo_empty ? fifo_head_q : rotate(fifo_head_q);
+      fifo_tail_q <= tail_if_free;
     end
     else begin
-      if (output_from_fifo) begin
-        fifo_head_q <= rotate(fifo_head_q);
-      end
-
-      if (return_to_fifo && answer_taken) begin
-        fifo_tail_q <= rotate(tail_next);
-      end
-      else if (return_to_fifo || answer_taken) begin
-        fifo_tail_q <= tail_next;
-      end
-
-      fifo_count_q <= fifo_count_q + 4'(return_to_fifo) + 4'(answer_taken) - 4'(output_from_fifo);
+      fifo_tail_q <= tail_if_held;
     end
   end
+
+  // Count. Every return and answer enters it, and a beat that the output register takes, from
+  // the queue or straight from the read data, is registered and taken off one edge late, which
+  // keeps egr_ready away from the adder. fifo_total_q still holds the beat that left last.
+  logic [3:0] fifo_total_q;
+  logic       fifo_left_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      fifo_total_q <= '0;
+      fifo_left_q <= 1'b0;
+    end
+    else begin
+      fifo_total_q <= fifo_total_q - 4'(fifo_left_q) + 4'(arrive) + 4'(answer_taken);
+      fifo_left_q <= output_free & (~fifo_empty | arrive);
+    end
+  end
+
+  assign fifo_count = fifo_total_q - 4'(fifo_left_q);
 
   // Queue entries load rarely, so each one has its own clock gate
   for (genvar e = 0; e < EGRESS_DEPTH; e++) begin : g_entry
@@ -216,35 +236,38 @@ module rob_release_egress
     end
   end
 
-  // Egress output register
+  // Egress output register. It loads whenever it is free, from the queue head or else from
+  // the read data. It is clock gated although it loads often, because egr_ready arrives late
+  // and would otherwise have to reach 291 load enables.
+  logic                   output_clk;
   logic                   egr_valid_q;
   logic [DATA_BITS-1:0]   egr_data_q;
   logic [HANDLE_BITS-1:0] egr_handle_q;
   logic [1:0]             egr_err_q;
   logic                   egr_resp_q;
 
+  // The port's reset also clears egr_valid, because reset_n_q falls one edge after it
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n || !reset_n_early) begin
       egr_valid_q <= 1'b0;
     end
     else if (output_free) begin
-      egr_valid_q <= output_from_fifo | output_from_return;
+      egr_valid_q <= ~fifo_empty | arrive;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_from_fifo) begin
-      egr_data_q <= head_data;
-      egr_handle_q <= head_handle;
-      egr_err_q <= head_error;
-      egr_resp_q <= head_response;
-    end
-    else if (output_from_return) begin
-      egr_data_q <= decoded_data;
-      egr_handle_q <= read_data_q[ROW_BITS-1 -: HANDLE_BITS];
-      egr_err_q <= decoded_error;
-      egr_resp_q <= 1'b0;
-    end
+  rob_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_free),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    egr_data_q <= fifo_empty ? decoded_data : head_data;
+    egr_handle_q <= fifo_empty ? read_data_q[ROW_BITS-1 -: HANDLE_BITS] : head_handle;
+    egr_err_q <= fifo_empty ? decoded_error : head_error;
+    egr_resp_q <= ~fifo_empty & head_response;
   end
 
   assign egr_valid = egr_valid_q;
@@ -254,9 +277,15 @@ module rob_release_egress
   assign egr_resp = egr_resp_q;
 
   // Header error counts. The flags are registered so that egr_ready meets only flip-flop
-  // inputs, and the counters move on the edge after the transfer.
-  logic header_corrected_q;
-  logic header_uncorrectable_q;
+  // inputs, and the counters move on the edge after the transfer. The beat's flags have their
+  // own copy, so that egr_err drives nothing but its port.
+  logic [1:0] beat_error_q;
+  logic       header_corrected_q;
+  logic       header_uncorrectable_q;
+
+  always_ff @(posedge output_clk) begin
+    beat_error_q <= fifo_empty ? decoded_error : head_error & {2{~head_response}};
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -264,8 +293,8 @@ module rob_release_egress
       header_uncorrectable_q <= 1'b0;
     end
     else begin
-      header_corrected_q <= egr_valid_q & egr_ready & ~egr_resp_q & egr_err_q[0];
-      header_uncorrectable_q <= egr_valid_q & egr_ready & ~egr_resp_q & egr_err_q[1];
+      header_corrected_q <= egr_valid_q & egr_ready & beat_error_q[0];
+      header_uncorrectable_q <= egr_valid_q & egr_ready & beat_error_q[1];
     end
   end
 
@@ -274,8 +303,8 @@ module rob_release_egress
 
   always_ff @(posedge clk) begin
     if (reset_n) begin
-      assert (fifo_count_q <= 4'(EGRESS_DEPTH));
-      assert (!(return_to_fifo && fifo_count_q == 4'(EGRESS_DEPTH)));
+      assert (fifo_count <= 4'(EGRESS_DEPTH));
+      assert (!(return_to_fifo && fifo_count == 4'(EGRESS_DEPTH)));
     end
   end
 

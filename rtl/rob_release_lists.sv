@@ -1,11 +1,13 @@
 // Ordering lists of the 64 domains and the two-stage release loop
 //
-// Each domain keeps its head, tail and non-empty flag in registers, and the links between its
-// slots sit in one link SRAM, one (14,9) lane per slot. In P0 a round-robin arbiter picks a
-// domain whose head is complete and issues the bank read and the link read for that head. In
-// P1 the raw link comes back, the head moves to it and head_complete is looked up in the
-// 512-bit complete register. A link with a nonzero syndrome is replayed one cycle later with
-// the corrected value, while the domain is held out of P0.
+// Each domain keeps its head, tail, non-empty and single-slot flags in registers, and the links
+// between its slots sit in one link SRAM, one (14,9) lane per slot. In P0 a round-robin arbiter
+// picks a domain whose head is complete and issues the bank read and the link read for that
+// head. In P1 the raw link comes back and is held with the new head's complete bit, looked up
+// in the 512-bit complete register, in a small lookup register, which the arbiter reads
+// directly and which reaches head_q and head_complete one edge later. A link with a nonzero
+// syndrome is replayed one cycle later with the corrected value, and its complete bit takes the
+// same one-edge detour, while the domain is held out of P0.
 module rob_release_lists
   import rob_pkg::*;
 (
@@ -45,10 +47,31 @@ module rob_release_lists
     return complete[slot[1:0]] & (row[slot[1:0]] == slot[8:2]);
   endfunction
 
+  // Complete bit of a slot, as an AND-OR on the one-hot octal digits of the slot number, which
+  // is shallower than a mux tree on the late link bits
+  function automatic logic complete_bit(input logic [8:0] slot, input logic [SLOTS-1:0] complete);
+    logic [7:0]  high;
+    logic [7:0]  middle;
+    logic [7:0]  low;
+    logic [63:0] by_low;
+    logic [7:0]  by_middle;
+    high = 8'(1) << slot[8:6];
+    middle = 8'(1) << slot[5:3];
+    low = 8'(1) << slot[2:0];
+    for (int k = 0; k < 64; k++) begin
+      by_low[k] = |(complete[8*k +: 8] & low);
+    end
+    for (int k = 0; k < 8; k++) begin
+      by_middle[k] = |(by_low[8*k +: 8] & middle);
+    end
+    return |(by_middle & high);
+  endfunction
+
   // List state
   logic [8:0]         head_q [DOMAINS];
   logic [8:0]         tail_q [DOMAINS];
   logic [DOMAINS-1:0] nonempty_q;
+  logic [DOMAINS-1:0] single_q;
   logic [DOMAINS-1:0] head_complete_q;
   logic [SLOTS-1:0]   complete_q;
 
@@ -57,48 +80,95 @@ module rob_release_lists
   logic [DOMAINS-1:0] p1_domain_onehot_q;
   logic [5:0]         p1_domain_q;
   logic [8:0]         p1_slot_q;
+  logic               p1_is_tail_q;
   logic               replay_valid_q;
   logic [DOMAINS-1:0] replay_domain_onehot_q;
   logic [8:0]         replay_link_q;
   logic               replay_uncorrectable_q;
+  logic               replay_single_q;
 
-  // A domain is busy while it is in P1 or waits for its replay
-  logic [DOMAINS-1:0] busy_q;
+  // Lookup registers, one edge behind P1 and behind the replay. The complete bit is kept once
+  // per group of eight domains to spare the arbiter a fanout of 64.
+  localparam int GROUPS = DOMAINS / 8;
+
+  logic [DOMAINS-1:0] lookup_domain_onehot_q;
+  logic [5:0]         lookup_domain_q;
+  logic [8:0]         lookup_head_q;
+  logic [GROUPS-1:0]  lookup_complete_q;
+  logic [DOMAINS-1:0] replay_done_onehot_q;
+  logic [GROUPS-1:0]  replay_complete_q;
+  logic [DOMAINS-1:0] fresh_complete;
+
+  always_comb begin
+    for (int d = 0; d < DOMAINS; d++) begin
+      fresh_complete[d] = (lookup_domain_onehot_q[d] & lookup_complete_q[d / 8])
+                        | (replay_done_onehot_q[d] & replay_complete_q[d / 8]);
+    end
+  end
 
   logic [BANKS-1:0]   rd_valid_q;
   logic [6:0]         rd_row_q;
 
-  // P0 arbitration
-  logic [DOMAINS-1:0] request;
-  logic [DOMAINS-1:0] grant;
-  logic               grant_any;
-  logic               issue;
-  logic [8:0]         head_selected;
-  logic [5:0]         grant_domain;
+  // P0 arbitration. A domain is busy while it is in P1 or waits for its replay, and a head
+  // that P1 has just looked up requests straight from the lookup register.
+  localparam int PAYLOAD_BITS = 18;
 
-  assign request = head_complete_q & ~busy_q;
+  logic [DOMAINS-1:0]                   busy;
+  logic [DOMAINS-1:0]                   request;
+  logic [DOMAINS-1:0][PAYLOAD_BITS-1:0] payload;
+  logic [DOMAINS-1:0]                   grant;
+  logic                                 grant_any;
+  logic [PAYLOAD_BITS-1:0]              selected;
+  logic                                 issue;
+  logic [8:0]                           head_selected;
+  logic [5:0]                           grant_domain;
+  logic [1:0]                           selected_in_buffer;
+  logic                                 selected_single;
+  logic [DOMAINS-1:0]                   head_in_buffer [2];
+  logic [DOMAINS-1:0]                   append_onehot;
+
+  logic [PAYLOAD_BITS-1:0]              lookup_payload;
+  logic                                 lookup_single;
+  logic [1:0]                           lookup_in_buffer;
+  logic                                 lookup_event;
+
+  assign busy = p1_domain_onehot_q | replay_domain_onehot_q;
+  assign request = (head_complete_q | fresh_complete) & ~busy;
+
+  // The domain in the lookup register offers its new head from there, because head_q takes
+  // it only on the next edge. This keeps the link SRAM's data off the 576 head_q inputs.
+  assign lookup_single = |(single_q & lookup_domain_onehot_q & ~append_onehot);
+  assign lookup_payload = {lookup_single, lookup_in_buffer, lookup_domain_q, lookup_head_q};
+
+  // A record for the domain on this edge moves its tail, so its head is then not the tail
+  always_comb begin
+    for (int d = 0; d < DOMAINS; d++) begin
+      payload[d] = {single_q[d] & ~append_onehot[d], head_in_buffer[1][d], head_in_buffer[0][d],
+                    6'(d), head_q[d]};
+    end
+  end
 
   rob_release_arbiter #(
-    .WIDTH (DOMAINS)
+    .WIDTH        (DOMAINS),
+    .PAYLOAD_BITS (PAYLOAD_BITS)
   ) u_arbiter (
-    .clk       (clk),
-    .reset_n   (reset_n),
-    .request   (request),
-    .advance   (issue),
-    .grant     (grant),
-    .grant_any (grant_any)
+    .clk              (clk),
+    .reset_n          (reset_n),
+    .request          (request),
+    .advance          (issue),
+    .payload          (payload),
+    .override         (lookup_domain_onehot_q),
+    .override_payload (lookup_payload),
+    .grant            (grant),
+    .grant_any        (grant_any),
+    .selected         (selected)
   );
 
   assign issue = grant_any & release_enable & release_allow;
-
-  always_comb begin
-    head_selected = '0;
-    grant_domain = '0;
-    for (int d = 0; d < DOMAINS; d++) begin
-      head_selected |= head_q[d] & {9{grant[d]}};
-      grant_domain |= 6'(d) & {6{grant[d]}};
-    end
-  end
+  assign head_selected = selected[8:0];
+  assign grant_domain = selected[14:9];
+  assign selected_in_buffer = selected[16:15];
+  assign selected_single = selected[17];
 
   // Link storage
   logic        link_write;
@@ -140,15 +210,14 @@ module rob_release_lists
 
   // A buffered row that P0 reads on this edge must wait, because a read and a write of one
   // row on one edge return the old word. Every head row is compared with both buffered rows
-  // ahead of the arbiter, so that only an AND-OR of the grant is left after it.
-  logic [DOMAINS-1:0] head_in_buffer [2];
-
+  // ahead of the arbiter, which hands out the granted domain's result with its head.
   always_comb begin
     for (int e = 0; e < 2; e++) begin
       for (int d = 0; d < DOMAINS; d++) begin
         head_in_buffer[e][d] = head_q[d][8:2] == buffer_row[e];
       end
-      read_blocked[e] = issue & buffer_valid[e] & |(grant & head_in_buffer[e]);
+      lookup_in_buffer[e] = lookup_head_q[8:2] == buffer_row[e];
+      read_blocked[e] = issue & buffer_valid[e] & selected_in_buffer[e];
     end
   end
 
@@ -165,7 +234,7 @@ module rob_release_lists
 
   // P1 link follow
   logic [8:0]  p1_tail;
-  logic        p1_is_tail;
+  logic        p1_append_same;
   logic [13:0] p1_code;
   logic [8:0]  p1_link;
   logic [8:0]  p1_link_corrected;
@@ -175,12 +244,25 @@ module rob_release_lists
   logic        p1_link_complete;
   logic        replay_link_complete;
 
-  // An append on the P0 edge has already moved the tail, so a pop that races it is seen here
+  // An append on the P0 edge has already moved the tail, so a pop that races it is registered
   // as a pop with a successor, and its link comes from the write buffer.
   assign p1_tail = tail_q[p1_domain_q];
-  assign p1_is_tail = p1_tail == p1_slot_q;
+  assign p1_append_same = append_valid & (append_domain == p1_domain_q);
 
-  assign p1_code = buffer_hit ? buffer_code : link_row_data[16*p1_slot_q[1:0] +: 14];
+  // The selects are ready long before the SRAM data, so the lane and buffer pick is written as
+  // one AND-OR level rather than a mux tree.
+  logic [4:0] code_select;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      code_select[lane] = ~buffer_hit & (p1_slot_q[1:0] == 2'(lane));
+    end
+    code_select[4] = buffer_hit;
+    p1_code = buffer_code & {14{code_select[4]}};
+    for (int lane = 0; lane < 4; lane++) begin
+      p1_code |= link_row_data[16*lane +: 14] & {14{code_select[lane]}};
+    end
+  end
   assign p1_link = p1_code[8:0];
 
   rob_secded_14_9_decode u_link_decode (
@@ -192,17 +274,21 @@ module rob_release_lists
 
   // A tail's lane was never written, so its syndrome is not looked at. A nonzero syndrome
   // still lets the raw link into head_q on this edge, but the domain stays busy for one more
-  // cycle and the replay writes the corrected head and head_complete on the next edge.
-  assign p1_replay = p1_valid_q & ~p1_is_tail & (p1_link_single | p1_link_double);
+  // cycle, and the replay writes the corrected head on the next edge.
+  assign p1_replay = p1_valid_q & ~p1_is_tail_q & (p1_link_single | p1_link_double);
 
   // An event in the input register reaches complete_q only on this edge, so the lookup also
   // takes it directly. Otherwise a slot completing as it becomes head would be missed.
-  assign p1_link_complete = complete_q[p1_link] | completes_now(p1_link, event_complete, event_row);
-  assign replay_link_complete = complete_q[replay_link_q]
+  assign p1_link_complete = complete_bit(p1_link, complete_q)
+                          | completes_now(p1_link, event_complete, event_row);
+  assign replay_link_complete = complete_bit(replay_link_q, complete_q)
                               | completes_now(replay_link_q, event_complete, event_row);
 
+  // head_q still holds the popped slot for the domain in the lookup register, so an event for
+  // its new head is matched against the lookup register instead
+  assign lookup_event = completes_now(lookup_head_q, event_complete, event_row);
+
   // Append
-  logic [DOMAINS-1:0] append_onehot;
   logic [DOMAINS-1:0] head_event;
 
   assign append_onehot = append_valid ? DOMAINS'(1) << append_domain : '0;
@@ -211,7 +297,7 @@ module rob_release_lists
 
   // The new slot follows the tail that P1 is popping on this edge, so it becomes the head
   // directly and no link is written.
-  assign append_after_pop = p1_valid_q & p1_is_tail & (p1_domain_q == append_domain);
+  assign append_after_pop = p1_valid_q & p1_is_tail_q & (p1_domain_q == append_domain);
   assign link_write = append_valid & append_nonempty & ~append_after_pop;
 
   rob_secded_14_9_encode u_link_encode (
@@ -236,15 +322,14 @@ module rob_release_lists
     end
   end
 
-  // Head and tail. P1 and the replay never name the same domain, because P0 skips a domain
-  // that is in P1, and the replay follows P1 directly.
+  // Head and tail. A replay overrides the raw link in the lookup register for its domain.
   always_ff @(posedge clk) begin
     for (int d = 0; d < DOMAINS; d++) begin
       if (replay_domain_onehot_q[d]) begin
         head_q[d] <= replay_link_q;
       end
-      else if (p1_domain_onehot_q[d] && !p1_is_tail) begin
-        head_q[d] <= p1_link;
+      else if (lookup_domain_onehot_q[d]) begin
+        head_q[d] <= lookup_head_q;
       end
       else if (append_onehot[d] && (!nonempty_q[d] || append_after_pop)) begin
         head_q[d] <= append_slot;
@@ -256,9 +341,12 @@ module rob_release_lists
     end
   end
 
+  // The single-slot flag saves P0 a comparison of head and tail. P1 and the replay compare the
+  // new head with the tail, and a record for the domain on the same edge makes it two slots.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       nonempty_q <= '0;
+      single_q <= '0;
       head_complete_q <= '0;
     end
     else begin
@@ -266,15 +354,31 @@ module rob_release_lists
         if (append_onehot[d]) begin
           nonempty_q[d] <= 1'b1;
         end
-        else if (p1_domain_onehot_q[d] && p1_is_tail) begin
+        else if (p1_domain_onehot_q[d] && p1_is_tail_q) begin
           nonempty_q[d] <= 1'b0;
         end
 
-        if (replay_domain_onehot_q[d]) begin
-          head_complete_q[d] <= replay_link_complete;
+        if (append_onehot[d]) begin
+          single_q[d] <= ~nonempty_q[d] | append_after_pop;
+        end
+        else if (replay_domain_onehot_q[d]) begin
+          single_q[d] <= replay_single_q;
         end
         else if (p1_domain_onehot_q[d]) begin
-          head_complete_q[d] <= ~p1_is_tail & p1_link_complete;
+          single_q[d] <= ~p1_is_tail_q & (p1_link == p1_tail);
+        end
+
+        // A popped domain reads its new head_complete from a lookup register for one cycle,
+        // and the register's value lands here on the next edge with any event for the new
+        // head captured meanwhile.
+        if (replay_domain_onehot_q[d] || p1_domain_onehot_q[d]) begin
+          head_complete_q[d] <= 1'b0;
+        end
+        else if (lookup_domain_onehot_q[d]) begin
+          head_complete_q[d] <= lookup_complete_q[d / 8] | lookup_event;
+        end
+        else if (replay_done_onehot_q[d]) begin
+          head_complete_q[d] <= replay_complete_q[d / 8] | head_event[d];
         end
         else if (append_onehot[d] && !nonempty_q[d]) begin
           head_complete_q[d] <= 1'b0;
@@ -312,29 +416,45 @@ module rob_release_lists
       p1_domain_onehot_q <= '0;
       replay_valid_q <= 1'b0;
       replay_domain_onehot_q <= '0;
+      replay_done_onehot_q <= '0;
+      lookup_domain_onehot_q <= '0;
       rd_valid_q <= '0;
-      busy_q <= '0;
     end
     else begin
       p1_valid_q <= issue;
       p1_domain_onehot_q <= issue ? grant : '0;
       replay_valid_q <= p1_replay;
       replay_domain_onehot_q <= p1_replay ? p1_domain_onehot_q : '0;
-      busy_q <= (issue ? grant : '0) | (p1_replay ? p1_domain_onehot_q : '0);
+      replay_done_onehot_q <= replay_domain_onehot_q;
+      lookup_domain_onehot_q <= p1_is_tail_q ? '0 : p1_domain_onehot_q;
       rd_valid_q <= issue ? BANKS'(1) << head_selected[1:0] : '0;
     end
   end
 
   always_ff @(posedge clk) begin
+    lookup_domain_q <= p1_domain_q;
+    lookup_head_q <= p1_link;
+    for (int g = 0; g < GROUPS; g++) begin
+      lookup_complete_q[g] <= p1_link_complete & |p1_domain_onehot_q[8*g +: 8];
+      replay_complete_q[g] <= replay_link_complete & |replay_domain_onehot_q[8*g +: 8];
+    end
+  end
+
+  // The read row loads on every edge, which keeps it apart from p1_slot_q, so that the two do
+  // not merge into one flip-flop that both the port and P1 would load.
+  always_ff @(posedge clk) begin
+    rd_row_q <= head_selected[8:2];
+
     if (issue) begin
       p1_domain_q <= grant_domain;
       p1_slot_q <= head_selected;
-      rd_row_q <= head_selected[8:2];
+      p1_is_tail_q <= selected_single;
     end
 
     if (p1_replay) begin
       replay_link_q <= p1_link_corrected;
       replay_uncorrectable_q <= p1_link_double;
+      replay_single_q <= (p1_link_corrected == p1_tail) & ~p1_append_same;
     end
   end
 
@@ -351,6 +471,7 @@ module rob_release_lists
     if (reset_n) begin
       assert (!(p1_valid_q && replay_valid_q && (p1_domain_onehot_q & replay_domain_onehot_q) != '0));
       assert (!(append_valid && append_after_pop && !append_nonempty));
+      assert (!(p1_valid_q && p1_is_tail_q != (p1_tail == p1_slot_q)));
     end
   end
 

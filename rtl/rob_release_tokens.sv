@@ -2,13 +2,15 @@
 //
 // The lowest free slot is found in two registered steps. Stage A keeps, for each group of 32
 // slots, the lowest free slot that has not been offered, and the token register takes the
-// lowest group's candidate. A slot is cleared from the bitmap on the edge that offers it, and
-// stage A skips the slot being offered on that same edge, so tokens come out one per cycle.
+// lowest group's candidate, while stage A skips the slot being offered on the same edge so that
+// tokens come out one per cycle. The offered slot leaves the bitmap one edge after the token
+// register loads, which keeps the late tok_ready away from the 512-bit bitmap.
 module rob_release_tokens
   import rob_pkg::*;
 (
   input  logic       clk,
   input  logic       reset_n,
+  input  logic       reset_n_early,
 
   input  logic       free_valid,
   input  logic [8:0] free_slot,
@@ -47,7 +49,8 @@ module rob_release_tokens
   logic [GROUPS-1:0] loaded_q;
   logic              tok_valid_q;
   logic [8:0]        tok_slot_q;
-  logic [9:0]        free_count_q;
+  logic [9:0]        count_q;
+  logic              taken_q;
 
   // Stage A candidate of each group. Both choices are registered, and the choice between
   // them is registered too, so tok_ready only reaches flip-flop inputs.
@@ -93,6 +96,13 @@ module rob_release_tokens
     end
   end
 
+  // Bitmap without the slot loaded on the last edge
+  logic [SLOTS-1:0] taken;
+  logic [SLOTS-1:0] free_now;
+
+  assign taken = (|loaded_q) ? SLOTS'(1) << tok_slot_q : '0;
+  assign free_now = free_q & ~taken;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       loaded_q <= '0;
@@ -103,14 +113,14 @@ module rob_release_tokens
     else begin
       loaded_q <= loaded;
       for (int g = 0; g < GROUPS; g++) begin
-        first_q[g] <= find_first(free_q[GROUP_SIZE*g +: GROUP_SIZE]);
+        first_q[g] <= find_first(free_now[GROUP_SIZE*g +: GROUP_SIZE]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < GROUPS; g++) begin
-      after_offer_q[g] <= find_first(free_q[GROUP_SIZE*g +: GROUP_SIZE] & ~offered[g]);
+      after_offer_q[g] <= find_first(free_now[GROUP_SIZE*g +: GROUP_SIZE] & ~offered[g]);
     end
   end
 
@@ -124,34 +134,35 @@ module rob_release_tokens
       free_q <= '1;
     end
     else begin
-      for (int g = 0; g < GROUPS; g++) begin
-        free_q[GROUP_SIZE*g +: GROUP_SIZE] <= freed[GROUP_SIZE*g +: GROUP_SIZE]
-                                            | (free_q[GROUP_SIZE*g +: GROUP_SIZE] & ~(loaded[g] ? offered[g] : '0));
-      end
+      free_q <= freed | free_now;
     end
   end
 
-  // Token register and count. The count with and without a take is formed ahead of tok_ready.
-  logic [9:0] count_kept;
-  logic [9:0] count_after_take;
-
-  assign count_kept = free_count_q + 10'(free_valid);
-  assign count_after_take = count_kept - 10'd1;
-
+  // Count. A take is registered and subtracted one edge late, which keeps tok_ready away from
+  // the adder. count_q therefore still includes the token taken on the last edge.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      tok_valid_q <= 1'b0;
-      free_count_q <= 10'(SLOTS);
+      count_q <= 10'(SLOTS);
+      taken_q <= 1'b0;
     end
     else begin
-      if (load) begin
-        tok_valid_q <= 1'b1;
-      end
-      else if (tok_ready) begin
-        tok_valid_q <= 1'b0;
-      end
+      count_q <= count_q - 10'(taken_q) + 10'(free_valid);
+      taken_q <= tok_valid_q & tok_ready;
+    end
+  end
 
-      free_count_q <= (tok_valid_q & tok_ready) ? count_after_take : count_kept;
+  assign free_count = count_q - 10'(taken_q);
+
+  // The port's reset also clears tok_valid, because reset_n_q falls one edge after it
+  always_ff @(posedge clk) begin
+    if (!reset_n || !reset_n_early) begin
+      tok_valid_q <= 1'b0;
+    end
+    else if (load) begin
+      tok_valid_q <= 1'b1;
+    end
+    else if (tok_ready) begin
+      tok_valid_q <= 1'b0;
     end
   end
 
@@ -163,11 +174,10 @@ module rob_release_tokens
 
   assign tok_valid = tok_valid_q;
   assign tok_slot = tok_slot_q;
-  assign free_count = free_count_q;
 
   always_ff @(posedge clk) begin
     if (reset_n) begin
-      assert (!(free_valid && free_q[free_slot]));
+      assert (!(free_valid && free_now[free_slot]));
     end
   end
 

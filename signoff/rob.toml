@@ -12,15 +12,15 @@ model = ["models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "rob_bank"
-lef = "build/rob_bank/views/rob_bank.lef"
+lef = "build/rob_bank/rob_bank.lef"
 gds = "build/rob_bank/final.gds"
-lib = { slow = "build/rob_bank/views/rob_bank_slow.lib", fast = "build/rob_bank/views/rob_bank_fast.lib", typical = "build/rob_bank/views/rob_bank_typical.lib" }
+lib = { slow = "build/rob_bank/rob_bank_slow.lib", fast = "build/rob_bank/rob_bank_fast.lib", typical = "build/rob_bank/rob_bank_typical.lib" }
 
 [[macro]]
 name = "rob_release"
-lef = "build/rob_release/views/rob_release.lef"
+lef = "build/rob_release/rob_release.lef"
 gds = "build/rob_release/final.gds"
-lib = { slow = "build/rob_release/views/rob_release_slow.lib", fast = "build/rob_release/views/rob_release_fast.lib", typical = "build/rob_release/views/rob_release_typical.lib" }
+lib = { slow = "build/rob_release/rob_release_slow.lib", fast = "build/rob_release/rob_release_fast.lib", typical = "build/rob_release/rob_release_typical.lib" }
 
 # Modes: one SDC, read with SIGNOFF_MODE set
 [[mode]]

@@ -1,0 +1,95 @@
+Manganite-ROB runs
+==================
+
+One row per flow run that decided something. Slack is setup at SS (0.63 V, 100 C) with 5% OCV, 27 ps of uncertainty
+and the SRAM's typical-only view derated by 10%, with ideal clocks and placement parasitics, so every figure here is an
+estimate until the clock tree and extraction exist. Hold, global-route overflow and DRC are not measured before the
+clock tree and routing stages, which come next. Area is ``report_design_area`` (standard cells,
+taps and macros) with the utilization over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Record
+     - Commit
+     - Level, stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2), utilization
+   * - First bank placement, chained mask nets
+     - ``bank_mask_fanout.rst``
+     - before 1b22e88
+     - rob_bank, place
+     - -8.6
+     - n/a
+     - n/r
+     - n/r
+     - n/r
+     - first cut 86 x 94
+   * - Buffer trees on wide nets
+     - ``bank_mask_fanout.rst``
+     - 1b22e88
+     - rob_bank, place
+     - +44.2
+     - 0
+     - n/r
+     - n/r
+     - n/r
+     - 3,849, 53%
+   * - First release RTL
+     - ``release_placement_timing.rst``
+     - b3d47ca
+     - rob_release, place
+     - -121.2
+     - -131,266
+     - n/r
+     - n/r
+     - n/r
+     - 6,416, 50%
+   * - First top placement
+     - ``top_placement_scan_enable.rst``
+     - 1b22e88
+     - rob, place
+     - -183.5
+     - -707
+     - n/r
+     - n/r
+     - n/r
+     - cells 2,164
+   * - scan_en timed against scan_clk
+     - none
+     - da180c2
+     - rob_bank, place
+     - +47.4
+     - 0
+     - n/r
+     - n/r
+     - n/r
+     - 3,849, 53%
+   * - Restructured release RTL
+     - none
+     - 7b8d38e
+     - rob_release, place
+     - -7.8
+     - -304
+     - n/r
+     - n/r
+     - n/r
+     - 6,566, 51%
+   * - Top with the new release views
+     - none
+     - 7b8d38e
+     - rob, place
+     - -68.2
+     - -110
+     - n/r
+     - n/r
+     - n/r
+     - 46,275, 81% of die
+
+n/r: not run at this stage. A scratch global route of the bank outside the flow gave 1,316 overflow (1,084 of it at
+the SRAM pin edges), so the routing check of design review finding R6 is not clean yet.

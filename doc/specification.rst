@@ -399,8 +399,10 @@ Floorplan
 ---------
 
 The die is a rectangle with a 3:2 aspect ratio, wider than tall. The banks sit in two columns of two, with the crossbar
-region between the columns. The release partition runs along the east edge, next to the dispatch, token and egress
-pins, and a 12 um channel between it and the east bank column holds the OR of the read returns.
+region between the columns. The release partition runs along the east edge, 2.16 um in from it, next to the dispatch,
+token and egress pins. The column between the partition and the edge holds the top's port buffers, which would
+otherwise have to sit west of the 69 um wide partition. A 12 um channel between the release partition and the east
+bank column holds the OR of the read returns.
 
 Sizing
 ~~~~~~

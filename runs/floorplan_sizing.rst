@@ -37,9 +37,21 @@ revised RTL fills the same strip to 50.7%, still under 51%, so the strip was kep
 Revision B takes 5.74 um off its east side and leaves 61.0 um of core, which puts the
 revised cells at 55.5%.
 
+The release partition does not sit flush with the east edge. A column of rows 2.16 um
+wide lies between them and holds the top's buffers for the 355 east ports, one per port.
+Flush with the edge, those buffers could only go west of the partition, and each port net
+crossed the 69 um strip twice. The width is set by the rows. tapcell keeps them 1 um clear
+of the partition, which after snapping to the site leaves 21 sites (1.134 um) per row. Two
+end caps take 4 sites, and the remaining 17 sites (0.918 um) hold two buffers as large as
+BUFx4f (8 sites each). The ports are 0.48 um apart, so the column needs 0.56 buffers per
+row on average, and the legalizer can keep every buffer beside its port. The next width
+down on the 0.144 um grid, 2.016 um, leaves 14 free sites and one BUFx4f per row. Keeping
+the width a multiple of 0.144 um moves the banks by whole tracks. The column comes out of
+the crossbar region, so the release partition starts at x = 221.4 um.
+
 The east bank column ends one channel (11.88 um after snapping) short of the release
-partition, at x = 211.68 um, so the crossbar region runs from 83.4 to 128.3 um and is
-45 um wide instead of the planned 78 um.
+partition, at x = 209.52 um, so the crossbar region runs from 83.4 to 126.1 um and is
+42.8 um wide instead of the planned 78 um.
 
 ===================== ================ ================
 Size                  First cut (um)   This run (um)
@@ -47,12 +59,19 @@ Size                  First cut (um)   This run (um)
 Bank                  86 x 94          83.376 x 91.530
 Release partition     38 x 200         68.904 x 194.940
 Die                   300 x 200        292.464 x 194.940
-Crossbar region       78               44.9
+Crossbar region       78               42.8
+Port buffer column    none             2.16
 ===================== ================ ================
 
 The release partition came out at about twice the plan's 22,000 cells, and this is what
-squeezes the crossbar region. Ports 2 and 3 (570 pins) do not fit on the 19 um of south
-edge east of the keep-out at two tracks apart (about 390 places on M3 and M5), so they use
-the whole south edge of the crossbar region, and clock, reset and scan take its west end.
+squeezes the crossbar region. Ports 2 and 3 (570 pins) do not fit on the 17 um of south
+edge east of the keep-out at two tracks apart, so they use the whole south edge of the
+crossbar region, and clock, reset and scan take its west end.
+
+Revision B takes its strip from the die's east edge and the release partition's east side
+together. The release partition keeps x = 221.4 um and narrows to 63.162 um, and the
+column moves west with the edge and keeps its 2.16 um, so the utilization above still
+holds. Note that the M5 strap pair that feeds the column today falls partly outside the
+narrower die, so revision B must give the column its own supply straps.
 The sizes must be derived again once the RTL is frozen, because every change of a
 partition's area moves them.

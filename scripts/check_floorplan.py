@@ -18,6 +18,7 @@ UTILIZATION_UNDER = 5.0
 
 TOP_LAYER = {"rob_bank": "M5", "rob_release": "M6", "rob": "M7"}
 CHANNEL_UM = 12.0
+PORT_COLUMN_UM = 2.16
 PIN_CHANNEL_UM = 10.0
 KEEPOUT_UM = 24.0
 BALANCE = 0.10
@@ -379,7 +380,7 @@ def check_partitions(data, failures):
     macros = {m["name"]: m for m in data["macros"]}
     plan = {"u_bank0": ("R0", "west", "north"), "u_bank2": ("MX", "west", "south"),
             "u_bank1": ("R0", None, "north"), "u_bank3": ("MX", None, "south"),
-            "u_release": ("R0", "east", None)}
+            "u_release": ("R0", None, None)}
     for name, (orient, side, end) in plan.items():
         macro = macros.get(name)
         if macro is None:
@@ -400,6 +401,13 @@ def check_partitions(data, failures):
                 failures.append(f"partitions {first} and {second} overlap")
     if "u_release" in macros and "south" not in edge_of(macros["u_release"]["box"], die):
         failures.append("partition u_release does not span the full height")
+
+    # The release partition stands one column of port buffers in from the east edge
+    if "u_release" in macros:
+        column = die[2] - macros["u_release"]["box"][2]
+        print(f"east port buffer column: {column:.3f} um")
+        if abs(column - PORT_COLUMN_UM) > 1e-3:
+            failures.append(f"partition u_release stands {column:.3f} um in from the east edge, not {PORT_COLUMN_UM}")
 
     # Plain channels between the north and south banks of each column
     for north, south in (("u_bank0", "u_bank2"), ("u_bank1", "u_bank3")):

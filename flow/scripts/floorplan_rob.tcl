@@ -24,9 +24,7 @@ foreach row [[ord::get_db_block] getRows] {
 source $platform/openRoad/make_tracks.tcl
 set_layers
 
-# Partitions. The east bank column ends one channel short of the release partition, and its
-# x is a multiple of 0.144 um so that the banks' M3 and M5 pins stay on the top's tracks.
-# Rounding it up keeps the read-return channel within 12 um.
+# Partitions
 set banks {}
 foreach cell [get_cells -filter "ref_name == rob_bank"] {
   lappend banks [get_full_name $cell]
@@ -36,7 +34,16 @@ set release [get_full_name [get_cells -filter "ref_name == rob_release"]]
 if { $banks != {u_bank0 u_bank1 u_bank2 u_bank3} || $release != "u_release" } {
   utl::error FLW 12 "unexpected partitions: $banks $release"
 }
-set release_x [expr { $die_width - $release_width }]
+
+# The release partition stops one narrow column short of the east edge, and the column's
+# rows take the east ports' buffers. Flush with the edge, the nearest rows would lie west of
+# the partition, and every east port net would cross it twice.
+set east_column 2.16
+set release_x [expr { $die_width - $east_column - $release_width }]
+
+# The east bank column ends one channel short of the release partition, and its x is a
+# multiple of 0.144 um so that the banks' M3 and M5 pins stay on the top's tracks.
+# Rounding it up keeps the read-return channel within 12 um.
 set east_bank_x [expr { ceil(($release_x - $channel - $bank_width) / 0.144) * 0.144 }]
 set north_bank_y [expr { $die_height - $bank_height }]
 
@@ -123,5 +130,22 @@ place_pins -hor_layers M6 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_t
 # Taps and end caps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 1.0 -halo_width_y 1.0
+
+# tapcell gives the column's short rows end caps only. These are the same tap cell, and a
+# row without them would leave its buffers unbiased.
+set column_left [um [expr { $die_width - $east_column }]]
+set tapped_rows {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if { [[$inst getMaster] getName] == "TAPCELL_ASAP7_75t_R" && [$box xMin] >= $column_left } {
+    dict set tapped_rows [$box yMin] 1
+  }
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box xMin] >= $column_left && ![dict exists $tapped_rows [$box yMin]] } {
+    utl::error FLW 13 "row [$row getName] beside the east edge has no tap cell"
+  }
+}
 
 write_db $work/2_floorplan.odb

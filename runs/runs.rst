@@ -90,6 +90,16 @@ taps and macros) with the utilization over the core.
      - n/r
      - n/r
      - 46,275, 81% of die
+   * - Port buffer column at the east edge
+     - ``top_east_ports.rst``
+     - cf2a5c0
+     - rob, place
+     - +55.6
+     - 0
+     - n/r
+     - n/r
+     - n/r
+     - cells 12,737
 
 n/r: not run at this stage. A scratch global route of the bank outside the flow gave 1,316 overflow (1,084 of it at
 the SRAM pin edges), so the routing check of design review finding R6 is not clean yet.

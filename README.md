@@ -8,7 +8,7 @@ partition (`rob_release`, one SRAM) and the top (`rob`).
 
 <img src="runs/rob_place.png" alt="Placed top level" width="360">
 
-The picture is the placed top level (commit 7b8d38e): the four banks at the corners of the west and east columns,
+The picture is the placed top level (commit cf2a5c0): the four banks at the corners of the west and east columns,
 the crossbar region between them with the monitor keep-out, and the release partition along the east edge.
 
 ## Targets and results
@@ -19,7 +19,7 @@ no level has had a whole `signoff` run.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| core_clk | 909 ps at SS 0.63 V 100 C, 5% OCV, 27/8 ps uncertainty | bank +47.4 ps, release -7.8 ps, top -68.2 ps worst setup slack at placement | `make place`, 7b8d38e (`runs/runs.rst`) |
+| core_clk | 909 ps at SS 0.63 V 100 C, 5% OCV, 27/8 ps uncertainty | bank +47.4 ps, release -7.8 ps, top +55.6 ps worst setup slack at placement | `make place`, 7b8d38e (bank, release) and cf2a5c0 (top); `runs/runs.rst` |
 | Hold at FF | met | not measured: no clock tree yet | |
 | Port budgets | engine 400/450, dispatch 450/450, tokens 450/450, egress 360/400 ps | written in `constraints/rob.sdc`; `signoff --early` sdc, constrained, exceptions pass at every level | CI, d9d0d2f |
 | Multi-domain rate | 1 header per cycle | 1.0 | bench `test=workload`, 7b8d38e |
@@ -35,7 +35,7 @@ no level has had a whole `signoff` run.
 | Coverage | 90% lines and branches | 100% and 100% | `signoff --only coverage`, 7b8d38e |
 
 Cell counts against the specification's estimates, after placement at 7b8d38e: bank 10,413 (19,000), release 43,150
-(22,000), top 12,779 (12,000), taps excluded. The bank is smaller and the release larger than planned, and the floorplan
+(22,000), top 12,737 (12,000, at cf2a5c0), taps excluded. The bank is smaller and the release larger than planned, and the floorplan
 was sized from the measured areas (`runs/floorplan_sizing.rst`).
 
 ## Status
@@ -46,8 +46,6 @@ constraints of every level in modes `func` and `shift`, and the flow of every le
 
 Open:
 
-- The top places at -68.2 ps, outside the placement target of about -45 ps (5% of the period). Both failing paths run from east-edge ports into the release
-  partition through port buffers that sit west of the partition (`runs/runs.rst`).
 - The release partition places at -7.8 ps with about 680 endpoints within 30 ps of zero, so it needs more margin before
   the clock tree.
 - Clock trees, routing, GDS, hand-off views, the full `signoff` run, flat timing, the scan shift simulation and the

@@ -33,6 +33,7 @@ model: | $(BUILD)
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
 
 include flow/flow.mk
+include scripts/checks.mk
 
 # Continuous integration
 test ci: | $(BUILD)

@@ -266,7 +266,7 @@ module rob_release_egress
   always_ff @(posedge output_clk) begin
     egr_data_q <= fifo_empty ? decoded_data : head_data;
     egr_handle_q <= fifo_empty ? read_data_q[ROW_BITS-1 -: HANDLE_BITS] : head_handle;
-    egr_err_q <= fifo_empty ? decoded_error : head_error;
+    egr_err_q <= fifo_empty ? decoded_error & {2{arrive}} : head_error;
     egr_resp_q <= ~fifo_empty & head_response;
   end
 

@@ -91,8 +91,9 @@ start rob_bank.early early rob_bank "$build/rob_bank/gpl.odb"
 start rob_release.early early rob_release "$build/rob_release/1_synth.v"
 start rob.early early rob "$build/rob/1_synth.v"
 start floorplan.targets floorplan_targets
+start xcheck make --no-print-directory xcheck xcheck-bad
 
-for name in rob_bank.early rob_release.early rob.early floorplan.targets; do
+for name in rob_bank.early rob_release.early rob.early floorplan.targets xcheck; do
     finish "$name"
 done
 

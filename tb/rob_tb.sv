@@ -1783,11 +1783,15 @@ module rob_tb;
   endtask
 
   // A short rst_n pulse with the ports still busy. A token is held on the fall, so its loss shows when
-  // the reset has acted. Until then one record (a configuration read, or a data record for slot 0 of
-  // domain 9) is presented from record_offset cycles after the fall, so that one of its transfers
-  // meets the edge where the reset acts, and it must be cancelled with the rest. Every port makes an
-  // access in the first cycle after the reset, and slots 0 and 1 then carry packets of domains 10
-  // and 9, which a surviving record would break.
+  // the reset has acted. Until then one record (a write that clears TAG_UNCORRECTABLE, or a data
+  // record for slot 0 of domain 9) is presented from record_offset cycles after the fall, so that one
+  // of its transfers meets the edge where the reset acts, and it must be cancelled with the rest.
+  // Every port makes an access in the first cycle after the reset, and slots 0 and 1 then carry
+  // packets of domains 10 and 9, which a surviving record would break.
+  //
+  // The clear is chosen because uncorrectable tag words are still being written when the reset
+  // acts. A clear that meets the reset together with such an event must leave TAG_UNCORRECTABLE at
+  // zero, and the read after the reset checks it.
   task automatic reset_pulse(int low_cycles, int record_offset, bit record_is_config);
     int start;
     rob_record late = new;
@@ -1805,8 +1809,8 @@ module rob_tb;
       end
     end
 
-    late.slot = record_is_config ? REG_CONTROL : 0;
-    late.domain = record_is_config ? OP_READ : 9;
+    late.slot = record_is_config ? REG_TAG_UNCORRECTABLE : 0;
+    late.domain = record_is_config ? OP_WRITE : 9;
     late.expected = record_is_config ? 0 : 1;
     late.handle = new_handle();
     for (int p = 0; p < PORTS; p++) begin
@@ -1918,6 +1922,95 @@ module rob_tb;
     tick(8 + (7 * round) % 23);
     reset_pulse((round % 2 == 0) ? 1 : 1 + (round / 2) % 6, round % 7, round % 3 != 2);
     model.exact_reads = 1;
+  endtask
+
+  // Every counter is made non-zero and read back, then rst_n is held low for low_cycles and every
+  // counter must read zero. A token is held over the reset, so that a one-cycle pulse shows when it
+  // has acted.
+  task automatic counter_reset_case(int low_cycles);
+    injection_t cases [$];
+    rob_record first;
+    rob_record r;
+    int slot;
+    int start;
+
+    // Data and tag word errors
+    cases.push_back(injection(1, 0, 4, 9));
+    cases.push_back(injection(2, 1, 0, 52));
+    cases.push_back(injection(2, 2, 0, 63));
+    cases.push_back(injection(1, 3, 11, 2, 17, 1));
+    injection_batch(cases, 24);
+    cases.delete();
+    cases.push_back(injection(2, 0, 0, 50, 61, 1));
+    injection_batch(cases, 28);
+    void'(loose_write(500, 1));
+
+    // Corrected link
+    get_slot(slot);
+    first = data_record(slot, 29, 1);
+    wait_record(first);
+    arm_now(3 | (4 << 8));
+    get_slot(slot);
+    r = data_record(slot, 29, 1);
+    r.link_flips = 1;
+    void'(engine_write(r, 2, 1, 16'hFFFF));
+    void'(engine_write(first, 2, 0, 16'hFFFF));
+    drain();
+
+    // Uncorrectable link, last because it may break the list. Flipping bits 7 and 8 of a link
+    // below 128 names a slot that cannot have been dispatched since the last reset.
+    get_slot(slot);
+    first = data_record(slot, 30, 1);
+    wait_record(first);
+    arm_now(3 | (7 << 8) | (8 << 14) | (1 << 20));
+    get_slot(slot);
+    if (slot >= 128) begin
+      model.fail($sformatf("bench error: slot %0d too high for the double link flip", slot));
+    end
+    r = data_record(slot, 30, 1);
+    r.link_flips = 2;
+    wait_record(r);
+    void'(engine_write(first, 3, 0, 16'hFFFF));
+    drain();
+
+    // Every counter non-zero
+    tick(12);
+    for (int address = REG_DATA_CORRECTED; address <= REG_DROPPED; address++) begin
+      void'(config_packet(address, OP_READ, 0, CHECK_AT_LEAST, 1));
+    end
+    drain();
+
+    // Reset with a token held
+    tok_ready_percent = 0;
+    start = cycle;
+    while (tok_valid !== 1'b1 || tok_ready !== 1'b0) begin
+      tick(1);
+      if (cycle - start > 100) begin
+        model.fail("no token to hold ahead of the counter reset");
+        break;
+      end
+    end
+    reset_hold = 1;
+    rst_n = 0;
+    tick(low_cycles);
+    rst_n = 1;
+    start = cycle;
+    while (!reset_acted) begin
+      tick(1);
+      if (cycle - start > 20) begin
+        model.fail("counter reset never acted");
+        break;
+      end
+    end
+    reset_hold = 0;
+    tok_ready_percent = 100;
+    wait_until_up();
+
+    // Every counter zero
+    for (int address = REG_DATA_CORRECTED; address <= REG_DROPPED; address++) begin
+      void'(config_packet(address, OP_READ, 0, CHECK_VALUE, 0));
+    end
+    drain();
   endtask
 
   // reset: R2, stale links and leftover writes
@@ -2069,6 +2162,10 @@ module rob_tb;
     end
     drain();
     read_all_counters();
+
+    // Every counter cleared by a long reset and by a one-cycle pulse
+    counter_reset_case(12);
+    counter_reset_case(1);
 
     // Short pulses at many offsets into busy traffic
     for (int round = 0; round < 28; round++) begin

@@ -121,6 +121,17 @@ module rob_tb;
   bit trace;
   int max_cycles = 60000;
 
+  // Payload noise on idle inputs. A separate generator keeps the seeded stimulus unchanged.
+  bit idle_noise;
+  bit [63:0] noise_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic bit [31:0] noise();
+    noise_state ^= noise_state << 13;
+    noise_state ^= noise_state >> 7;
+    noise_state ^= noise_state << 17;
+    return noise_state[31:0];
+  endfunction
+
   rob_write port_queue [PORTS][$];
   rob_write port_current [PORTS];
   int port_wait [PORTS];
@@ -469,6 +480,12 @@ module rob_tb;
     end
     else begin
       disp_valid <= 0;
+      if (idle_noise) begin
+        disp_slot <= 9'(noise());
+        disp_domain <= 6'(noise());
+        disp_expected <= 2'(noise());
+        disp_handle <= noise();
+      end
     end
 
     for (int p = 0; p < PORTS; p++) begin
@@ -490,6 +507,16 @@ module rob_tb;
       end
       else begin
         eng_valid[p] <= 0;
+        if (idle_noise) begin
+          bit [255:0] data;
+          for (int i = 0; i < 8; i++) begin
+            data[32*i +: 32] = noise();
+          end
+          eng_data[p] <= data;
+          eng_mask[p] <= 16'(noise());
+          eng_slot[p] <= 9'(noise());
+          eng_stage[p] <= 2'(noise());
+        end
       end
     end
   endtask
@@ -1199,6 +1226,72 @@ module rob_tb;
       random_packet($urandom_range(20, 23), $urandom_range(1, 3), 4'hF, 3);
     end
     drain();
+
+    late_write_sweep();
+  endtask
+
+  // A write that reaches the bank in the cycle after the write that completed its slot must be
+  // dropped, counted and leave the header alone. In every bank: back-to-back on one port after a
+  // completion of one or two writes, and from a second port in the same or the next cycle. Writes
+  // that meet from two ports in one cycle carry equal data, because either may merge first.
+  task automatic late_write_sweep();
+    int slot;
+    int drops = 0;
+    rob_record r;
+    rob_write w;
+    rob_write twin;
+
+    quiet_write(REG_DROPPED, 0);
+    for (int bank = 0; bank < PORTS; bank++) begin
+      int port = (bank + 1) % PORTS;
+      int other = (bank + 2) % PORTS;
+
+      // One port, expected 1 and 2
+      get_slot_in_bank(bank, slot);
+      r = data_record(slot, 16, 1);
+      void'(engine_write(r, port, 1, 16'hFFFF));
+      void'(engine_write(r, port, 3, 16'hFFFF));
+      get_slot_in_bank(bank, slot);
+      r = data_record(slot, 17, 2);
+      void'(engine_write(r, bank, 0, 16'h0FF0));
+      void'(engine_write(r, bank, 1, 16'hF00F));
+      void'(engine_write(r, bank, 3, 16'hFFFF));
+      drops += 2;
+      drain();
+
+      // Two ports in one cycle
+      get_slot_in_bank(bank, slot);
+      r = data_record(slot, 16, 1);
+      w = engine_write(r, port, 2, 16'hFFFF);
+      twin = engine_write(r, other, 2, 16'hFFFF);
+      twin.data = w.data;
+      get_slot_in_bank(bank, slot);
+      r = data_record(slot, 17, 2);
+      void'(engine_write(r, bank, 0, 16'hFFFF));
+      wait_ports_idle(50);
+      tick(10);
+      w = engine_write(r, port, 2, 16'hFFFF);
+      twin = engine_write(r, other, 2, 16'hFFFF);
+      twin.data = w.data;
+      drops += 2;
+      drain();
+
+      // Second port one cycle later
+      get_slot_in_bank(bank, slot);
+      r = data_record(slot, 18, 1);
+      void'(engine_write(r, port, 1, 16'hFFFF));
+      void'(engine_write(r, other, 3, 16'hFFFF, 1));
+      get_slot_in_bank(bank, slot);
+      r = data_record(slot, 19, 2);
+      void'(engine_write(r, other, 0, 16'h00FF));
+      wait_ports_idle(50);
+      tick(10);
+      void'(engine_write(r, port, 1, 16'hFF00));
+      void'(engine_write(r, other, 3, 16'hFFFF, 1));
+      drops += 2;
+      drain();
+    end
+    expect_counter(REG_DROPPED, drops);
   endtask
 
   // Arm one error injection and wait until it has been handed on
@@ -1699,6 +1792,39 @@ module rob_tb;
         end
       end
     end
+
+    // Two configuration packets held behind a full egress queue while dispatch is idle. The idle
+    // dispatch inputs carry noise and then the payload of a third packet, and neither may replace
+    // the waiting packet. The waiting packet is a write, because a read has no data to lose.
+    for (int variant = 0; variant < 2; variant++) begin
+      rob_record second;
+      egr_ready_percent = 0;
+      for (int i = 0; i < 14; i++) begin
+        random_packet(10 + i % 4, 1);
+      end
+      wait_ports_idle(300);
+      tick(40);
+      if (variant == 0) begin
+        void'(config_packet(REG_CONTROL, OP_READ, 0));
+        second = config_packet(REG_INJECT, OP_WRITE, 32'h0012_3450, CHECK_VALUE, 32'h0012_3450);
+      end
+      else begin
+        void'(config_packet(REG_INJECT, OP_WRITE, 32'h0005_6780, CHECK_VALUE, 32'h0005_6780));
+        second = config_packet(REG_INJECT, OP_WRITE, 32'h000A_9870, CHECK_VALUE, 32'h000A_9870);
+      end
+      wait_record(second);
+      tick(12);
+      idle_noise = 0;
+      disp_slot <= (variant == 0) ? REG_DROPPED : REG_CONTROL;
+      disp_domain <= OP_WRITE;
+      disp_expected <= 0;
+      disp_handle <= 32'h001F_FFF0;
+      tick(12);
+      idle_noise = 1;
+      egr_ready_percent = 100;
+      drain();
+    end
+    quiet_write(REG_INJECT, 32'h0);
 
     // R1 with room in the egress queue, and answers against headers
     egr_ready_percent = 0;
@@ -2480,6 +2606,7 @@ module rob_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     trace = $test$plusargs("trace");
+    idle_noise = test_name inside {"merge", "inject", "config", "collisions", "reset", "ordering", "random"};
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end

@@ -278,9 +278,25 @@ module rob_release_lists
   assign p1_replay = p1_valid_q & ~p1_is_tail_q & (p1_link_single | p1_link_double);
 
   // An event in the input register reaches complete_q only on this edge, so the lookup also
-  // takes it directly. Otherwise a slot completing as it becomes head would be missed.
-  assign p1_link_complete = complete_bit(p1_link, complete_q)
-                          | completes_now(p1_link, event_complete, event_row);
+  // takes it directly. Otherwise a slot completing as it becomes head would be missed. The
+  // SRAM's lane and the buffered link are looked up apart, and the buffer pick comes last,
+  // because the SRAM data is the latest input of the loop.
+  logic [8:0] sram_link;
+  logic       sram_link_complete;
+  logic       buffer_link_complete;
+
+  always_comb begin
+    sram_link = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      sram_link |= link_row_data[16*lane +: 9] & {9{p1_slot_q[1:0] == 2'(lane)}};
+    end
+  end
+
+  assign sram_link_complete = complete_bit(sram_link, complete_q)
+                            | completes_now(sram_link, event_complete, event_row);
+  assign buffer_link_complete = complete_bit(buffer_code[8:0], complete_q)
+                              | completes_now(buffer_code[8:0], event_complete, event_row);
+  assign p1_link_complete = buffer_hit ? buffer_link_complete : sram_link_complete;
   assign replay_link_complete = complete_bit(replay_link_q, complete_q)
                               | completes_now(replay_link_q, event_complete, event_row);
 

@@ -27,7 +27,7 @@ set die_width [snap [expr { 1.5 * $die_height }] [expr { 4 * $site_width }]]
 
 # Release strip along the east edge, width from its measured core area over the die height.
 # Revision B gives up one twelfth of this width on the east side.
-set release_width [snap 68.8 [expr { 4 * $site_width }]]
+set release_width [snap 71.1 [expr { 4 * $site_width }]]
 set release_height $die_height
 
 # Keep-out for the cluster's monitor, centred a third of the width in and 60 um up

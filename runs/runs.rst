@@ -100,6 +100,26 @@ taps and macros) with the utilization over the core.
      - n/r
      - n/r
      - cells 12,737
+   * - Buffered link looked up apart, release strip 71.28 um
+     - ``floorplan_sizing.rst``
+     - 306af2d
+     - rob_release, place
+     - -28.9
+     - -167
+     - n/r
+     - n/r
+     - n/r
+     - 6,645, 49.9%
+   * - Same run, top
+     - none
+     - 306af2d
+     - rob, place
+     - +70.2
+     - 0
+     - n/r
+     - n/r
+     - n/r
+     - cells 12,706
 
 n/r: not run at this stage. A scratch global route of the bank outside the flow gave 1,316 overflow (1,084 of it at
 the SRAM pin edges), so the routing check of design review finding R6 is not clean yet.

@@ -8,7 +8,7 @@ partition (`rob_release`, one SRAM) and the top (`rob`).
 
 <img src="runs/rob_place.png" alt="Placed top level" width="360">
 
-The picture is the placed top level (commit cf2a5c0): the four banks at the corners of the west and east columns,
+The picture is the placed top level (commit 306af2d): the four banks at the corners of the west and east columns,
 the crossbar region between them with the monitor keep-out, and the release partition along the east edge.
 
 ## Targets and results
@@ -19,23 +19,23 @@ no level has had a whole `signoff` run.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| core_clk | 909 ps at SS 0.63 V 100 C, 5% OCV, 27/8 ps uncertainty | bank +47.4 ps, release -7.8 ps, top +55.6 ps worst setup slack at placement | `make place`, 7b8d38e (bank, release) and cf2a5c0 (top); `runs/runs.rst` |
+| core_clk | 909 ps at SS 0.63 V 100 C, 5% OCV, 27/8 ps uncertainty | worst setup slack at placement: bank +47.4 ps, release -28.9 ps (TNS -167 ps), top +70.2 ps | `make place` in a clean clone, 306af2d; `runs/runs.rst` |
 | Hold at FF | met | not measured: no clock tree yet | |
 | Port budgets | engine 400/450, dispatch 450/450, tokens 450/450, egress 360/400 ps | written in `constraints/rob.sdc`; `signoff --early` sdc, constrained, exceptions pass at every level | CI, d9d0d2f |
-| Multi-domain rate | 1 header per cycle | 1.0 | bench `test=workload`, 7b8d38e |
-| Lone-domain rate | at least 0.5 per cycle | 0.5 | bench `test=lone_domain`, 7b8d38e |
-| Bank write rate | 1 per bank per cycle | 1.0 (`QUEUE_DEPTH` 6) | bench `test=bank_rate`, 7b8d38e |
-| Head latency | at most 20 cycles | 14 | bench `test=latency`, 7b8d38e |
-| SLVT share | at most 35% of cells per level | bank 9.3%, release 14.9%, top 25.0% | `make place`, 7b8d38e |
-| Utilization (core area) | banks 53%, release 50% (at most about 51% so that revision B stays within 56%) | bank 53.0%, release 51.0% | `make place`, 7b8d38e |
-| Plain channels at the top | at most 12 um | 11.88 um | `scripts/check_floorplan.py`, 7b8d38e |
-| Layers | M5 banks, M6 release, M7 top | set in the flow and held by `scripts/check_floorplan.py` | 7b8d38e |
+| Multi-domain rate | 1 header per cycle | 1.0 | bench `test=workload`, 306af2d |
+| Lone-domain rate | at least 0.5 per cycle | 0.5 | bench `test=lone_domain`, 306af2d |
+| Bank write rate | 1 per bank per cycle | 1.0 (`QUEUE_DEPTH` 6) | bench `test=bank_rate`, 306af2d |
+| Head latency | at most 20 cycles | 14 | bench `test=latency`, 306af2d |
+| SLVT share | at most 35% of cells per level | bank 9.3%, release 15.4%, top 25.1% | `make place`, 306af2d |
+| Utilization (core area) | banks 53%, release 50% (at most about 51% so that revision B stays within 56%) | bank 53.0%, release 49.9% (54.6% over revision B's core) | `make place` and `scripts/check_floorplan.py`, 306af2d |
+| Plain channels at the top | at most 12 um | 11.88 um between bank rows, 11.95 um read-return channel | `scripts/check_floorplan.py`, 306af2d |
+| Layers | M5 banks, M6 release, M7 top | set in the flow and held by `scripts/check_floorplan.py` | 306af2d |
 | Static IR drop | 3% per rail, 1.5% per level | not measured yet | |
 | Mutants | 26 of 30, 14 of 20 | top: 30 of 30, 19 of 20 | `signoff --only mutants`, 7b8d38e |
 | Coverage | 90% lines and branches | 100% and 100% | `signoff --only coverage`, 7b8d38e |
 
-Cell counts against the specification's estimates, after placement at 7b8d38e: bank 10,413 (19,000), release 43,150
-(22,000), top 12,737 (12,000, at cf2a5c0), taps excluded. The bank is smaller and the release larger than planned, and the floorplan
+Cell counts against the specification's estimates, after placement at 306af2d: bank 10,413 (19,000), release 43,866
+(22,000), top 12,706 (12,000), taps excluded. The bank is smaller and the release larger than planned, and the floorplan
 was sized from the measured areas (`runs/floorplan_sizing.rst`).
 
 ## Status
@@ -46,8 +46,9 @@ constraints of every level in modes `func` and `shift`, and the flow of every le
 
 Open:
 
-- The release partition places at -7.8 ps with about 680 endpoints within 30 ps of zero, so it needs more margin before
-  the clock tree.
+- The release partition places at -28.9 ps. Its P1 lookup (link SRAM data to the lookup register) is at zero slack
+  and moves by 30 to 50 ps with any change to the partition, so it needs a structural fix and margin before the clock
+  tree.
 - Clock trees, routing, GDS, hand-off views, the full `signoff` run, flat timing, the scan shift simulation and the
   four-state check after reset come next. The bank's scratch global route shows 1,316 overflow at the SRAM
   pin edges (design review R6 is not closed).

@@ -432,8 +432,24 @@ Read return channel                 250 to 262     0 to 200
 Release partition                   262 to 300     0 to 200
 =================================== ============== ========================
 
-These sizes are the first cut. The outlines are resized from the cell areas of the first synthesis, with the same
-formulas, and the region table is updated then (R5).
+These sizes are the first cut. The outlines are resized with the same formulas from the placed areas of each level
+(R5), and the run record of the floorplan sizing derives every number. With a bank of 3,849 um2 at 53% and a release
+partition of 6,645 um2 at 50%, the regions are as follows.
+
+=================================== ================== ========================
+Region                              x (um)             y (um)
+=================================== ================== ========================
+Bank 0 (R0), bank 2 (MX)            0 to 83.376        103.41 to 194.94, 0 to 91.53
+Crossbar region, with the keep-out  83.376 to 123.696  0 to 194.94
+Keep-out                            85.49 to 109.49    48 to 72
+Bank 1 (R0), bank 3 (MX)            123.696 to 207.072 103.41 to 194.94, 0 to 91.53
+Read return channel                 207.072 to 219.024 0 to 194.94
+Release partition                   219.024 to 290.304 0 to 194.94
+Port buffer column                  290.304 to 292.464 0 to 194.94
+=================================== ================== ========================
+
+The bank came out at about half its planned size and the release partition at about twice, so the crossbar region is
+40 um wide instead of 78 um, and engine ports 2 and 3 use the whole south edge of the crossbar region.
 
 The keep-out for the cluster's thermal and process monitor is 24 by 24 um, centered at W/3 and 60 um up from the south
 edge. It holds no cells, and no routing or power on any layer from M1 to M7. Because it stops the west bank column at

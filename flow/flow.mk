@@ -1,4 +1,4 @@
-# Physical flow of the three levels through placement
+# Physical flow of the three levels through placement, and of the bank through routing
 
 ifndef ROB_ROOT
 ROB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -141,3 +141,34 @@ ABSTRACTS := $(foreach p,$(PARTITIONS),$(ROB_BUILD)/$(p)/$(p).lef $(ROB_BUILD)/$
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_rules,$(partition))))
+
+# Clock tree, global route and detailed route, so far for the bank only
+ROUTED_LEVELS := rob_bank
+ROUTE_TCL := $(SHARED_TCL) $(SCRIPTS)/corners.tcl $(SCRIPTS)/stage_report.tcl
+
+define route_rules
+$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/cts,$(ROB_BUILD)/$(1)/5_place.odb $(SDC_$(1)) $(ROUTE_TCL) $(SCRIPTS)/cts.tcl,)
+
+$(ROB_BUILD)/$(1)/6_cts.odb: $(ROB_BUILD)/$(1)/stamps/cts
+	$(call run_stage,$(1),cts,6_cts)
+
+cts-$(1): $(ROB_BUILD)/$(1)/6_cts.odb
+
+$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/groute,$(ROB_BUILD)/$(1)/6_cts.odb $(SDC_$(1)) $(ROUTE_TCL) $(SCRIPTS)/global_route.tcl,)
+
+$(ROB_BUILD)/$(1)/7_groute.odb: $(ROB_BUILD)/$(1)/stamps/groute
+	$(call run_stage,$(1),global_route,7_groute)
+
+groute-$(1): $(ROB_BUILD)/$(1)/7_groute.odb
+
+$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/route,$(ROB_BUILD)/$(1)/7_groute.odb $(SDC_$(1)) $(ROUTE_TCL) $(SCRIPTS)/detail_route.tcl,)
+
+$(ROB_BUILD)/$(1)/8_route.odb: $(ROB_BUILD)/$(1)/stamps/route
+	$(call run_stage,$(1),detail_route,8_route)
+
+route-$(1): $(ROB_BUILD)/$(1)/8_route.odb
+
+.PHONY: cts-$(1) groute-$(1) route-$(1)
+endef
+
+$(foreach level,$(ROUTED_LEVELS),$(eval $(call route_rules,$(level))))

@@ -120,6 +120,28 @@ taps and macros) with the utilization over the core.
      - n/r
      - n/r
      - cells 12,706
+   * - Bank clock tree, SRAM clock pins on their own buffers
+     - ``bank_cts.rst``
+     - this commit
+     - rob_bank, cts
+     - +12.3
+     - 0
+     - -0.1 at FF
+     - n/r
+     - n/r
+     - 1,434 hold buffers
+   * - Bank global route, layer adjustments for the SRAM wall
+     - ``bank_route.rst``
+     - this commit
+     - rob_bank, global route
+     - -110.9
+     - -783
+     - -36.1 at FF
+     - 0
+     - n/r
+     - 2,261 hold buffers
 
-n/r: not run at this stage. A scratch global route of the bank outside the flow gave 1,316 overflow (1,084 of it at
-the SRAM pin edges), so the routing check of design review finding R6 is not clean yet.
+n/r: not run at this stage. The bank's global route reaches zero overflow only with reduced layer adjustments, and
+detailed route did not converge (12,816, 7,728 and 8,453 violations in its first three iterations, stopped), so the
+routing check of design review finding R6 is not closed. The clock tree and global-route rows were run on the bank of
+commit 9a589c1 before the release strip changed ``sizes.tcl``.

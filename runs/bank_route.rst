@@ -1,0 +1,139 @@
+Bank routing: overflow around the tag SRAM
+==========================================
+
+The placed bank did not route globally. On the placed database, with the flow's
+adjustment of 0.25 on M2 to M5, FastRoute ended with 1,411 overflow (1,331 horizontal),
+and after the clock tree and its 1,434 hold buffers with 1,705::
+
+    [WARNING GRT-0115] Global routing finished with congestion.
+    violation type: Horizontal congestion
+        srcs: net:_00168_
+        comment: capacity:0 usage:1 overflow:1
+        bbox = (30.2100, 76.3800) - (30.7800, 76.9500) on Layer -
+
+Almost all of it lies on top of two macros, ``g_data_sram[1]`` in the outer row and the
+tag SRAM in the inner row, where M2 and M4 have no capacity at all (the SRAM blocks M1 to M4
+and M5 runs vertical). The route guides show 4 nets across the data SRAM and 7 across the
+tag SRAM, each costing one overflow per GCell. They are long east-west nets, such as
+``_00168_`` from x = 10 um to a flip-flop at x = 66 um, which FastRoute pushed straight
+through the macro because every way around was full.
+
+Cause
+-----
+
+The data SRAM 1 and the tag SRAM form a wall across the bank. The outer row's macro spans
+x = 25.4 to 33.8 um from the top of the core down to y = 56.8 um, and the tag SRAM spans
+x = 37.5 to 45.9 um from the bottom up to y = 34.7 um. East-west traffic can only pass the
+wall through the gap between the two corners, 22 um tall and 3.7 um wide. We counted the
+nets with pins on both sides on the database after the tree. 915 nets cross the gap, and 491
+of them also pass the matching gap east of the tag SRAM. On the west side, 537 of them have
+pins in the write group's region south-west of the tag SRAM and 254 in the strip between
+the rows, and 146 are driven by an SRAM's read data. Most of this traffic follows from the
+pin plan, which puts the write group west of the tag SRAM and the read group east of it. Horizontal guides crossing the line x = 35.6 um, in the
+gap, per 5 um of height:
+
+====== ===== ======================
+Layer  Nets  Tracks after 0.25
+====== ===== ======================
+M2     73-79 about 80
+M4     91-97 78
+====== ===== ======================
+
+The pin channels themselves were not the problem. Their vertical use at the mouth is in the
+table under Results.
+
+Fix
+---
+
+M4 and M5 carry no cell pins in the bank (on M4 only the SRAM pins at the macro edges), so
+reserving a quarter of their tracks only starves the gap. The global route stage now sets
+0 on M4 and M5, 0.15 on M3 and 0.10 on M2. The placer keeps the flow's 0.25, since the
+adjustments are set after placement. The floorplan is unchanged. Widening the gap would
+take either narrower outer pin channels (R6) or a tag SRAM off the middle, which lengthens
+the mask fanout and moves the bank's pins under the top. Each setting on the same database
+(after the tree, 13,134 nets):
+
+============================== ====== ====== ====== ====== ============= =========
+Run                            M2     M3     M4     M5     Overflow      Wall time
+============================== ====== ====== ====== ====== ============= =========
+Flow's adjustment              0.25   0.25   0.25   0.25   1,705         4.5 min
+Upper layers                   0.25   0.25   0.10   0.10   1,044         4.5 min
+Upper layers free              0.15   0.15   0      0      103           2.7 min
+Stage setting                  0.10   0.15   0      0      0             2.5 min
+============================== ====== ====== ====== ====== ============= =========
+
+With the stage setting the final usage is 30% of M2, 48% of M3, 23% of M4 and 26% of M5
+(170,806 um of wire). Only a finished detailed route can show whether the lower reserve on
+M2 and M3 leaves enough room for pin access.
+
+Results
+-------
+
+Vertical use at the mouth of each SRAM pin channel (R6): nets whose M3 or M5 guides cross
+the row's inner edge between the two macros, against the tracks there, with the tracks
+under the M5 straps taken off, at the end of the stage.
+
+===================== ====== ===== ===== ===== ===== =====
+Channel               Width  M3    Free  M5    Free  Use
+===================== ====== ===== ===== ===== ===== =====
+Data 0, data 1        16.0   285   445   97    304   51%
+Data 2, data 3        16.0   266   444   102   306   49%
+Data 4, tag           28.1   529   780   359   537   67%
+Tag, data 5           28.1   464   780   286   538   57%
+===================== ====== ===== ===== ===== ===== =====
+
+Timing on the global route estimate is far worse than on the placement estimate, so the
+stage runs ``repair_design``, setup repair at SS and hold repair at FF (5 ps margin) on it,
+and routes the changed nets again. The figures at the end of the stage:
+
+============================== ============== ============== ==============
+Figure                         After the tree Global route   After repair
+============================== ============== ============== ==============
+Setup WNS at SS                +12.3 ps       -245.2 ps      -110.9 ps
+Setup TNS at SS                0              -34,023 ps     -783 ps
+Hold WNS at FF                 -0.1 ps        -51.2 ps       -36.1 ps
+Hold TNS at FF                 -0.1 ps        -3,823 ps      -528 ps
+Flip-flop clock at FF (ps)     126 to 149     130 to 206     130 to 205
+Hold buffers                   1,434          1,434          2,261
+============================== ============== ============== ==============
+
+The stage took 33 minutes, 25 of them in hold repair. The remaining misses come from the
+clock. On the routed estimate the register tree is no longer balanced, and its leaves spread
+over 75 ps at FF instead of 23 ps. One leaf buffer (``clkbuf_leaf_134_core_clk_regs``) took
+80.7 ps at FF because its input wire is far longer than the placement estimate assumed, and
+the worst setup path starts at a flip-flop clocked about 75 ps after the mean::
+
+    clock network delay (propagated)                         329.6  329.6
+    rd_data[270]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)  24.1  315.3  172.4  502.0
+    ...
+    rd_data[270] (out)                                              657.5
+
+A scratch run of the same repair steps, started from a saved global route instead of the
+stage's own, ended at -1.8 ps of setup and +4.6 ps of hold after 3.4 minutes. We have not
+found why the two differ, and we take the stage's figures. The SRAM inputs' cones hold 254
+of the 2,261 hold buffers.
+
+Detailed route
+--------------
+
+The detailed route stage was started on the stage's database with 4 threads and stopped in
+its fourth iteration, when time ran out. The iterations left 12,816, 7,728 and 8,453
+violations, about 4 minutes each, so it was not converging fast. The first iteration's
+violations are mostly end-of-line keep-out and shorts on M2 to M4::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    EOL                  0    445      0    327      0    260      0     37
+    Short                0   1283    104    670     27    951     48    135
+    eolKeepOut           0   2031      0   1062      0   1611      0    258
+
+An earlier scratch route of a similar database went from 11,912 to 6,130 violations in its
+second iteration, about 4 minutes an iteration on 3 threads. Neither was allowed to finish.
+
+Open points
+-----------
+
+- The clock tree must be balanced against routed wires before the stage closes: the clock
+  nets' global routes on M4 and M5 are the first thing to read, then a tree built with the
+  router's estimate or a repair of the clock nets after global route.
+- Setup and hold are not met at global route (-110.9 ps at SS, -36.1 ps at FF).
+- No detailed route of the stage's database has finished, so there is no DRC count.

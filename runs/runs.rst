@@ -122,7 +122,7 @@ taps and macros) with the utilization over the core.
      - cells 12,706
    * - Bank clock tree, SRAM clock pins on their own buffers
      - ``bank_cts.rst``
-     - this commit
+     - 1af3d10
      - rob_bank, cts
      - +12.3
      - 0
@@ -132,7 +132,7 @@ taps and macros) with the utilization over the core.
      - 1,434 hold buffers
    * - Bank global route, layer adjustments for the SRAM wall
      - ``bank_route.rst``
-     - this commit
+     - 1af3d10
      - rob_bank, global route
      - -110.9
      - -783

@@ -2368,6 +2368,33 @@ module rob_tb;
     end
   endtask
 
+  // Every slot joins a chain in one domain behind a complete head that pops as the slot's record is
+  // appended, so the pop takes its link from the link write buffer and must find the new head
+  // incomplete. A slot is written only after that pop and then heads the chain for the next one.
+  // The odd stride changes bank, row and lane from link to link. Needs all 512 tokens in the pool.
+  task automatic successor_sweep(int domain, int stride, int first_offset, int offsets);
+    rob_record head;
+    rob_record next;
+    rob_write w;
+    pool.delete();
+    head = data_record((stride * 511) % SLOTS, domain, 1);
+    wait_record(head);
+    for (int i = 0; i < SLOTS - 1; i++) begin
+      int offset = first_offset + i % offsets;
+      w = engine_write(head, i % PORTS, $urandom_range(3), 16'hFFFF);
+      wait_accepted(w);
+      tick(offset);
+      next = data_record((stride * i) % SLOTS, domain, 1 + i % 2);
+      tick(12 - offset);
+      if (next.expected == 2) begin
+        void'(engine_write(next, (i + 1) % PORTS, 0, random_mask()));
+      end
+      head = next;
+    end
+    void'(engine_write(head, 0, 0, 16'hFFFF));
+    drain();
+  endtask
+
   // ordering: pops of one link row, R9, appends and pops meeting on one domain, R11
   task automatic test_ordering();
     int slot;
@@ -2551,6 +2578,10 @@ module rob_tb;
     completion_sweep(0);
     token_sweep(1);
     completion_sweep(1);
+
+    // Every slot as the successor of a head that pops against its record
+    take_tokens(SLOTS);
+    successor_sweep(9, 137, 2, 4);
   endtask
 
   // random: a seeded mix of everything, with back-pressure and an occasional reset

@@ -31,8 +31,8 @@ no level has had a whole `signoff` run.
 | Plain channels at the top | at most 12 um | 11.88 um between bank rows, 11.95 um read-return channel | `scripts/check_floorplan.py`, 306af2d |
 | Layers | M5 banks, M6 release, M7 top | set in the flow and held by `scripts/check_floorplan.py` | 306af2d |
 | Static IR drop | 3% per rail, 1.5% per level | not measured yet | |
-| Mutants | 26 of 30, 14 of 20 | top: 30 of 30, 19 of 20 | `signoff --only mutants`, 7b8d38e |
-| Coverage | 90% lines and branches | 100% and 100% | `signoff --only coverage`, 7b8d38e |
+| Mutants | 26 of 30, 14 of 20 | top 30 of 30 and 20 of 20, release 30 and 20, bank 30 and 19 (one survivor no port can reach) | `signoff --only mutants`, 43f2f1c (bank: 794a296) |
+| Coverage | 90% lines and branches | 100% (802 of 802) and 100% (274 of 274) | `signoff --only coverage`, 43f2f1c |
 
 Cell counts against the specification's estimates, after placement at 306af2d: bank 10,413 (19,000), release 43,866
 (22,000), top 12,706 (12,000), taps excluded. The bank is smaller and the release larger than planned, and the floorplan
@@ -42,20 +42,25 @@ was sized from the measured areas (`runs/floorplan_sizing.rst`).
 
 Closed: the port contract and specification (`doc/`), the review table of R1 to R16 and S1 to S4, the two Murphi
 ordering models, the reference model and testbench (twelve runs, all passing), RTL of every level at full size, the
-constraints of every level in modes `func` and `shift`, and the flow of every level through placement.
+constraints of every level in modes `func` and `shift`, the flow of every level through placement, the scan shift
+simulation through all 24 chains of the placed netlists, and the four-state check after reset.
 
 Open:
 
 - The release partition places at -28.9 ps. Its P1 lookup (link SRAM data to the lookup register) is at zero slack
   and moves by 30 to 50 ps with any change to the partition, so it needs a structural fix and margin before the clock
   tree.
-- Clock trees, routing, GDS, hand-off views, the full `signoff` run, flat timing, the scan shift simulation and the
-  four-state check after reset come next. The bank's scratch global route shows 1,316 overflow at the SRAM
-  pin edges (design review R6 is not closed).
+- Clock trees of the release partition and the top, routing, GDS, hand-off views, the full `signoff` run and flat
+  timing come next. Design review R6 is not closed, because the bank routes globally only with reduced layer
+  adjustments and detailed route has not converged.
 - After an uncorrectable link error the release partition's free-slot assertion can stop an RTL simulation, because
   the interface lets a broken list free a slot twice until the next reset.
 - The RTL assertions in `rob_crossbar` assume that a reset comes before the first clock edge, so an RTL run from random
   register contents can fire them; netlist runs carry no assertions.
+- The bank's mutant 103 (the control decode's corrected flag on an all-ones syndrome) survives: no flip of one or two
+  bits gives that syndrome, and every tag word is rewritten from its corrected value, so no port stimulus reaches it.
+- The bank's clock tree, global route and detailed route stages exist but do not close: -110.9 ps setup and -36.1 ps
+  hold after global-route repair, and detailed route did not converge (`runs/bank_route.rst`).
 - The slot-life Murphi model is explored to 16 steps only and does not reach slot reuse (R11); `doc/ordering_models.rst`
   says what each model leaves out.
 
@@ -69,10 +74,12 @@ Icarus Verilog, KLayout for the layout pictures, and Debian's `rumur` for `make 
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs (`.ci/run`): `signoff --only lock,design,bench,mutants` at every level, the bank flow through global placement, `signoff --early` at every level and `scripts/check_floorplan.py`, including its bad cases |
+| `make test` | What CI runs (`.ci/run`): `signoff --only lock,design,bench,mutants` at every level, the bank flow through global placement, `signoff --early` at every level, `scripts/check_floorplan.py` and the four-state check, each with its bad cases |
 | `make place` | Every level through placement; stages rerun only when their inputs' content changes |
 | `make model` | The Murphi ordering models (outside CI) |
 | `make signoff-quick` | `signoff --only lock,design,bench` at every level |
+| `make scan-shift` | Shift patterns through every scan chain of the placed netlists (Icarus) |
+| `make xcheck` | Four-state RTL simulation: no control output unknown after reset |
 
 `build/` holds everything that is built. It may be a link to a folder elsewhere.
 

@@ -31,7 +31,7 @@ no level has had a whole `signoff` run.
 | Plain channels at the top | at most 12 um | 11.88 um between bank rows, 11.95 um read-return channel | `scripts/check_floorplan.py`, 306af2d |
 | Layers | M5 banks, M6 release, M7 top | set in the flow and held by `scripts/check_floorplan.py` | 306af2d |
 | Static IR drop | 3% per rail, 1.5% per level | not measured yet | |
-| Mutants | 26 of 30, 14 of 20 | top 30 of 30 and 20 of 20, release 30 and 20, bank 30 and 19 (one survivor no port can reach) | `signoff --only mutants`, 43f2f1c (bank: 794a296) |
+| Mutants | 26 of 30, 14 of 20 | top 30 of 30 and 20 of 20, release 30 and 20, bank 30 and 19 (one survivor no port can reach) | `signoff --only mutants`, 43f2f1c (bank at bcc469b) |
 | Coverage | 90% lines and branches | 100% (802 of 802) and 100% (274 of 274) | `signoff --only coverage`, 43f2f1c |
 
 Cell counts against the specification's estimates, after placement at 306af2d: bank 10,413 (19,000), release 43,866

@@ -8,7 +8,7 @@ LEVELS := rob_bank rob_release rob
 BUILD := build
 SIGNOFF_JOBS ?= 4
 
-.PHONY: all ci test lint bench model signoff-quick early check-floorplan clean help
+.PHONY: all ci test lint bench model signoff-quick signoff signoff-run early check-floorplan clean help
 
 all: place
 
@@ -18,6 +18,8 @@ help:
 	@echo "make model         the Murphi ordering models (outside CI)"
 	@echo "make place         every level through placement"
 	@echo "make signoff-quick sign-off of lock, design and bench at every level"
+	@echo "make final         every level to GDS, partitions first"
+	@echo "make signoff       every level to GDS, the full sign-off run at every level, then the project's own checks"
 
 $(BUILD):
 	mkdir -p $(BUILD)
@@ -28,12 +30,35 @@ signoff-quick: | $(BUILD)
 	  signoff run signoff/$$level.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level.quick; \
 	done
 
+# Every level from a clean checkout to GDS, the full sign-off at every level, partitions
+# first, and the project's own checks. Each level is run to its end whatever the verdict of
+# the one before, and the target fails if any verdict is not PASS or a check could not run.
+signoff: | $(BUILD)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory final; \
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	mkdir -p $(BUILD)/signoff; \
+	echo "make signoff: $$(( $$(date +%s) - start )) s" | tee $(BUILD)/signoff/wall_time.txt; \
+	exit $$status
+
+signoff-run: | $(BUILD)
+	@mkdir -p $(BUILD)/signoff; status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level > $(BUILD)/signoff/$$level.txt 2>&1; \
+	  tail -1 $(BUILD)/signoff/$$level.txt; \
+	  tail -1 $(BUILD)/signoff/$$level.txt | grep -q '^SIGNOFF PASS' || status=1; \
+	done; \
+	exit $$status
+
 # Ordering models
 model: | $(BUILD)
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
 
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/timing.mk
 
 # Continuous integration
 test ci: | $(BUILD)

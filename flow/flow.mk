@@ -48,12 +48,18 @@ STRIP_PARAMETERS = perl -0pi -e 's/\b(rob_bank|rob_release) \#\(.*?\n  \) (u_\w+
 
 # Environment of every OpenROAD stage of a level
 stage_env = ROB_LEVEL=$(1) ROB_WORK=$(ROB_BUILD)/$(1) ROB_SDC=$(SDC_$(1)) \
-  ROB_ROOT=$(ROB_ROOT) ROB_BUILD=$(ROB_BUILD) FLOW_HOME=$(FLOW_HOME)
+  ROB_ROOT=$(ROB_ROOT) ROB_BUILD=$(ROB_BUILD) FLOW_HOME=$(FLOW_HOME) ROB_THREADS=$(or $(THREADS_$(2)),4) \
+  ROB_ECO_ROUTE=$(or $(ECO_ROUTE_$(1)),all) ROB_ROUTE_ITERATIONS=$(or $(ECO_ITERATIONS_$(1)),64)
 
 # $(call run_stage,level,script,log)
 run_stage = mkdir -p $(ROB_BUILD)/$(1)/logs && cd $(ROB_BUILD)/$(1) && $(stage_env) $(OPENROAD) -no_init -exit \
   $(SCRIPTS)/$(2).tcl > $(ROB_BUILD)/$(1)/logs/$(3).log 2>&1 \
   || { tail -30 $(ROB_BUILD)/$(1)/logs/$(3).log; exit 1; }
+
+# $(call run_view,partition,library corner,view corner)
+run_view = mkdir -p $(ROB_BUILD)/$(1)/logs && cd $(ROB_BUILD)/$(1) && $(call stage_env,$(1),views) ROB_LIB_CORNER=$(2) \
+  $(OPENROAD) -no_init -exit $(SCRIPTS)/views.tcl > $(ROB_BUILD)/$(1)/logs/views_$(3).log 2>&1 \
+  || { tail -30 $(ROB_BUILD)/$(1)/logs/views_$(3).log; exit 1; }
 
 define level_rules
 
@@ -125,50 +131,103 @@ place-$(1): $(ROB_BUILD)/$(1)/5_place.odb
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) global-place-$(1) place-$(1)
 endef
 
-# Views of a placed partition for the top: abstract LEF and a slow-corner Liberty model
+# Hand-off views of a routed partition, one corner a session: LEF, Liberty at three corners
+VIEW_CORNERS := slow fast typical
 define partition_rules
-$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/abstract,$(ROB_BUILD)/$(1)/5_place.odb $(SDC_$(1)) $(SHARED_TCL) $(SCRIPTS)/abstract.tcl,)
+$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/views,$(ROB_BUILD)/$(1)/final.odb $(ROB_BUILD)/$(1)/final.spef $(SDC_$(1)) $(SHARED_TCL) $(SCRIPTS)/views.tcl,)
 
-$(ROB_BUILD)/$(1)/$(1).lef $(ROB_BUILD)/$(1)/$(1)_slow.lib &: $(ROB_BUILD)/$(1)/stamps/abstract
-	$(call run_stage,$(1),abstract,abstract)
+$(ROB_BUILD)/$(1)/$(1).lef $(foreach c,$(VIEW_CORNERS),$(ROB_BUILD)/$(1)/$(1)_$(c).lib) &: $(ROB_BUILD)/$(1)/stamps/views
+	$(call run_view,$(1),SS,slow)
+	$(call run_view,$(1),FF,fast)
+	$(call run_view,$(1),TT,typical)
 
-abstract-$(1): $(ROB_BUILD)/$(1)/$(1).lef
+views-$(1): $(ROB_BUILD)/$(1)/$(1).lef
 
-.PHONY: abstract-$(1)
+.PHONY: views-$(1)
 endef
 
-ABSTRACTS := $(foreach p,$(PARTITIONS),$(ROB_BUILD)/$(p)/$(p).lef $(ROB_BUILD)/$(p)/$(p)_slow.lib)
+ABSTRACTS := $(foreach p,$(PARTITIONS),$(ROB_BUILD)/$(p)/$(p).lef $(foreach c,$(VIEW_CORNERS),$(ROB_BUILD)/$(p)/$(p)_$(c).lib))
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_rules,$(partition))))
 
-# Clock tree, global route and detailed route, so far for the bank only
-ROUTED_LEVELS := rob_bank
+# Clock tree, global route, detailed route, ECO, final database and GDS at every level.
+# Each stage's thread count is pinned, since a run repeats exactly only at a fixed count.
 ROUTE_TCL := $(SHARED_TCL) $(SCRIPTS)/corners.tcl $(SCRIPTS)/stage_report.tcl
+THREADS_cts := 4
+THREADS_global_route := 4
+THREADS_detail_route := 8
+THREADS_eco := 8
+THREADS_final := 4
+
+# The ECO routes every net again, except at the bank, where a whole route takes hours and
+# only the nets that the repair touched are routed, for a bounded number of iterations
+ECO_ROUTE_rob_bank := touched
+ECO_ITERATIONS_rob_bank := 12
+
+# Cell GDS of every Vt, and the partitions' own at the top
+CELL_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+GDS_rob := $(foreach p,$(PARTITIONS),$(ROB_BUILD)/$(p)/final.gds)
+INSERTION_rob := $(foreach p,$(PARTITIONS),$(ROB_BUILD)/$(p)/reports/final.summary.txt)
+LEFS_rob := $(foreach p,$(PARTITIONS),$(ROB_BUILD)/$(p)/$(p).lef)
 
 define route_rules
-$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/cts,$(ROB_BUILD)/$(1)/5_place.odb $(SDC_$(1)) $(ROUTE_TCL) $(SCRIPTS)/cts.tcl,)
+$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/cts,$(ROB_BUILD)/$(1)/5_place.odb $(SDC_$(1)) $(ROUTE_TCL) $(SCRIPTS)/cts.tcl $(INSERTION_$(1)),$(THREADS_cts))
 
 $(ROB_BUILD)/$(1)/6_cts.odb: $(ROB_BUILD)/$(1)/stamps/cts
 	$(call run_stage,$(1),cts,6_cts)
 
 cts-$(1): $(ROB_BUILD)/$(1)/6_cts.odb
 
-$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/groute,$(ROB_BUILD)/$(1)/6_cts.odb $(SDC_$(1)) $(ROUTE_TCL) $(SCRIPTS)/global_route.tcl,)
+$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/groute,$(ROB_BUILD)/$(1)/6_cts.odb $(SDC_$(1)) $(ROUTE_TCL) $(SCRIPTS)/global_route.tcl,$(THREADS_global_route))
 
 $(ROB_BUILD)/$(1)/7_groute.odb: $(ROB_BUILD)/$(1)/stamps/groute
 	$(call run_stage,$(1),global_route,7_groute)
 
 groute-$(1): $(ROB_BUILD)/$(1)/7_groute.odb
 
-$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/route,$(ROB_BUILD)/$(1)/7_groute.odb $(SDC_$(1)) $(ROUTE_TCL) $(SCRIPTS)/detail_route.tcl,)
+$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/route,$(ROB_BUILD)/$(1)/7_groute.odb $(SDC_$(1)) $(ROUTE_TCL) $(SCRIPTS)/detail_route.tcl,$(THREADS_detail_route))
 
-$(ROB_BUILD)/$(1)/8_route.odb: $(ROB_BUILD)/$(1)/stamps/route
+$(ROB_BUILD)/$(1)/8_route.odb $(ROB_BUILD)/$(1)/8_route.spef &: $(ROB_BUILD)/$(1)/stamps/route
 	$(call run_stage,$(1),detail_route,8_route)
 
 route-$(1): $(ROB_BUILD)/$(1)/8_route.odb
 
-.PHONY: cts-$(1) groute-$(1) route-$(1)
+$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/eco,$(ROB_BUILD)/$(1)/8_route.odb $(ROB_BUILD)/$(1)/8_route.spef $(SDC_$(1)) $(ROUTE_TCL) $(SCRIPTS)/eco.tcl,$(THREADS_eco) $(ECO_ROUTE_$(1)) $(ECO_ITERATIONS_$(1)))
+
+$(ROB_BUILD)/$(1)/9_eco.odb: $(ROB_BUILD)/$(1)/stamps/eco
+	$(call run_stage,$(1),eco,9_eco)
+
+eco-$(1): $(ROB_BUILD)/$(1)/9_eco.odb
+
+$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/final,$(ROB_BUILD)/$(1)/9_eco.odb $(SDC_$(1)) $(ROUTE_TCL) $(SCRIPTS)/final.tcl,$(THREADS_final))
+
+$(ROB_BUILD)/$(1)/final.odb $(ROB_BUILD)/$(1)/final.def $(ROB_BUILD)/$(1)/final.v $(ROB_BUILD)/$(1)/final.spef &: $(ROB_BUILD)/$(1)/stamps/final
+	$(call run_stage,$(1),final,final)
+
+# GDS: the DEF streamed with the cells' layouts by the flow's merge script. The SRAM has
+# no layout in the kit, so its cell stays empty.
+$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/gds,$(ROB_BUILD)/$(1)/final.def $(GDS_$(1)) $(LEFS_$(1)),)
+
+$(ROB_BUILD)/$(1)/final.gds: $(ROB_BUILD)/$(1)/stamps/gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(ROB_BUILD)/$(1)/klayout.lyt --lef-files $(CELL_LEFS) $(LEFS_$(1)) --reference-dir $(ROB_BUILD)/$(1)
+	cd $(ROB_BUILD)/$(1) && GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=final.def \
+	  -rd in_files="$(CELL_GDS) $(GDS_$(1))" -rd seal_file="" -rd out_file=final.gds \
+	  -rd tech_file=klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > logs/gds.log 2>&1 \
+	  || { tail -20 logs/gds.log; exit 1; }
+	cd $(ROB_BUILD)/$(1) && FLOW_HOME=$(FLOW_HOME) ROB_BUILD=$(ROB_BUILD) $(KLAYOUT) -zz -rd layout=final.def \
+	  -rd level=$(1) -rd image=$(ROB_ROOT)/runs/$(1)_route.png -r $(SCRIPTS)/image.py
+
+final-$(1): $(ROB_BUILD)/$(1)/final.gds
+
+.PHONY: cts-$(1) groute-$(1) route-$(1) eco-$(1) final-$(1)
 endef
 
-$(foreach level,$(ROUTED_LEVELS),$(eval $(call route_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
+
+# Every level to GDS, partitions first
+final: $(addprefix final-,$(LEVELS))

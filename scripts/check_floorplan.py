@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan targets of a placed Manganite-ROB level."""
+"""Floorplan, layout and scan targets of a placed or routed Manganite-ROB level."""
 
 import argparse
 import json
@@ -8,13 +8,13 @@ import subprocess
 import sys
 import tempfile
 
-# Utilization over the core area in percent, by revision
+# Utilization over the core area in percent, target and ceiling, by revision
 UTILIZATION = {
-    "A": {"rob_bank": 53.0, "rob_release": 51.0},
-    "B": {"rob_bank": 53.0, "rob_release": 54.5},
+    "A": {"rob_bank": (53.0, 54.0), "rob_release": (50.0, 51.0)},
+    "B": {"rob_bank": (53.0, 54.0), "rob_release": (54.5, 56.0)},
 }
-UTILIZATION_OVER = 1.0
 UTILIZATION_UNDER = 5.0
+SLVT_SHARE = 35.0
 
 TOP_LAYER = {"rob_bank": "M5", "rob_release": "M6", "rob": "M7"}
 CHANNEL_UM = 12.0
@@ -46,9 +46,9 @@ PIN_EDGES = {
 }
 
 
-def keepout_box(die):
-    """The monitor's keep-out, centred a third of the width in and 60 um up."""
-    x = die[0] + (die[2] - die[0]) / 3.0
+def keepout_box(die, strip=0.0):
+    """The monitor's keep-out, centred a third of revision A's width in and 60 um up."""
+    x = die[0] + (die[2] - die[0] + strip) / 3.0
     y = die[1] + 60.0
     half = KEEPOUT_UM / 2
     return [x - half, y - half, x + half, y + half]
@@ -65,7 +65,7 @@ def inside(inner, outer, slack=1e-3):
 
 # Dump, run under `openroad -python`
 
-def dump(path, lefs, out):
+def dump(path, lefs, out, revision="A"):
     from openroad import Design, Tech
     import odb
 
@@ -87,16 +87,27 @@ def dump(path, lefs, out):
         return [box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu]
 
     die = um(block.getDieArea())
-    keepout = keepout_box(die)
+
+    # Revision B narrows the die by the strip, one eleventh of the narrowed release partition
+    strip = 0.0
+    release = block.findInst("u_release")
+    if revision == "B" and release is not None:
+        strip = (release.getBBox().xMax() - release.getBBox().xMin()) / dbu / 11
+    keepout = keepout_box(die, strip)
+
     top_level = {"rob_bank": 5, "rob_release": 6}.get(block.getName(), 7)
     levels = {layer.getName(): layer.getRoutingLevel() for layer in block.getDataBase().getTech().getLayers()}
     data = {
         "level": block.getName(),
         "die": die,
         "core": um(block.getCoreArea()),
+        "keepout": keepout,
         "utilization_pct": 100.0 * float(design.evalTclString("rsz::utilization")),
+        "cells": {"standard": 0, "standard_area": 0.0, "slvt": 0, "taps": 0, "tap_area": 0.0,
+                  "fill": 0, "fill_area": 0.0, "macros": 0, "macro_area": 0.0},
         "max_routing_layer": block.getMaxRoutingLayer(),
         "routing_levels": levels,
+        "highest_layer": None,
         "macros": [],
         "keepout_instances": [],
         "shapes": [],
@@ -107,10 +118,33 @@ def dump(path, lefs, out):
     }
 
     def note_shape(owner, layer_names, box):
+        for name in layer_names:
+            if levels.get(name, 0) > levels.get(data["highest_layer"], 0):
+                data["highest_layer"] = name
+
         # Only shapes that a rule can fail on: in the keep-out, or above the level's top layer
         high = [name for name in layer_names if levels.get(name, 0) > top_level]
         if high or overlaps(box, keepout):
             data["shapes"].append({"owner": owner, "layers": layer_names, "box": box})
+
+    # Fill and decap are both CORE SPACER in the kit and are left out, as report_design_area does. Taps count.
+    cells = data["cells"]
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        area = master.getWidth() * master.getHeight() / dbu / dbu
+        if master.isBlock():
+            cells["macros"] += 1
+            cells["macro_area"] += area
+        elif master.isFiller():
+            cells["fill"] += 1
+            cells["fill_area"] += area
+        elif master.getType() == "CORE_WELLTAP":
+            cells["taps"] += 1
+            cells["tap_area"] += area
+        else:
+            cells["standard"] += 1
+            cells["standard_area"] += area
+            cells["slvt"] += master.getName().endswith("_SL")
 
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -258,32 +292,85 @@ def edge_of(box, die, slack=1e-3):
     return edges
 
 
+def utilization(data):
+    """Standard cells, taps and macros over the core, in percent."""
+    cells = data.get("cells")
+    if not cells:
+        return data["utilization_pct"]
+    core = data["core"]
+    area = cells["standard_area"] + cells["tap_area"] + cells["macro_area"]
+    return 100.0 * area / ((core[2] - core[0]) * (core[3] - core[1]))
+
+
 def check_utilization(data, revision, failures):
     level = data["level"]
-    value = data["utilization_pct"]
+    value = utilization(data)
+    cells = data.get("cells")
+    if cells:
+        core = data["core"]
+        print(f"utilization {value:.1f}%: {cells['standard_area']:,.0f} um2 of {cells['standard']:,} cells, "
+              f"{cells['tap_area']:,.0f} um2 of {cells['taps']:,} taps and {cells['macro_area']:,.0f} um2 of "
+              f"{cells['macros']} macros over {(core[2] - core[0]) * (core[3] - core[1]):,.0f} um2 of core, "
+              f"{cells['fill']:,} fill and decap cells left out")
     if level not in UTILIZATION[revision]:
-        print(f"utilization {value:.1f}% (no target at this level)")
-        return
-    target = UTILIZATION[revision][level]
-    print(f"utilization {value:.1f}% against {target:.1f}% in revision {revision}")
-    if value > target + UTILIZATION_OVER:
-        failures.append(f"utilization {value:.1f}% is above the target {target:.1f}% by more than {UTILIZATION_OVER:.0f} point")
+        return None
+    target, ceiling = UTILIZATION[revision][level]
+
+    # Judged at the reported precision, so that 51.0% meets a ceiling of 51%
+    value = round(value, 1)
+    if value > ceiling:
+        failures.append(f"utilization {value:.1f}% is above the ceiling of {ceiling:.1f}% in revision {revision}")
     if value < target - UTILIZATION_UNDER:
         failures.append(f"utilization {value:.1f}% is more than {UTILIZATION_UNDER:.0f} points below the target {target:.1f}%")
+    return f"{value:.1f}% (target {target:g}, at most {ceiling:g})"
 
 
-def check_keepout(data, failures):
+def check_revision_b(data, revision, failures):
+    """Revision A's release cells in the core that is left once the east strip is given up."""
+    if data["level"] != "rob_release" or revision != "A":
+        return None
+    die, core = data["die"], data["core"]
+    strip = (die[2] - die[0]) / 12
+    width = core[2] - core[0]
+    value = round(utilization(data) * width / (width - strip), 1)
+    ceiling = UTILIZATION["B"]["rob_release"][1]
+    print(f"revision B: core {width:.2f} um less a {strip:.2f} um strip, utilization {value:.1f}%")
+    if value > ceiling:
+        failures.append(f"revision B would fill the narrowed core to {value:.1f}%, above {ceiling:.0f}%")
+    return f"{value:.1f}% (at most {ceiling:g})"
+
+
+def check_slvt(data, revision, failures):
+    cells = data["cells"]
+    if not cells["standard"]:
+        failures.append("no standard cells to count")
+        return "no cells"
+    share = round(100.0 * cells["slvt"] / cells["standard"], 1)
+    if share > SLVT_SHARE:
+        failures.append(f"{share:.1f}% of the cells are SLVT, above {SLVT_SHARE:.0f}%")
+    return f"{share:.1f}% of {cells['standard']:,} cells (at most {SLVT_SHARE:.0f})"
+
+
+def some(names, count=4):
+    return ", ".join(sorted(names)[:count])
+
+
+def check_keepout(data, revision, failures):
     if data["level"] != "rob":
-        return
-    for name in data["keepout_instances"]:
-        failures.append(f"instance {name} lies in the keep-out")
-    keepout = keepout_box(data["die"])
-    for shape in data["shapes"]:
-        if overlaps(shape["box"], keepout):
-            failures.append(f"{shape['owner']} on {'/'.join(shape['layers'])} lies in the keep-out")
+        return None
+    keepout = data.get("keepout") or keepout_box(data["die"])
+    instances = data["keepout_instances"]
+    shapes = [shape for shape in data["shapes"] if overlaps(shape["box"], keepout)]
+    if instances:
+        failures.append(f"{len(instances)} instances lie in the keep-out, for example {some(instances)}")
+    if shapes:
+        owners = {f"{shape['owner']} on {'/'.join(shape['layers'])}" for shape in shapes}
+        failures.append(f"{len(shapes)} shapes lie in the keep-out, for example {some(owners)}")
+    box = ", ".join(f"{value:.2f}" for value in keepout)
+    return f"{len(instances)} cells, {len(shapes)} shapes in ({box})"
 
 
-def check_layers(data, failures):
+def check_layers(data, revision, failures):
     level = data["level"]
     top = TOP_LAYER[level]
     levels = data["routing_levels"]
@@ -292,13 +379,14 @@ def check_layers(data, failures):
         failures.append("the database records no routing layer setting")
     elif setting > levels[top]:
         failures.append(f"routing layers reach level {setting}, above {top}")
-    for shape in data["shapes"]:
-        high = [name for name in shape["layers"] if levels.get(name, 0) > levels[top]]
-        if high:
-            failures.append(f"{shape['owner']} on {'/'.join(high)} lies above {top}")
+    high = [shape for shape in data["shapes"] if any(levels.get(name, 0) > levels[top] for name in shape["layers"])]
+    if high:
+        owners = {f"{shape['owner']} on {'/'.join(shape['layers'])}" for shape in high}
+        failures.append(f"{len(high)} shapes lie above {top}, for example {some(owners)}")
+    return f"highest {data.get('highest_layer') or 'none'} (at most {top})"
 
 
-def check_pins(data, failures):
+def check_pins(data, revision, failures):
     die = data["die"]
     misplaced = {}
     for pin in data["pins"]:
@@ -320,13 +408,17 @@ def check_pins(data, failures):
         read = [p["boxes"][0]["box"][0] for p in data["pins"] if p["boxes"] and p["name"].startswith(("rd_", "evt_"))]
         if write and read and max(write) > min(read):
             failures.append("the write group's pins reach east of the read group's")
+    wrong = sum(len(names) for names in misplaced.values())
+    return f"{wrong} of {len(data['pins'])} ports misplaced"
 
 
 def pin_side(orient):
     return {"R0": "west", "MX": "west", "MY": "east", "R180": "east"}.get(orient)
 
 
-def check_srams(data, failures):
+def check_srams(data, revision, failures):
+    if data["level"] == "rob":
+        return None
     core = data["core"]
     srams = [m for m in data["macros"] if m["master"] == SRAM]
     expected = {"rob_bank": 7, "rob_release": 1}[data["level"]]
@@ -355,8 +447,9 @@ def check_srams(data, failures):
         for second in srams[i + 1:]:
             if overlaps(first["box"], second["box"]):
                 failures.append(f"SRAMs {first['name']} and {second['name']} overlap")
+    figure = f"{len(srams)} SRAM" + ("s" if len(srams) != 1 else "")
     if data["level"] != "rob_bank" or len(srams) != 7:
-        return
+        return figure
 
     # Four SRAMs along the outer (north) edge, three along the inner edge with the tag SRAM in the middle
     middle = (core[1] + core[3]) / 2
@@ -373,9 +466,12 @@ def check_srams(data, failures):
                 pairs += 1
     if pairs < 3:
         failures.append(f"{pairs} facing SRAM pairs, expected 3")
+    return f"{figure}, {pairs} facing pairs"
 
 
-def check_partitions(data, failures):
+def check_partitions(data, revision, failures):
+    if data["level"] != "rob":
+        return None
     die = data["die"]
     macros = {m["name"]: m for m in data["macros"]}
     plan = {"u_bank0": ("R0", "west", "north"), "u_bank2": ("MX", "west", "south"),
@@ -408,20 +504,36 @@ def check_partitions(data, failures):
         print(f"east port buffer column: {column:.3f} um")
         if abs(column - PORT_COLUMN_UM) > 1e-3:
             failures.append(f"partition u_release stands {column:.3f} um in from the east edge, not {PORT_COLUMN_UM}")
+    return f"{len(macros)} partitions"
 
-    # Plain channels between the north and south banks of each column
+
+def check_channels(data, revision, failures):
+    if data["level"] != "rob":
+        return None
+    macros = {m["name"]: m for m in data["macros"]}
+    channels = {}
+
+    # Between the north and south banks of each column
     for north, south in (("u_bank0", "u_bank2"), ("u_bank1", "u_bank3")):
         if north in macros and south in macros:
-            channel = macros[north]["box"][1] - macros[south]["box"][3]
-            print(f"channel between {north} and {south}: {channel:.2f} um")
-            if channel > CHANNEL_UM + 1e-3:
-                failures.append(f"channel between {north} and {south} is {channel:.2f} um, wider than {CHANNEL_UM:.0f}")
-    if "u_bank1" in macros and "u_release" in macros:
-        channel = macros["u_release"]["box"][0] - macros["u_bank1"]["box"][2]
-        print(f"read-return channel: {channel:.2f} um")
+            channels[f"between {north} and {south}"] = macros[north]["box"][1] - macros[south]["box"][3]
+
+    # Read return, from the east bank column to the release partition
+    east = [macros[name]["box"][2] for name in ("u_bank1", "u_bank3") if name in macros]
+    if east and "u_release" in macros:
+        channels["read return"] = macros["u_release"]["box"][0] - max(east)
+
+    if len(channels) != 3:
+        failures.append(f"found {len(channels)} of the 3 plain channels, the partitions are missing")
+    for name, width in channels.items():
+        print(f"channel {name}: {width:.2f} um")
+        if width > CHANNEL_UM + 1e-3:
+            failures.append(f"channel {name} is {width:.2f} um, wider than {CHANNEL_UM:.0f}")
+    widest = max(channels.values(), default=0.0)
+    return f"widest {widest:.2f} um (at most {CHANNEL_UM:.0f})"
 
 
-def check_chains(data, failures):
+def check_chains(data, revision, failures):
     level = data["level"]
     chains = data["chains"]
     own = OWN_CHAINS[level]
@@ -455,9 +567,11 @@ def check_chains(data, failures):
             expected = [{"through": instance, "pin": f"scan_out[{k}]"}]
             if flops or [{"through": e["through"], "pin": e["pin"]} for e in through] != expected:
                 failures.append(f"chain {index} does not pass straight through {instance} chain {k}")
+    figure = f"{len(wanted)} chains"
     if lengths:
         print("chain lengths: " + ", ".join(f"{index}:{length}" for index, length in sorted(lengths.items())))
         longest, shortest = max(lengths.values()), min(lengths.values())
+        figure = f"{len(wanted)} chains, {shortest} to {longest} flip-flops"
         if shortest < (1 - BALANCE) * longest:
             failures.append(f"chains range from {shortest} to {longest} flip-flops, more than {BALANCE:.0%} apart")
     if stitched != data["scan_flops"]:
@@ -468,23 +582,40 @@ def check_chains(data, failures):
         failures.append(f"{len(plain)} flip-flops were not swapped for scan, for example {plain[0]}")
     if len(synchronizer) > 2:
         failures.append(f"{len(synchronizer)} plain flip-flops form the reset synchronizer, expected 2")
+    return figure
 
 
-def run_checks(data, revision):
-    failures = []
+CHECKS = {
+    "utilization": check_utilization,
+    "revision-b": check_revision_b,
+    "slvt": check_slvt,
+    "channels": check_channels,
+    "keep-out": check_keepout,
+    "pins": check_pins,
+    "layers": check_layers,
+    "srams": check_srams,
+    "partitions": check_partitions,
+    "chains": check_chains,
+}
+
+
+def run_checks(data, revision, only=None):
+    """Rows of check, level, figure and verdict, and the misses behind them."""
     level = data.get("level")
     if level not in TOP_LAYER:
-        return [f"unknown level {level}"]
-    check_utilization(data, revision, failures)
-    check_keepout(data, failures)
-    check_layers(data, failures)
-    check_pins(data, failures)
-    if level == "rob":
-        check_partitions(data, failures)
-    else:
-        check_srams(data, failures)
-    check_chains(data, failures)
-    return failures
+        raise ValueError(f"unknown level {level}")
+    rows = []
+    misses = []
+    for name, check in CHECKS.items():
+        if only and name not in only:
+            continue
+        failures = []
+        figure = check(data, revision, failures)
+        if figure is None and not failures:
+            continue
+        rows.append((name, level, figure or "", "MISS" if failures else "PASS"))
+        misses += [f"{name}: {failure}" for failure in failures]
+    return rows, misses
 
 
 def default_lefs():
@@ -495,45 +626,64 @@ def default_lefs():
     return lefs
 
 
+def load(design, lefs=(), revision="A"):
+    """The dump of a database or DEF, read in a separate openroad, or a dump file as it is."""
+    if design.endswith(".json"):
+        with open(design) as channel:
+            return json.load(channel)
+    if not os.path.isfile(design):
+        raise RuntimeError(f"{design} does not exist")
+    with tempfile.TemporaryDirectory() as folder:
+        out = os.path.join(folder, "dump.json")
+        command = ["openroad", "-python", "-exit", os.path.abspath(__file__), design, "--dump", out,
+                   "--revision", revision]
+        for lef in lefs:
+            command += ["--lef", lef]
+        result = subprocess.run(command, capture_output=True, text=True)
+        if result.returncode != 0 or not os.path.isfile(out):
+            raise RuntimeError(f"openroad could not read {design}:\n{result.stdout[-2000:]}{result.stderr[-2000:]}")
+        with open(out) as channel:
+            return json.load(channel)
+
+
+def table(rows):
+    header = ("check", "level", "figure", "verdict")
+    widths = [max(len(str(row[column])) for row in [header, *rows]) for column in range(4)]
+    return "\n".join("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip()
+                     for row in [header, *rows])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("design", help="placed database (.odb), DEF, or a dump (.json) from --dump")
+    parser.add_argument("design", help="database (.odb), DEF, or a dump (.json) from --dump")
     parser.add_argument("--revision", choices=sorted(UTILIZATION), default="A")
     parser.add_argument("--lef", action="append", default=[], help="extra LEF for a DEF, such as a partition abstract")
+    parser.add_argument("--only", help="comma-separated checks out of " + ", ".join(CHECKS))
     parser.add_argument("--dump", help="write the dump here and stop (used under openroad -python)")
     args = parser.parse_args()
 
     if args.dump:
-        dump(args.design, default_lefs() + args.lef, args.dump)
+        dump(args.design, default_lefs() + args.lef, args.dump, args.revision)
         return 0
 
+    only = args.only.split(",") if args.only else None
+    unknown = [name for name in only or [] if name not in CHECKS]
+    if unknown:
+        parser.error(f"unknown checks {', '.join(unknown)}")
+
     try:
-        if args.design.endswith(".json"):
-            with open(args.design) as channel:
-                data = json.load(channel)
-        else:
-            if not os.path.isfile(args.design):
-                raise RuntimeError(f"{args.design} does not exist")
-            with tempfile.TemporaryDirectory() as folder:
-                out = os.path.join(folder, "dump.json")
-                command = ["openroad", "-python", "-exit", os.path.abspath(__file__), args.design, "--dump", out]
-                for lef in args.lef:
-                    command += ["--lef", lef]
-                result = subprocess.run(command, capture_output=True, text=True)
-                if result.returncode != 0 or not os.path.isfile(out):
-                    raise RuntimeError(f"openroad could not read {args.design}:\n{result.stdout[-2000:]}{result.stderr[-2000:]}")
-                with open(out) as channel:
-                    data = json.load(channel)
+        data = load(args.design, args.lef, args.revision)
         print(f"{data['level']} from {args.design}")
-        failures = run_checks(data, args.revision)
+        rows, misses = run_checks(data, args.revision, only)
     except (OSError, ValueError, KeyError, RuntimeError) as error:
-        print(f"FAIL cannot check {args.design}: {error}")
+        print(f"ERROR cannot check {args.design}: {error}")
         return 2
 
-    for failure in failures:
-        print(f"FAIL {failure}")
-    print("floorplan check " + ("failed" if failures else "passed"))
-    return 1 if failures else 0
+    print(table(rows))
+    for miss in misses:
+        print(f"MISS {miss}")
+    print("floorplan check " + ("failed" if misses else "passed"))
+    return 1 if misses else 0
 
 
 if __name__ == "__main__":

@@ -1,21 +1,58 @@
-# Scan shift of the placed netlists and the four-state check after reset
+# Project checks: scan shift, four-state check after reset, layout checks and the sign-off set
 
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECK_JOBS ?= 2
+CHECK_BUILD ?= $(CHECKS_ROOT)/build
+CHECK_REVISION ?= A
+CASES := $(CHECKS_ROOT)/tests/cases
 
-.PHONY: scan-shift xcheck scan-shift-bad xcheck-bad
+.PHONY: scan-shift scan-shift-final xcheck layout-check signoff-checks
+.PHONY: scan-shift-bad scan-shift-final-bad xcheck-bad layout-check-bad
 
 scan-shift:
-	python3 $(CHECKS_ROOT)/scripts/scan_shift.py --jobs $(CHECK_JOBS)
+	python3 $(CHECKS_ROOT)/scripts/scan_shift.py --build $(CHECK_BUILD) --jobs $(CHECK_JOBS)
+
+scan-shift-final:
+	python3 $(CHECKS_ROOT)/scripts/scan_shift.py --stage final --build $(CHECK_BUILD) --jobs $(CHECK_JOBS)
 
 xcheck:
 	python3 $(CHECKS_ROOT)/scripts/xcheck.py
 
+layout-check:
+	python3 $(CHECKS_ROOT)/scripts/check_final.py --steps layout --build $(CHECK_BUILD) \
+	  --revision $(CHECK_REVISION) --summary $(CHECKS_ROOT)/build/checks/layout/summary.txt
+
+# Layout, scan shift, four-state and timing checks in that order. Misses are listed in
+# build/checks/summary.txt, and only a check that could not run fails the target.
+signoff-checks:
+	python3 $(CHECKS_ROOT)/scripts/check_final.py --build $(CHECK_BUILD) --revision $(CHECK_REVISION)
+
 # Each check must fail on its bad case
 scan-shift-bad:
-	if python3 $(CHECKS_ROOT)/scripts/scan_shift.py --case $(CHECKS_ROOT)/tests/cases/scan_shift_swapped_links.txt; then \
-	  echo "scan_shift.py passed the bad case"; exit 1; fi
+	status=0; python3 $(CHECKS_ROOT)/scripts/scan_shift.py --build $(CHECK_BUILD) --case $(CASES)/scan_shift_swapped_links.txt \
+	  || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "scan_shift.py gave status $$status on the bad case, not a miss"; exit 1; fi
+
+scan-shift-final-bad:
+	status=0; python3 $(CHECKS_ROOT)/scripts/scan_shift.py --stage final --build $(CHECK_BUILD) \
+	  --case $(CASES)/scan_shift_swapped_links.txt || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "scan_shift.py gave status $$status on the bad case, not a miss"; exit 1; fi
 
 xcheck-bad:
-	if python3 $(CHECKS_ROOT)/scripts/xcheck.py --case $(CHECKS_ROOT)/tests/cases/xcheck_reset_held_high.sv; then \
+	if python3 $(CHECKS_ROOT)/scripts/xcheck.py --case $(CASES)/xcheck_reset_held_high.sv; then \
 	  echo "xcheck.py passed the bad case"; exit 1; fi
+
+# A layout check passes its bad case only with a miss (status 1), since status 2 means it could not read the case
+define layout_case
+	status=0; python3 $(CHECKS_ROOT)/scripts/check_floorplan.py --only $(1) $(CASES)/$(2) || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "check $(1) gave status $$status on $(2), not a miss"; exit 1; fi
+endef
+
+layout-check-bad:
+	$(call layout_case,utilization,layout_bank_over_target.def)
+	$(call layout_case,slvt,layout_bank_over_target.def)
+	$(call layout_case,revision-b,layout_release_revision_b.def)
+	$(call layout_case,channels,layout_top_wide_channel.json)
+	$(call layout_case,keep-out,layout_top_keepout_wiring.def)
+	$(call layout_case,pins,floorplan_bank_bad.json)
+	$(call layout_case,layers,floorplan_bank_bad.json)

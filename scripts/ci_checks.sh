@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Checks of every landing: sign-off of the sources, the bank flow through global placement,
+# Checks of every landing: sign-off of the sources with coverage and mutants, the bank flow through global placement,
 # early constraint checks at every level and the floorplan targets.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -44,7 +44,7 @@ verdict() {
 
 quick() {
     local level=$1
-    signoff run "signoff/$level.toml" --only lock,design,bench,mutants -j 3 --out "$build/signoff/$level.ci" | tee "$log/$level.quick.txt"
+    signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants -j 3 --out "$build/signoff/$level.ci" | tee "$log/$level.quick.txt"
     verdict "$log/$level.quick.txt"
 }
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift simulation of the placed netlists against the chain lists written at stitching."""
+"""Scan shift simulation of the placed or final netlists against the chain lists written at stitching."""
 
 import argparse
 import os
@@ -44,16 +44,21 @@ def run(command, log):
         raise CheckError(f"{command[0]} failed ({log}):\n    " + "\n    ".join(lines))
 
 
-def write_netlist(level, build, work):
-    database = build / level / "5_place.odb"
-    if not database.is_file():
-        raise CheckError(f"{level}: no placed database {database}")
+def write_netlist(level, build, work, stage):
+    """A copy of the level's netlist, since a bad case edits it. The final one is written from its database if absent."""
     netlist = work / f"{level}.v"
-    script = work / f"{level}_netlist.tcl"
-    script.write_text(f"read_db {{{database}}}\nwrite_verilog {{{netlist}}}\n")
-    run([os.environ.get("OPENROAD", "openroad"), "-no_init", "-exit", str(script)], work / f"{level}_netlist.log")
+    final = build / level / "final.v"
+    if stage == "final" and final.is_file():
+        shutil.copyfile(final, netlist)
+    else:
+        database = build / level / ("final.odb" if stage == "final" else "5_place.odb")
+        if not database.is_file():
+            raise CheckError(f"{level}: no {stage} database {database}")
+        script = work / f"{level}_netlist.tcl"
+        script.write_text(f"read_db {{{database}}}\nwrite_verilog {{{netlist}}}\n")
+        run([os.environ.get("OPENROAD", "openroad"), "-no_init", "-exit", str(script)], work / f"{level}_netlist.log")
     if not netlist.is_file() or not re.search(rf"^module {level} ", netlist.read_text(), re.M):
-        raise CheckError(f"{level}: openroad wrote no module {level} to {netlist}")
+        raise CheckError(f"{level}: no module {level} in {netlist}")
     return netlist
 
 
@@ -226,7 +231,7 @@ def judge(chains, streams, trace, count):
     return results
 
 
-def check_level(level, build, work, case):
+def check_level(level, build, work, case, stage):
     started = time.time()
     level_work = work / level
     if level_work.exists():
@@ -245,7 +250,7 @@ def check_level(level, build, work, case):
                 raise CheckError(f"{level}: chain {number} is listed as {chain['length']} long, inverting "
                                  f"{chain['parity']}, but {partition} chain {chain['inner']} as {inner['length']}, "
                                  f"inverting {inner['parity']}")
-    netlists = [write_netlist(name, build, level_work) for name in PARTITIONS.get(level, []) + [level]]
+    netlists = [write_netlist(name, build, level_work, stage) for name in PARTITIONS.get(level, []) + [level]]
     top = netlists[-1]
     ports = re.search(r"^ input \[(\d+):0\] scan_in;", top.read_text(), re.M)
     if not ports:
@@ -276,6 +281,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("levels", nargs="*", metavar="level", help="rob_bank, rob_release or rob (default all)")
     parser.add_argument("--build", default=str(ROOT / "build"), help="the flow's build folder")
+    parser.add_argument("--stage", choices=["place", "final"], default="place",
+                        help="placed databases, or the final netlists (written from final.odb where absent)")
     parser.add_argument("--out", default=str(ROOT / "build" / "checks" / "scan_shift"))
     parser.add_argument("--case", help="bad case that must make the check fail")
     parser.add_argument("--jobs", type=int, default=2)
@@ -283,6 +290,8 @@ def main():
 
     build = Path(arguments.build)
     work = Path(arguments.out)
+    if arguments.stage == "final":
+        work = work / "final"
     case = None
     levels = arguments.levels or LEVELS
     for level in levels:
@@ -292,8 +301,8 @@ def main():
         try:
             case = read_case(arguments.case)
         except CheckError as error:
-            print(f"scan_shift: FAIL {error}")
-            return 1
+            print(f"scan_shift: ERROR {error}")
+            return 2
         levels = [case["level"]]
         work = work / "case"
 
@@ -301,39 +310,44 @@ def main():
 
     def one(level):
         try:
-            return level, check_level(level, build, work, case), None
+            return level, check_level(level, build, work, case, arguments.stage), None
         except CheckError as error:
             return level, None, str(error)
 
-    failed = False
+    verdicts = set()
     report = []
     with ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
         outcomes = list(pool.map(one, levels))
     for level, outcome, error in outcomes:
         if error:
-            report.append(f"{level}: FAIL {error}")
-            failed = True
+            report.append(f"{level}: ERROR {error.removeprefix(level + ': ')}")
+            verdicts.add("ERROR")
             continue
         results, seconds, cycles = outcome
         bad = [result for result in results if not result[2]]
-        failed |= bool(bad)
-        report.append(f"{level}: {'FAIL' if bad else 'pass'}, {len(results)} chains, {cycles} cycles, {seconds:.0f} s")
+        verdicts.add("MISS" if bad else "PASS")
+        wrong = f"{len(bad)} of {len(results)} chains wrong" if bad else f"{len(results)} chains"
+        report.append(f"{level}: {'MISS' if bad else 'PASS'}, {wrong}, {cycles} cycles, {seconds:.0f} s")
         report.append(f"  {'chain':>5} {'length':>6} {'inverting':>9} {'through':<14} result")
         for number, chain, passed, seen, unknown in results:
             through = f"{chain['through']}" if chain["through"] else "-"
             if passed:
                 verdict = "pass"
             elif seen:
-                verdict = f"FAIL, pattern seen after {seen[0]} edges with parity {seen[1]}"
+                verdict = f"MISS, pattern seen after {seen[0]} edges with parity {seen[1]}"
             else:
-                verdict = f"FAIL, pattern not found ({unknown} unknown samples)"
+                verdict = f"MISS, pattern not found ({unknown} unknown samples)"
             report.append(f"  {number:>5} {chain['length']:>6} {chain['parity']:>9} {through:<14} {verdict}")
 
     text = "\n".join(report) + "\n"
     (work / "report.txt").write_text(text)
     print(text, end="")
-    print("scan_shift:", "FAIL" if failed else "PASS")
-    return 1 if failed else 0
+
+    # A level that could not run outweighs a chain that shifted wrong
+    for verdict, status in (("ERROR", 2), ("MISS", 1), ("PASS", 0)):
+        if verdict in verdicts:
+            print(f"scan_shift: {verdict} ({arguments.stage})")
+            return status
 
 
 if __name__ == "__main__":

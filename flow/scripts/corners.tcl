@@ -7,7 +7,7 @@ define_corners slow fast
 rename read_liberty read_liberty_scene
 proc read_liberty { file } {
   read_liberty_scene -corner slow $file
-  read_liberty_scene -corner fast [string map {_SS_ _FF_} $file]
+  read_liberty_scene -corner fast [string map {_SS_ _FF_ _slow.lib _fast.lib} $file]
 }
 
 source $::env(ROB_ROOT)/flow/scripts/setup.tcl

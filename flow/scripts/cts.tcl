@@ -25,6 +25,17 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins off the tree: [llength $sram_clock_pins]"
 
+# At the top, each partition's clock pin is fed apart from the register tree and balanced
+# below by the partition's own insertion delay
+set partition_clock_pins {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] in {rob_bank rob_release} } {
+    set iterm [$inst findITerm core_clk]
+    lappend partition_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+
 # Tree. scan_clk shares the port and stops the tree builder (CTS-0114), so it is dropped
 # until the SDC is read again.
 delete_clock [get_clocks scan_clk]
@@ -103,6 +114,111 @@ foreach sram [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] 
     -location $location -buffer_name $buffer_name
   puts [format "%s on %s, %.1f um from its driver" $buffer_name [$best getName] \
     [ord::dbu_to_microns $best_distance]]
+}
+
+# Partition clock pins. Each partition's registers are clocked its measured insertion delay
+# after its pin, so the pin is fed early by that much against the top's registers. A
+# chain of buffers is added ahead of whichever side is early until they meet.
+if { $partition_clock_pins != {} } {
+  set clock_net [[[$block findBTerm core_clk] getNet] getName]
+  set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+  set port_location [list [ord::dbu_to_microns [$port_box xCenter]] [expr { [ord::dbu_to_microns [$port_box yMax]] + 2 }]]
+
+  # Insertion delay of each partition at SS, from its own final report
+  set insertion [dict create]
+  foreach partition {rob_bank rob_release} {
+    set report [open $::env(ROB_BUILD)/$partition/reports/final.summary.txt r]
+    set text [read $report]
+    close $report
+    if { ![regexp {flop_clock_ps_slow min \S+ mean (\S+)} $text -> mean] } {
+      utl::error FLW 50 "no flop clock arrival in the $partition final report"
+    }
+    dict set insertion $partition $mean
+  }
+
+  # A trunk buffer at the port, and one BUFx16f at each partition pin
+  set partition_pins {}
+  foreach iterm $partition_clock_pins {
+    $iterm connect [$block findNet $clock_net]
+    lappend partition_pins [get_pins [[$iterm getInst] getName]/core_clk]
+  }
+  # insert_buffer appends a number to the name that it is given, so the returned cell is used
+  set trunk [insert_buffer -net $clock_net -load_pins $partition_pins -buffer_cell BUFx16f_ASAP7_75t_L \
+    -location $port_location -buffer_name clkbuf_feed_trunk]
+  set trunk_net [get_full_name [get_nets -of_objects [get_pins [get_full_name $trunk]/Y]]]
+  set partition_feeds [dict create]
+  foreach iterm $partition_clock_pins {
+    set inst [$iterm getInst]
+    set pin_box [$iterm getBBox]
+    set name [$inst getName]
+    set pin [get_pins $name/core_clk]
+    set feed [insert_buffer -net $trunk_net -load_pins $pin -buffer_cell BUFx16f_ASAP7_75t_L \
+      -location [list [ord::dbu_to_microns [$pin_box xCenter]] [ord::dbu_to_microns [$pin_box yCenter]]] \
+      -buffer_name clkbuf_feed_$name]
+    dict set partition_feeds $name [list [[$inst getMaster] getName] [get_full_name $feed]]
+  }
+
+  # The feeds run up to 250 um, so they get repeaters like the tree's own long wires
+  repair_clock_nets -max_wire_length 80
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  # Mean arrival at the top's own flip-flops and at each partition pin, SS, in ps
+  proc top_flop_mean { } {
+    set sum 0.0
+    set count 0
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+      set sum [expr { $sum + [dict get $corners slow] }]
+      incr count
+    }
+    return [expr { 1e12 * $sum / $count }]
+  }
+  proc pin_arrival { pin } {
+    return [expr { 1e12 * [dict get [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise] core_clk slow] }]
+  }
+
+  # The top's tree is delayed at its root until no partition is late, then each partition's
+  # feed is delayed until it is within one buffer of its target
+  set root_buffers 0
+  while { 1 } {
+    set top_mean [top_flop_mean]
+    set late 0
+    dict for {name feed} $partition_feeds {
+      set arrival [expr { [pin_arrival $name/core_clk] + [dict get $insertion [lindex $feed 0]] }]
+      set late [expr { max($late, $arrival - $top_mean) }]
+    }
+    puts [format "top flip-flops at %.1f ps, latest partition %.1f ps later" $top_mean $late]
+    if { $late < 10 || $root_buffers >= 12 } {
+      break
+    }
+    set root_pins [get_pins -of_objects [get_nets $clock_net] -filter "direction == input && full_name !~ clkbuf_feed_*"]
+    insert_buffer -net $clock_net -load_pins $root_pins -buffer_cell BUFx12_ASAP7_75t_L \
+      -location $port_location -buffer_name clkbuf_root_delay_$root_buffers
+    incr root_buffers
+    estimate_parasitics -placement
+  }
+  puts [format "top flip-flops at %.1f ps after %d root buffers" [top_flop_mean] $root_buffers]
+
+  dict for {name feed} $partition_feeds {
+    set partition [lindex $feed 0]
+    set added 0
+    while { $added < 12 } {
+      set early [expr { [top_flop_mean] - [pin_arrival $name/core_clk] - [dict get $insertion $partition] }]
+      if { $early < 12 } {
+        break
+      }
+      set feed_pin [get_pins [lindex $feed 1]/A]
+      set feed_net [get_full_name [get_nets -of_objects $feed_pin]]
+      set box [[$block findInst [lindex $feed 1]] getBBox]
+      insert_buffer -net $feed_net -load_pins $feed_pin -buffer_cell BUFx4_ASAP7_75t_L \
+        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+        -buffer_name clkbuf_feed_${name}_delay_$added
+      incr added
+      estimate_parasitics -placement
+    }
+    puts [format "%s pin at %.1f ps, registers at about %.1f ps, %d delay buffers" $name \
+      [pin_arrival $name/core_clk] [expr { [pin_arrival $name/core_clk] + [dict get $insertion $partition] }] $added]
+  }
 }
 
 # Port delays now count from the tree's mean arrival, so the SDC is read again

@@ -46,9 +46,11 @@ puts "tag SRAM $tag_sram"
 set sram_width 8.36
 set sram_height 33.6
 
-# Pin channels are wider than the 10 um that the pins need, so that after the 1 um halos
-# they keep rows of 14 um, with end caps as taps, for the SRAM inputs' hold buffers
-set pin_channel 16.0
+# Pin channels of 12 um keep rows of 10 um after the 1 um halos, with end caps as taps, for
+# the SRAM inputs' hold buffers. At 16 um the outer row's inner macros stood 3.7 um from the
+# tag SRAM's corners, and the east-west traffic between the write and read groups could not
+# route through those slots.
+set pin_channel 12.0
 
 # place_macro puts the SRAM's M4 pins on the 48 nm track grid, so start the rows on it
 set track 0.048
@@ -65,9 +67,11 @@ place_macro -macro_name [lindex $data_srams 2] -orientation MY \
 place_macro -macro_name [lindex $data_srams 3] -orientation R0 \
   -location [list [expr { $core_right - $sram_width }] $north_y]
 
-# Inner (south) row: the tag SRAM in the middle faces the west data SRAM. The east one
-# faces the tag SRAM's back across the read group's channel.
-set tag_x [expr { ($core_left + $core_right - $sram_width) / 2 }]
+# Inner (south) row: the tag SRAM near the middle faces the west data SRAM. The east one
+# faces the tag SRAM's back across the read group's channel. The tag SRAM sits 4 um east of
+# the middle, because the write group's traffic to the east half passes its north-west
+# corner, and with 7.7 um there the detailed route did not converge.
+set tag_x [expr { round((($core_left + $core_right - $sram_width) / 2 + 4.0) / $track) * $track }]
 place_macro -macro_name [lindex $data_srams 4] -orientation MY \
   -location [list $core_left $south_y]
 place_macro -macro_name $tag_sram -orientation R0 \

@@ -4,8 +4,12 @@ set level $::env(ROB_LEVEL)
 set work $::env(ROB_WORK)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-# Runs repeat exactly only at a fixed thread count
-set_thread_count 4
+# Runs repeat exactly only at a fixed thread count, which make pins per stage
+if { [info exists ::env(ROB_THREADS)] } {
+  set_thread_count $::env(ROB_THREADS)
+} else {
+  set_thread_count 4
+}
 
 # Technology and cells, read only when a stage starts from the netlist
 proc read_physical { } {
@@ -22,19 +26,24 @@ proc read_physical { } {
   }
 }
 
-# Slow corner only
+# Slow corner, unless a stage of one corner asks for another
+set lib_corner SS
+if { [info exists ::env(ROB_LIB_CORNER)] } {
+  set lib_corner $::env(ROB_LIB_CORNER)
+}
+set view_corner [dict get {SS slow TT typical FF fast} $lib_corner]
 source $platform/liberty_suppressions.tcl
 foreach vt {RVT LVT SLVT} {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${lib_corner}_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${lib_corner}_nldm_220122.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${lib_corner}_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${lib_corner}_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${lib_corner}_nldm_220123.lib
 }
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 if { $level == "rob" } {
   foreach partition {rob_bank rob_release} {
-    read_liberty $::env(ROB_BUILD)/$partition/${partition}_slow.lib
+    read_liberty $::env(ROB_BUILD)/$partition/${partition}_${view_corner}.lib
   }
 }
 

@@ -50,10 +50,19 @@ module rob_crossbar
 
   logic [BANKS-1:0][PORTS-1:0] grant;
 
+  // Checks start with the first reset, since simulation may start from random register values
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // A head names exactly one bank, and none while its buffer is empty
   for (genvar p = 0; p < PORTS; p++) begin : g_head_check
     always @(posedge clk) begin
-      if (reset_n) begin
+      if (reset_n && checks_on) begin
         head_bank_onehot: assert (head_valid[p] ? (head_bank[p] != '0 && (head_bank[p] & (head_bank[p] - BANKS'(1))) == '0) : head_bank[p] == '0);
       end
     end
@@ -97,7 +106,7 @@ module rob_crossbar
 
     // A bank never returns more credits than it was given
     always @(posedge clk) begin
-      if (reset_n) begin
+      if (reset_n && checks_on) begin
         credit_bound: assert (credit_count <= CREDIT_BITS'(QUEUE_DEPTH));
       end
     end

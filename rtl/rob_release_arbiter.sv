@@ -106,8 +106,17 @@ module rob_release_arbiter #(
     end
   end
 
+  // Checks start with the first reset, since simulation may start from random register values
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && checks_on) begin
       assert ((grant & (grant - 1'b1)) == '0);
       assert (grant_any == |grant);
     end

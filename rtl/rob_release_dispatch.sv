@@ -190,8 +190,17 @@ module rob_release_dispatch
   assign answer_handle = answer_handle_q;
   assign answer_error = answer_error_q;
 
+  // Checks start with the first reset, since simulation may start from random register values
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && checks_on) begin
       assert (!(waiting_load && waiting_valid_q && !answer_free));
     end
   end

@@ -301,8 +301,17 @@ module rob_release_egress
   assign header_corrected = header_corrected_q;
   assign header_uncorrectable = header_uncorrectable_q;
 
+  // Checks start with the first reset, since simulation may start from random register values
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && checks_on) begin
       assert (fifo_count <= 4'(EGRESS_DEPTH));
       assert (!(return_to_fifo && fifo_count == 4'(EGRESS_DEPTH)));
     end

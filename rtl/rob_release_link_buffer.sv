@@ -146,8 +146,17 @@ module rob_release_link_buffer (
   assign lookup_hit = |hit;
   assign lookup_code = hit[1] ? entry_code_q[1][lookup_lane] : entry_code_q[0][lookup_lane];
 
+  // Checks start with the first reset, since simulation may start from random register values
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && checks_on) begin
       assert (!(allocate[1] && entry_valid_q[1] && !retire[1]));
       assert (hit != 2'b11);
     end

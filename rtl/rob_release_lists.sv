@@ -482,9 +482,18 @@ module rob_release_lists
   assign link_corrected = replay_valid_q & ~replay_uncorrectable_q;
   assign link_uncorrectable = replay_valid_q & replay_uncorrectable_q;
 
+  // Checks start with the first reset, since simulation may start from random register values
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Protocol rules
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_on) begin
       assert (!(p1_valid_q && replay_valid_q && (p1_domain_onehot_q & replay_domain_onehot_q) != '0));
       assert (!(append_valid && append_after_pop && !append_nonempty));
       assert (!(p1_valid_q && p1_is_tail_q != (p1_tail == p1_slot_q)));

@@ -175,8 +175,17 @@ module rob_release_tokens
   assign tok_valid = tok_valid_q;
   assign tok_slot = tok_slot_q;
 
+  // Checks start with the first reset, since simulation may start from random register values
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && checks_on) begin
       assert (!(free_valid && free_now[free_slot]));
     end
   end

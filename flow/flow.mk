@@ -49,7 +49,7 @@ STRIP_PARAMETERS = perl -0pi -e 's/\b(rob_bank|rob_release) \#\(.*?\n  \) (u_\w+
 # Environment of every OpenROAD stage of a level
 stage_env = ROB_LEVEL=$(1) ROB_WORK=$(ROB_BUILD)/$(1) ROB_SDC=$(SDC_$(1)) \
   ROB_ROOT=$(ROB_ROOT) ROB_BUILD=$(ROB_BUILD) FLOW_HOME=$(FLOW_HOME) ROB_THREADS=$(or $(THREADS_$(2)),4) \
-  ROB_ECO_ROUTE=$(or $(ECO_ROUTE_$(1)),all) ROB_ROUTE_ITERATIONS=$(or $(ECO_ITERATIONS_$(1)),64)
+  ROB_ROUTE_ITERATIONS=$(ECO_ITERATIONS) ROB_DR_ITERATIONS=$(or $(ROUTE_ITERATIONS_$(1)),64)
 
 # $(call run_stage,level,script,log)
 run_stage = mkdir -p $(ROB_BUILD)/$(1)/logs && cd $(ROB_BUILD)/$(1) && $(stage_env) $(OPENROAD) -no_init -exit \
@@ -160,10 +160,13 @@ THREADS_detail_route := 8
 THREADS_eco := 8
 THREADS_final := 4
 
-# The ECO routes every net again, except at the bank, where a whole route takes hours and
-# only the nets that the repair touched are routed, for a bounded number of iterations
-ECO_ROUTE_rob_bank := touched
-ECO_ITERATIONS_rob_bank := 12
+# The ECO's repairs are routed for a bounded number of iterations
+ECO_ITERATIONS := 5
+
+# Detailed route stops after this many iterations. At the bank the last dozen violations at the
+# tag SRAM's corners stood from about the 30th of 64 iterations on, and the run took hours: the
+# bank stops at 30 and sign-off judges what is left.
+ROUTE_ITERATIONS_rob_bank := 30
 
 # Cell GDS of every Vt, and the partitions' own at the top
 CELL_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -189,14 +192,14 @@ $(ROB_BUILD)/$(1)/7_groute.odb: $(ROB_BUILD)/$(1)/stamps/groute
 
 groute-$(1): $(ROB_BUILD)/$(1)/7_groute.odb
 
-$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/route,$(ROB_BUILD)/$(1)/7_groute.odb $(SDC_$(1)) $(ROUTE_TCL) $(SCRIPTS)/detail_route.tcl,$(THREADS_detail_route))
+$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/route,$(ROB_BUILD)/$(1)/7_groute.odb $(SDC_$(1)) $(ROUTE_TCL) $(SCRIPTS)/detail_route.tcl,$(THREADS_detail_route) $(ROUTE_ITERATIONS_$(1)))
 
 $(ROB_BUILD)/$(1)/8_route.odb $(ROB_BUILD)/$(1)/8_route.spef &: $(ROB_BUILD)/$(1)/stamps/route
 	$(call run_stage,$(1),detail_route,8_route)
 
 route-$(1): $(ROB_BUILD)/$(1)/8_route.odb
 
-$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/eco,$(ROB_BUILD)/$(1)/8_route.odb $(ROB_BUILD)/$(1)/8_route.spef $(SDC_$(1)) $(ROUTE_TCL) $(SCRIPTS)/eco.tcl,$(THREADS_eco) $(ECO_ROUTE_$(1)) $(ECO_ITERATIONS_$(1)))
+$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/eco,$(ROB_BUILD)/$(1)/8_route.odb $(ROB_BUILD)/$(1)/8_route.spef $(SDC_$(1)) $(ROUTE_TCL) $(SCRIPTS)/eco.tcl,$(THREADS_eco) $(ECO_ITERATIONS))
 
 $(ROB_BUILD)/$(1)/9_eco.odb: $(ROB_BUILD)/$(1)/stamps/eco
 	$(call run_stage,$(1),eco,9_eco)

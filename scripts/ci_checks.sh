@@ -72,6 +72,7 @@ floorplan_targets() {
             return 1
         fi
     done
+    make --no-print-directory layout-check-bad
 }
 
 # Sources, and the flow of the main partition, side by side

@@ -16,7 +16,8 @@ if { ![grt::have_routes] } {
 # Route
 file mkdir $work/reports
 set prefix $work/reports/route
-detailed_route -output_drc $prefix.drc.rpt -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $prefix.drc.rpt -drc_report_iter_step 5 -verbose 1 \
+  -droute_end_iter $::env(ROB_DR_ITERATIONS)
 check_antennas -report_file $prefix.antennas.rpt
 
 connect_supplies

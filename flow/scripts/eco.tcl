@@ -1,4 +1,4 @@
-# Timing ECO on the routed database: repair on extracted wires, then route again
+# Timing ECO on the routed database, on the route stage's extracted wires
 
 source $::env(ROB_ROOT)/flow/scripts/corners.tcl
 
@@ -18,48 +18,102 @@ set before [format "setup %.1f ps at SS, hold %.1f ps at FF" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 puts "before the ECO: $before"
 
-# Cells, and the pins of every net, before the repair
+# Setup repair by threshold voltage only. The Vt flavours of a cell share its layout, so the
+# swaps need no new wires, and the extracted parasitics stay valid. Cells on the worst paths
+# move one step faster each pass (R to L to SL), while the SLVT share stays under 30%.
 set block [ord::get_db_block]
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [string match *_ASAP7_75t_* $master] && ![string match TAPCELL* $master] } {
+    incr cells
+    if { [string match *_SL $master] } {
+      incr slvt
+    }
+  }
+}
+set slvt_limit [expr { int(0.30 * $cells) }]
+set swaps 0
+for { set pass 0 } { $pass < 8 && [sta::worst_slack -max -corner slow] < 0 } { incr pass } {
+  set candidates [dict create]
+  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 2000 \
+                      -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path_end points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if { $cell == "" } {
+        continue
+      }
+      set name [get_full_name $cell]
+      set master [get_property $cell ref_name]
+      if { [regexp {^(clkbuf|clkload|delaybuf|clkbuf_feed)} $name] || [string match ICG* $master] } {
+        continue
+      }
+      if { [regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base flavour] } {
+        dict set candidates $name [expr { $flavour == "R" ? "${base}L" : "${base}SL" }]
+      }
+    }
+  }
+  set count 0
+  dict for {name target} $candidates {
+    if { [string match *_SL $target] } {
+      if { $slvt >= $slvt_limit } {
+        continue
+      }
+      incr slvt
+    }
+    if { [get_lib_cells -quiet */$target] != "" } {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$target] 0]
+      incr count
+    }
+  }
+  incr swaps $count
+  puts [format "pass %d: %d swaps, setup %.1f ps at SS, hold %.1f ps at FF" $pass $count \
+    [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+  if { $count == 0 } {
+    break
+  }
+}
+puts "Vt swaps: $swaps, SLVT cells $slvt of $cells"
+
+# Slew and hold repair need buffers and resized cells, and so new wires. Sign-off extracts its
+# own parasitics, and flat timing reads hold inside a block a few ps worse than the block alone
+# (see 'signoff help closing'), so the repair keeps margins of 10% on slew and 10 ps on hold
+# at both corners. Only the nets whose pins changed or whose cells changed or moved are routed
+# again, with every unchanged cell locked in legalization.
+set hold_margin 10
+proc worst_hold {} {
+  return [expr { min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast]) }]
+}
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+proc inst_state { inst } {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
 set old_cells [dict create]
 foreach inst [$block getInsts] {
-  dict set old_cells [$inst getName] [[$inst getMaster] getName]
+  dict set old_cells [$inst getName] [inst_state $inst]
 }
-
-proc net_signatures { } {
-  set signatures [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if { [$net isSpecial] } {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]"
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
+set old_nets [dict create]
+foreach net [$block getNets] {
+  dict set old_nets [$net getName] [net_pins $net]
 }
-set old_nets [net_signatures]
-
-proc destroy_wires { nets } {
-  foreach net $nets {
-    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-
-# Repair. Only new and resized cells may move in legalization, so the rest is locked around it.
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_design -slew_margin 10
+set hold_before [worst_hold]
+if { $hold_before < $hold_margin } {
+  repair_timing -hold -hold_margin $hold_margin
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [$inst getPlacementStatus] == "PLACED" && [dict exists $old_cells $name]
-       && [dict get $old_cells $name] == [[$inst getMaster] getName] } {
+       && [lindex [dict get $old_cells $name] 0] == [[$inst getMaster] getName] } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -70,39 +124,55 @@ foreach inst $locked {
 }
 global_route -end_incremental
 set added [expr { [llength [$block getInsts]] - [dict size $old_cells] }]
-puts "cells added: $added, unchanged: [llength $locked]"
-
-# Wires to route again: every signal wire, or at the bank only those of the nets whose pins
-# changed, since a whole route there takes hours. Routing only the touched nets can stop on
-# DRT-1231 (a pin without access point) on a net that the repair did not touch, and the
-# whole design is then routed again.
+set changed_cells 0
 set touched {}
-dict for {name pins} [net_signatures] {
-  if { ![dict exists $old_nets $name] || [dict get $old_nets $name] != $pins } {
-    lappend touched [$block findNet $name]
+foreach net [$block getNets] {
+  set name [$net getName]
+  set redo [expr { ![dict exists $old_nets $name] || [dict get $old_nets $name] != [net_pins $net] }]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set inst_name [$inst getName]
+    if { ![dict exists $old_cells $inst_name] || [dict get $old_cells $inst_name] != [inst_state $inst] } {
+      set redo 1
+    }
+  }
+  if { $redo } {
+    lappend touched $net
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
-puts "nets touched: [llength $touched]"
-set scope $::env(ROB_ECO_ROUTE)
-if { $scope == "all" } {
-  destroy_wires [$block getNets]
-} else {
-  destroy_wires $touched
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $old_cells $name] && [dict get $old_cells $name] != [inst_state $inst] } {
+    incr changed_cells
+  }
 }
+puts [format "cells added %d, changed %d, nets routed again %d, hold %.1f ps before and %.1f ps after" \
+  $added $changed_cells [llength $touched] $hold_before [worst_hold]]
 
 file mkdir $work/reports
 set prefix $work/reports/eco
-set end_iteration $::env(ROB_ROUTE_ITERATIONS)
-if { [catch { detailed_route -output_drc $prefix.drc.rpt -drc_report_iter_step 5 -verbose 1 \
-                -droute_end_iter $end_iteration } message] } {
-  if { $scope == "all" || ![string match *DRT-1231* $message] } {
-    error $message
+set full_reroute 0
+if { [llength $touched] > 0 } {
+  # A router that finds a pin without access on an untouched net stops with DRT-1231: then
+  # every wire is destroyed, the guides kept, and the whole block routed again, bounded.
+  if { [catch { detailed_route -output_drc $prefix.drc.rpt -drc_report_iter_step 5 -verbose 1 \
+                  -droute_end_iter $::env(ROB_ROUTE_ITERATIONS) } message] } {
+    puts "detailed_route stopped: $message; routing every net again"
+    set full_reroute 1
+    foreach net [$block getNets] {
+      if { [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc $prefix.drc.rpt -drc_report_iter_step 5 -verbose 1 \
+      -droute_end_iter $::env(ROB_DR_ITERATIONS)
   }
-  utl::warn FLW 41 "routing the touched nets failed ($message), so every net is routed again"
-  set scope all
-  destroy_wires [$block getNets]
-  detailed_route -output_drc $prefix.drc.rpt -drc_report_iter_step 5 -verbose 1 \
-    -droute_end_iter $end_iteration
+} else {
+  # No wire changed, so the route stage's DRC report stands
+  file copy -force $work/reports/route.drc.rpt $prefix.drc.rpt
 }
 check_antennas -report_file $prefix.antennas.rpt
 connect_supplies
@@ -124,8 +194,10 @@ foreach corner {slow fast} {
 source $::env(ROB_ROOT)/flow/scripts/stage_report.tcl
 set summary [open $prefix.summary.txt a]
 puts $summary "before_eco $before"
+puts $summary "vt_swaps $swaps"
 puts $summary "cells_added $added"
-puts $summary "nets_touched [llength $touched]"
-puts $summary "eco_route $scope"
+puts $summary "cells_changed $changed_cells"
+puts $summary "full_reroute $full_reroute"
+puts $summary "nets_routed_again [llength $touched]"
 puts $summary "drc_violations $violations"
 close $summary

@@ -24,8 +24,18 @@ foreach corner {slow fast} {
     set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
     lappend times [expr { [dict get $arrivals core_clk $corner] * 1e12 }]
   }
-  set times [lsort -real $times]
-  puts $summary [format "sram_clock_ps_%s min %.1f max %.1f" $corner [lindex $times 0] [lindex $times end]]
+  if { $times != {} } {
+    set times [lsort -real $times]
+    puts $summary [format "sram_clock_ps_%s min %.1f max %.1f" $corner [lindex $times 0] [lindex $times end]]
+  }
+
+  # Partition clock pins at the top
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == rob_bank || ref_name == rob_release"] \
+                 -filter "lib_pin_name == core_clk"] {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    puts $summary [format "partition_clock_ps_%s %s %.1f" $corner [get_full_name $pin] \
+      [expr { [dict get $arrivals core_clk $corner] * 1e12 }]]
+  }
 }
 
 foreach corner {slow fast} {

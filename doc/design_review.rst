@@ -59,8 +59,8 @@ Findings
      - Two facing SRAMs bring about 281 nets out of a 6 um pin channel on M3 and M5, which offers about 218 tracks
        after the global router's adjustment (129% demand).
      - Serious
-     - Two SRAM rows in each bank, with pin channels at least 10 um wide.
-     - Bank global route, SRAM channel track report
+     - Two SRAM rows in each bank, with pin channels at least 10 um wide (12 um after the first routes).
+     - Bank global route, SRAM channel track report (``runs/bank_slot_route.rst``)
    * - R7
      - A credit taken at edge 1 carries the next write at edge 5. The loop is four cycles, not three, and depths 2 and
        3 give 0.5 and 0.75 writes per cycle.
@@ -108,19 +108,19 @@ Findings
      - Minor
      - Chains are allotted by register count: three in each bank, eight in the release partition and four at the
        top.
-     - Chain lengths from ``flow/scripts/scan_stitch.tcl`` at each level
+     - Chain lengths from ``flow/scripts/scan_stitch.tcl`` at each level, ``make scan-shift-final``
    * - R15
      - The SRAM's hold at FF is a flat 50 ps plus 8 ps of uncertainty, against about 40 ps of clock-to-output from a
        flip-flop.
      - Minor
      - About 400 hold buffers per bank are budgeted, and the SRAM channels leave room for them.
-     - Fast-corner hold after the clock tree, bank level
+     - Fast-corner hold after the clock tree, bank level (``runs/bank_slot_route.rst``)
    * - R16
      - Utilization taken over the outline reads low, so a release partition that meets 50% that way passes 56% once
        revision B takes its strip.
      - Minor
      - Utilization is taken over each partition's core area, and revision A's release stays at or below about 51%.
-     - First synthesis and floorplan sizing, ``scripts/check_floorplan.py`` on both revisions
+     - First synthesis and floorplan sizing, ``scripts/check_floorplan.py`` on both revisions, ``make layout-check``
    * - S1
      - Domains A to D each hold one complete slot in link row 0 and E and F are not empty elsewhere. P0 pops slots 0
        to 3 in four consecutive cycles while records for D, E and F arrive. D's link write waits on row 0 at the head

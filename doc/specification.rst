@@ -465,12 +465,15 @@ Seven SRAMs do not fit in one row of an 86 um bank once their pin channels are w
 SRAMs brings about 281 nets out of its shared pin channel on M3 and M5 only, since the macro blocks M1 to M4. A 6 um
 channel offers 291 vertical tracks before straps and about 218 after the global router's adjustment, so the demand is
 129% of the capacity (R6). A 10 um channel offers 486 tracks, about 364 after adjustment, which brings the demand to
-77%. The pin channels are therefore at least 10 um wide.
+77%. The pin channels are therefore at least 10 um wide. They are 12 um in the layout, which leaves rows of 10 um
+after the macros' halos for the SRAM inputs' hold buffers.
 
 Each bank therefore has two SRAM rows. Four data SRAMs stand along its outer edge as two facing pairs, and three macros
-stand along its inner edge with the tag SRAM in the middle. This keeps the mask fanout within about 40 um. The logic
-lies between the two rows. The bank is built once, with its inner edge to the south in R0, and the south banks are
-placed MX so that all four inner edges face the channel between the north and south banks.
+stand along its inner edge with the tag SRAM near the middle. This keeps the mask fanout within about 40 um. The logic
+lies between the two rows. Every net between the write group and the east half of the bank passes the tag SRAM's
+north-west corner, so the tag SRAM sits 4 um east of the middle, which leaves 11.7 um between that corner and the
+outer row's second macro. With the tag SRAM in the middle, detailed route did not converge there. The bank is
+built once, with its inner edge to the south in R0, and the south banks are placed MX so that all four inner edges face the channel between the north and south banks.
 
 The bank's 769 pins are on its inner edge beside the inner row, the write group in the western part and the read group
 in the eastern part. At one pin per two M5 tracks the 86 um edge offers about 895 places, and M3 adds more. The edge is

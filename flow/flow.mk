@@ -161,7 +161,7 @@ THREADS_eco := 8
 THREADS_final := 4
 
 # The ECO's repairs are routed for a bounded number of iterations
-ECO_ITERATIONS := 5
+ECO_ITERATIONS := 20
 
 # Detailed route stops after this many iterations. At the bank the last dozen violations at the
 # tag SRAM's corners stood from about the 30th of 64 iterations on, and the run took hours: the

@@ -155,11 +155,49 @@ puts [format "cells added %d, changed %d, nets routed again %d, hold %.1f ps bef
 file mkdir $work/reports
 set prefix $work/reports/eco
 set full_reroute 0
+set access_retries 0
 if { [llength $touched] > 0 } {
-  # A router that finds a pin without access on an untouched net stops with DRT-1231: then
-  # every wire is destroyed, the guides kept, and the whole block routed again, bounded.
-  if { [catch { detailed_route -output_drc $prefix.drc.rpt -drc_report_iter_step 5 -verbose 1 \
-                  -droute_end_iter $::env(ROB_ROUTE_ITERATIONS) } message] } {
+  # After the repair the router can find no access point on a pin of an untouched cell beside
+  # a new one (DRT-1231). The wires of that cell's nets are then taken off as well and the
+  # route is tried again. Routing every net again is the last resort.
+  set routed 0
+  while { !$routed && $access_retries < 8 } {
+    if { ![catch { detailed_route -output_drc $prefix.drc.rpt -drc_report_iter_step 5 -verbose 1 \
+                     -droute_end_iter $::env(ROB_ROUTE_ITERATIONS) } message] } {
+      set routed 1
+      break
+    }
+    # The error names no pin, so the pin is read from this stage's log
+    flush stdout
+    set log [open $work/logs/9_eco.log]
+    set lines [split [read $log] "\n"]
+    close $log
+    set inst_name ""
+    foreach line [lreverse $lines] {
+      if { [regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $line -> inst_name pin_name] } {
+        break
+      }
+    }
+    if { $inst_name == "" } {
+      break
+    }
+    set inst [$block findInst $inst_name]
+    if { $inst == "NULL" } {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if { $inst == "NULL" } {
+      break
+    }
+    incr access_retries
+    puts "no access point on $inst_name/$pin_name, routing its nets again"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  if { !$routed } {
     puts "detailed_route stopped: $message; routing every net again"
     set full_reroute 1
     foreach net [$block getNets] {
@@ -197,6 +235,7 @@ puts $summary "before_eco $before"
 puts $summary "vt_swaps $swaps"
 puts $summary "cells_added $added"
 puts $summary "cells_changed $changed_cells"
+puts $summary "access_retries $access_retries"
 puts $summary "full_reroute $full_reroute"
 puts $summary "nets_routed_again [llength $touched]"
 puts $summary "drc_violations $violations"

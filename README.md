@@ -14,8 +14,7 @@ the crossbar region between them with the monitor keep-out, and the release part
 ## Targets and results
 
 Figures are from the flow and checks named in each row, at the commit given. Timing is at placement with ideal clocks,
-so it is an estimate, and so is every figure that rests on the SRAM's typical-only view. Nothing is signed off yet:
-no level has had a whole `signoff` run.
+so it is an estimate, and so is every figure that rests on the SRAM's typical-only view. Nothing is signed off yet.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
@@ -45,22 +44,39 @@ ordering models, the reference model and testbench (twelve runs, all passing), R
 constraints of every level in modes `func` and `shift`, the flow of every level through placement, the scan shift
 simulation through all 24 chains of the placed netlists, and the four-state check after reset.
 
-Open:
+Open: issue 3 (first pass to GDS and sign-off at every level, then RTL freeze) is in progress, and the RTL is not
+frozen. Figures below are from the flow at commit 37b8175 (RTL of 8c26a18), on the flow's own extraction at SS for
+setup and FF for hold, and no whole `signoff` run of that flow exists yet.
 
-- The release partition places at -28.9 ps. Its P1 lookup (link SRAM data to the lookup register) is at zero slack
-  and moves by 30 to 50 ps with any change to the partition, so it needs a structural fix and margin before the clock
-  tree.
-- Clock trees of the release partition and the top, routing, GDS, hand-off views, the full `signoff` run and flat
-  timing come next. Design review R6 is not closed, because the bank routes globally only with reduced layer
-  adjustments and detailed route has not converged.
+| Level, stage | Setup WNS, TNS | Hold at FF | Other |
+|---|---|---|---|
+| Bank, clock tree | +10.2 ps, 0 | +3.0 ps | flip-flop clock 205 to 250 ps at SS, 1,435 hold buffers |
+| Bank, global route | +0.1 ps, 0 | +5.0 ps | 0 overflow, SRAM channel use 49 to 60% |
+| Bank, detailed route | -36.3 ps, -779 ps | +1.1 ps | 14 DRC violations after 30 iterations, at the tag SRAM's top corners |
+| Release, clock tree | -8.4 ps, -390 ps | +2.3 ps | 2,300 hold buffers |
+| Release, global route | -12.7 ps, -94 ps | +5.0 ps | 0 overflow |
+| Release, detailed route | -59.8 ps, -10,298 ps | -1.9 ps | 0 DRC violations |
+
+- The ECO stage (`flow/scripts/eco.tcl`) does not yet produce a clean routed database. Vt swaps alone took the bank
+  from -36.3 to +6.5 ps and the release from -59.8 to -30.6 ps. The slew and hold repair with margins then added 578
+  cells at the bank and 1,515 at the release, and the route of the touched nets stopped on DRT-1231. Routing every net
+  again left 686 violations at the bank after 20 iterations and 347 at the release after 64. The stage now retries
+  after taking off the wires of the cell that has no access point. Its first result (bank at 608 violations) came too
+  late for this commit.
+- The last whole `signoff run` of the release partition (flow of 37f0a88) failed gatesim, slack, electrical and
+  record. The gatesim failures came from the crossbar's RTL assertion firing before the first reset, fixed in 8c26a18
+  but not yet run again. Every other check of that run passed, LVS, DRC, IR and equivalence among them. The misses
+  stand in `signoff/pending`.
+- The top does not route: global route overflowed by 115,786 over the bank columns, where only M6 runs horizontally
+  above the banks (`runs/top_route.rst`). The top's GDS, sign-off and flat timing wait on a floorplan change.
+- The release partition's worst setup paths end at the link SRAM's write data and need the link write buffer
+  restructured (`runs/release_route.rst`), so the RTL is not frozen.
+- Bank utilization after routing reads 57.4% on the core against 53% at placement; the target was taken at placement.
+- `make signoff` exists but its wall time has not been measured, since no run reached the top.
 - After an uncorrectable link error the release partition's free-slot assertion can stop an RTL simulation, because
   the interface lets a broken list free a slot twice until the next reset.
-- The RTL assertions in `rob_crossbar` assume that a reset comes before the first clock edge, so an RTL run from random
-  register contents can fire them; netlist runs carry no assertions.
 - The bank's mutant 103 (the control decode's corrected flag on an all-ones syndrome) survives: no flip of one or two
   bits gives that syndrome, and every tag word is rewritten from its corrected value, so no port stimulus reaches it.
-- The bank's clock tree, global route and detailed route stages exist but do not close: -110.9 ps setup and -36.1 ps
-  hold after global-route repair, and detailed route did not converge (`runs/bank_route.rst`).
 - The slot-life Murphi model is explored to 16 steps only and does not reach slot reuse (R11); `doc/ordering_models.rst`
   says what each model leaves out.
 

@@ -140,6 +140,46 @@ taps and macros) with the utilization over the core.
      - 0
      - n/r
      - 2,261 hold buffers
+   * - Bank, 12 um channels, tag SRAM 4 um east, route bounded at 30 iterations
+     - ``bank_slot_route.rst``
+     - 37b8175
+     - rob_bank, detailed route
+     - -36.3
+     - -779
+     - +1.1 at FF
+     - 0
+     - 14
+     - 1,557 hold buffers
+   * - Release partition, same flow
+     - ``release_route.rst``
+     - 37b8175
+     - rob_release, detailed route
+     - -59.8
+     - -10,298
+     - -1.9 at FF
+     - 0
+     - 0
+     - 2,601 hold buffers
+   * - Release partition to GDS, Vt-swap ECO
+     - ``release_route.rst``
+     - 37f0a88
+     - rob_release, ECO
+     - -53.8
+     - -5,604
+     - -0.1 at FF
+     - 0
+     - 0
+     - 766 Vt swaps
+   * - Top dry run on placed bank views
+     - ``top_route.rst``
+     - 37f0a88
+     - rob, global route
+     - n/r
+     - n/r
+     - n/r
+     - 115,786
+     - n/r
+     - 3,587 hold buffers
 
 n/r: not run at this stage. The bank's global route reaches zero overflow only with reduced layer adjustments, and
 detailed route did not converge (12,816, 7,728 and 8,453 violations in its first three iterations, stopped), so the

@@ -184,4 +184,5 @@ taps and macros) with the utilization over the core.
 n/r: not run at this stage. The bank's global route reaches zero overflow only with reduced layer adjustments, and
 detailed route did not converge (12,816, 7,728 and 8,453 violations in its first three iterations, stopped), so the
 routing check of design review finding R6 is not closed. The clock tree and global-route rows were run on the bank of
-commit 9a589c1 before the release strip changed ``sizes.tcl``.
+commit 9a589c1 before the release strip changed ``sizes.tcl``. With 12 um pin channels and the tag SRAM 4 um east
+(37b8175) the bank's detailed route came to 14 violations, and the top's dry run overflowed in global route.

@@ -185,12 +185,13 @@ ECO_ITERATIONS := 20
 # bank stops at 30 and sign-off judges what is left.
 ROUTE_ITERATIONS_rob_bank := 30
 
-# The top starts detailed routing from an overflowed global route, and each iteration takes
-# about ten minutes on 14 threads, so it stops after five
+# The top's detailed route does not converge yet: the violations stay near 70,000 in the
+# channels between the bank rows (runs/top_route.rst). It stops after six iterations, and
+# sign-off judges what is left.
 ROUTE_ITERATIONS_rob := 5
 
-# The top's ECO swaps threshold voltages only: its route has not converged, and buffers
-# routed into it incrementally would not converge either
+# The top's ECO swaps threshold voltages only. An ECO with new buffers routed into the top has
+# not been tried yet.
 ECO_SCRIPT_rob_bank := eco
 ECO_SCRIPT_rob_release := eco
 ECO_SCRIPT_rob := eco_top

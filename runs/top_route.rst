@@ -113,5 +113,81 @@ repair on a route without overflow.
 The same run failed static IR drop: 5.37% on VDD and 5.25% on VSS against the top's 1.5%, worst
 over bank 1 (163.1, 149.2 um), with the supplies taken at the top's 30 M7 pin shapes. The top's
 M7 straps are 0.544 um wide every 10.8 um, and the banks draw through the M5 to M6 vias of
-their own grid. Wider or denser M7 straps and more supply pins along the north and south edges
-come next.
+their own grid.
+
+The voltage files of that run show where the figure comes from. Each partition appears there
+as a single node in its middle, which carries the partition's whole power, and the worst four
+nodes of the run are the four banks' (0.6624 to 0.6648 V on VDD). The next worst node is a
+cell of the top at 0.6951 V, a drop of 0.70%. A bank draws its current over its 83 x 92 um of
+cells and through 15 M5 straps a net, and its own run judges that grid, so the 5.4% is the
+drop into one node of a 0.12 um M5 strap, not a drop that the bank's cells see. The item
+stands in ``signoff/pending`` as a fault of the check, and ``scripts/ir_cells.py``
+(``make ir-cells``, part of ``make signoff-checks``) reads the top's own cells from the same
+run against the top's 1.5%.
+
+M6 over the banks: the router's fat-via derate
+----------------------------------------------
+
+The global router counted 4 of the 9 M6 tracks in a cell of its grid over a bank, where M7,
+with the same pitch, kept all 9. The cause is a derate inside FastRoute: a layer whose default
+via is wider than 0.8 of its pitch counts as a transition layer, and its capacity is halved in
+every cell that lies over an obstruction of the layer below, to leave room for fat vias. The
+M6 landing of VIA67 is 54 nm long against a 64 nm pitch, so M6 is such a layer, and the bank's
+abstract obstructs M5 over the whole bank. Over a bank no via can land on M5 at all, so the
+derate only takes tracks away. Dry runs of the global route alone on the top's database of
+235ebc7, reading the resources that the router reports before routing (M4 to M7 at no
+adjustment):
+
+======================================================= ============== ==============
+Bank abstract                                           M6 resources   M5 resources
+======================================================= ============== ==============
+As written (one M5 obstruction over the bank)           599,658        434,392
+M5 obstruction removed (not routable, a probe only)     1,018,648      916,336
+M5 obstruction cut into pieces of one routing cell      1,018,648      431,779
+======================================================= ============== ==============
+
+The top now reads a copy of the bank's abstract whose M5 obstruction is cut along the router's
+0.57 um cell boundaries for both bank columns and both orientations (``floorplan_rob.tcl``,
+written to ``build/rob/rob_bank.route.lef``). The cuts are 10 nm wide, so neither a wire nor a
+via fits in them, and the hand-off LEF is unchanged. The global route stage fails if any piece
+spans more than one cell of the router's grid. On the same database, with ten congestion
+iterations, the overflow fell from 27,937 to 2,337, all of it at the west end of the channel
+between the west banks.
+
+That rest came from the port buffers of engine ports 0 and 1. Their pins lie on M6 over the
+west banks from y = 61 to 134 um, and legalization put all 568 input buffers at the west end
+of the channel (x from 3 to 4 um), so 568 wires turned into a 12 um channel on M7. The top's
+placement stage now moves each of these buffers next to the cells that it drives before
+legalization, so that its pin's wire runs east over the bank on M6.
+
+A fence that kept the skid buffers of ports 0 and 1 in the crossbar region was tried as well
+and dropped: the region filled, and global placement pushed the skid buffers of ports 2 and 3
+and about 4,000 other cells into the east channel and the read-return channel, which gave
+6,700 overflow.
+
+Top built again with the cut abstract (flow of this revision)
+-------------------------------------------------------------
+
+The top was built again from its floorplan. The partitions' views are those of the flow of
+9ca58ab: the flow's later changes gave byte-identical partition databases, so make did not
+write them again. Global route ended with 477 overflow (M2 154, M4
+116, M6 156, the rest under 30), against 27,937 on the flow of 235ebc7. The stage then
+repaired on the routed estimate, which it had not done at the top before:
+
+================================ =============== ===============
+Figure at the global route stage Setup WNS at SS Hold WNS at FF
+================================ =============== ===============
+Before repair                    -179.6 ps       -115.6 ps
+After ``repair_design``, setup   -118.9 ps       n/r
+After hold repair (final)        -243.9 ps       -52.8 ps
+================================ =============== ===============
+
+``repair_design`` added 1,215 buffers for 542 slew misses. Many of them stand over a bank,
+where there are no rows, and legalization carried them up to 85 um to a channel, so the stage
+legalizes with a limit of 100 by 60 um. The first incremental route after it ran over half an
+hour in its default 50 congestion iterations and was stopped. With two iterations it took a
+few minutes. Hold repair then made setup worse: the worst path now runs from ``eng0_data[5]``
+through six hold buffers (three from the clock tree stage, three from this one) on the wire that
+crosses the west bank, each driving a long piece of it at up to 290 ps of slew, and arrives
+244 ps late at its skid buffer. The hold buffers of the engine inputs belong next to the
+flip-flops, after the moved port buffer.

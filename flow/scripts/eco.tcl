@@ -62,11 +62,20 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+# At the top, new buffers may land over a partition, far from the nearest row
+if { $level == "rob" } {
+  detailed_placement -max_displacement {100 60}
+} else {
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-global_route -end_incremental
+if { $level == "rob" } {
+  global_route -end_incremental -allow_congestion -congestion_iterations 2
+} else {
+  global_route -end_incremental
+}
 set added [expr { [llength [$block getInsts]] - [dict size $old_cells] }]
 set changed_cells 0
 set touched {}

@@ -3,7 +3,82 @@
 source $::env(ROB_ROOT)/flow/scripts/setup.tcl
 source $::env(ROB_ROOT)/flow/scripts/sizes.tcl
 
-read_physical
+# The release partition stops one narrow column short of the east edge, and the column's
+# rows take the east ports' buffers. Flush with the edge, the nearest rows would lie west of
+# the partition, and every east port net would cross it twice.
+set east_column 2.16
+set release_x [expr { $die_width - $east_column - $release_width }]
+
+# The east bank column ends one channel short of the release partition, and its x is a
+# multiple of 0.144 um so that the banks' M3 and M5 pins stay on the top's tracks.
+# Rounding it up keeps the read-return channel within 12 um.
+set east_bank_x [expr { ceil(($release_x - $channel - $bank_width) / 0.144) * 0.144 }]
+set north_bank_y [expr { $die_height - $bank_height }]
+
+# Bank abstract for the top's router. The global router halves a layer's capacity over any
+# obstruction of the layer below that spans more than one of its cells (room for fat vias),
+# so it counted only 4 of the 9 M6 tracks in a cell over the banks, where no via can land.
+# The top reads the bank's abstract with its M5 obstruction cut along the router's cell
+# boundaries, in both bank columns and both orientations. The cuts are 10 nm wide, so no
+# wire or via fits in them. The global route stage checks that the cuts meet its cells.
+set route_cell 0.57
+set cut_phases_x [list 0.0 [expr { fmod(-$east_bank_x, $route_cell) }]]
+set cut_phases_y [list [expr { fmod(-$north_bank_y, $route_cell) }] [expr { fmod($bank_height, $route_cell) }]]
+
+proc cut_points { low high phases } {
+  global route_cell
+  set points {}
+  foreach phase $phases {
+    set phase [expr { fmod($phase + $route_cell, $route_cell) }]
+    for { set point $phase } { $point < $high } { set point [expr { $point + $route_cell }] } {
+      if { $point > $low } {
+        lappend points $point
+      }
+    }
+  }
+  return [concat $low [lsort -real $points] $high]
+}
+
+proc cut_spans { low high phases } {
+  set spans {}
+  set points [cut_points $low $high $phases]
+  for { set i 0 } { $i < [llength $points] - 1 } { incr i } {
+    set start [expr { $i == 0 ? $low : [lindex $points $i] + 0.005 }]
+    set end [expr { $i == [llength $points] - 2 ? $high : [lindex $points [expr { $i + 1 }]] - 0.005 }]
+    if { $end - $start > 0.001 } {
+      lappend spans [list $start $end]
+    }
+  }
+  return $spans
+}
+
+set lef_file [open $::env(ROB_BUILD)/rob_bank/rob_bank.lef r]
+set text [read $lef_file]
+close $lef_file
+set obstruction {^    LAYER M5 ;\n     RECT +(\S+) (\S+) (\S+) (\S+) ;\n}
+if { ![regexp -line -indices $obstruction $text whole x_low y_low x_high y_high] } {
+  utl::error FLW 14 "the bank abstract has no M5 obstruction"
+}
+foreach name {x_low y_low x_high y_high} {
+  set $name [string range $text {*}[set $name]]
+}
+set tiles "    LAYER M5 ;\n"
+foreach x [cut_spans $x_low $x_high $cut_phases_x] {
+  foreach y [cut_spans $y_low $y_high $cut_phases_y] {
+    append tiles [format "     RECT  %.3f %.3f %.3f %.3f ;\n" [lindex $x 0] [lindex $y 0] [lindex $x 1] [lindex $y 1]]
+  }
+}
+set lef_file [open $work/rob_bank.route.lef w]
+puts -nonewline $lef_file [string replace $text {*}$whole $tiles]
+close $lef_file
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeregfile_128x64.lef
+read_lef $work/rob_bank.route.lef
+read_lef $::env(ROB_BUILD)/rob_release/rob_release.lef
 read_verilog $work/1_synth.v
 link_design rob
 read_constraints
@@ -34,18 +109,6 @@ set release [get_full_name [get_cells -filter "ref_name == rob_release"]]
 if { $banks != {u_bank0 u_bank1 u_bank2 u_bank3} || $release != "u_release" } {
   utl::error FLW 12 "unexpected partitions: $banks $release"
 }
-
-# The release partition stops one narrow column short of the east edge, and the column's
-# rows take the east ports' buffers. Flush with the edge, the nearest rows would lie west of
-# the partition, and every east port net would cross it twice.
-set east_column 2.16
-set release_x [expr { $die_width - $east_column - $release_width }]
-
-# The east bank column ends one channel short of the release partition, and its x is a
-# multiple of 0.144 um so that the banks' M3 and M5 pins stay on the top's tracks.
-# Rounding it up keeps the read-return channel within 12 um.
-set east_bank_x [expr { ceil(($release_x - $channel - $bank_width) / 0.144) * 0.144 }]
-set north_bank_y [expr { $die_height - $bank_height }]
 
 # Banks 2 and 3 are mirrored (MX), so that every bank's inner edge faces the channel
 place_macro -macro_name u_bank0 -orientation R0 -location [list 0 $north_bank_y] -exact

@@ -72,6 +72,48 @@ proc buffer_tree { net_name } {
 # One buffer at every port, as the partitions' port rule allows
 buffer_ports -inputs -outputs
 
+# At the top, engine ports 0 and 1 enter on M6 over the west banks, where no buffer can
+# stand, and legalization would put all their buffers at the west end of the channel between
+# the banks. Each is moved next to the cells that it drives, so that the wire from the pin
+# runs over the bank.
+if { $level == "rob" } {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach port [$block getBTerms] {
+    if { ![regexp {^eng[01]_} [$port getName]] || [$port getIoType] != "INPUT" } {
+      continue
+    }
+    set sinks [[$port getNet] getITerms]
+    if { [llength $sinks] != 1 } {
+      utl::error FLW 44 "port [$port getName] does not drive exactly one buffer"
+    }
+    set buffer [[lindex $sinks 0] getInst]
+    set x 0
+    set y 0
+    set loads 0
+    foreach iterm [$buffer getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if { [$load getInst] == $buffer } {
+          continue
+        }
+        set box [[$load getInst] getBBox]
+        incr x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+        incr y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+        incr loads
+      }
+    }
+    if { $loads == 0 } {
+      utl::error FLW 45 "the buffer of port [$port getName] drives nothing"
+    }
+    $buffer setLocation [expr { $x / $loads }] [expr { $y / $loads }]
+    incr moved
+  }
+  puts "engine port buffers moved to their loads: $moved"
+}
+
 set heavy_nets {}
 foreach net [get_nets -hierarchical *] {
   set loads [get_pins -of_objects $net -filter "direction == input"]
@@ -100,8 +142,13 @@ repair_tie_fanout -separation 2 [get_lib_pins TIEHIx1_ASAP7_75t_L/H]
 # Setup repair
 repair_timing -setup -setup_margin 0 -repair_tns 100
 
-# Legalization
-detailed_placement
+# Legalization. At the top, the moved port buffers land among the skid registers, and some
+# move further than the default limit of 500 sites.
+if { $level == "rob" } {
+  detailed_placement -max_displacement {60 30}
+} else {
+  detailed_placement
+}
 check_placement -verbose
 check_macros
 connect_supplies

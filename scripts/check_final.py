@@ -18,7 +18,7 @@ import check_floorplan  # noqa: E402
 ROOT = Path(__file__).resolve().parent.parent
 LEVELS = ["rob_bank", "rob_release", "rob"]
 DATABASE = {"final": "final.odb", "place": "5_place.odb"}
-STEPS = ["layout", "scan-shift", "xcheck", "flat-timing", "clock-report"]
+STEPS = ["layout", "scan-shift", "xcheck", "flat-timing", "clock-report", "ir-cells"]
 
 
 def layout(build, out, stage, revision):

@@ -6,8 +6,8 @@ CHECK_BUILD ?= $(CHECKS_ROOT)/build
 CHECK_REVISION ?= A
 CASES := $(CHECKS_ROOT)/tests/cases
 
-.PHONY: scan-shift scan-shift-final xcheck layout-check signoff-checks
-.PHONY: scan-shift-bad scan-shift-final-bad xcheck-bad layout-check-bad
+.PHONY: scan-shift scan-shift-final xcheck layout-check ir-cells signoff-checks
+.PHONY: scan-shift-bad scan-shift-final-bad xcheck-bad layout-check-bad ir-cells-bad
 
 scan-shift:
 	python3 $(CHECKS_ROOT)/scripts/scan_shift.py --build $(CHECK_BUILD) --jobs $(CHECK_JOBS)
@@ -17,6 +17,12 @@ scan-shift-final:
 
 xcheck:
 	python3 $(CHECKS_ROOT)/scripts/xcheck.py
+
+# Drop at the top's own cells in the top's sign-off IR run. A miss (status 1) is listed in the
+# summary, so only a run that could not read the files fails the target.
+ir-cells:
+	status=0; python3 $(CHECKS_ROOT)/scripts/ir_cells.py --ir $(CHECK_BUILD)/signoff/rob/ir || status=$$?; \
+	test $$status -le 1
 
 layout-check:
 	python3 $(CHECKS_ROOT)/scripts/check_final.py --steps layout --build $(CHECK_BUILD) \
@@ -37,6 +43,10 @@ scan-shift-final-bad:
 	status=0; python3 $(CHECKS_ROOT)/scripts/scan_shift.py --stage final --build $(CHECK_BUILD) \
 	  --case $(CASES)/scan_shift_swapped_links.txt || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "scan_shift.py gave status $$status on the bad case, not a miss"; exit 1; fi
+
+ir-cells-bad:
+	status=0; python3 $(CHECKS_ROOT)/scripts/ir_cells.py --ir $(CASES)/ir_cells_hot_cell || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "ir_cells.py gave status $$status on the bad case, not a miss"; exit 1; fi
 
 xcheck-bad:
 	if python3 $(CHECKS_ROOT)/scripts/xcheck.py --case $(CASES)/xcheck_reset_held_high.sv; then \

@@ -93,8 +93,9 @@ start rob_release.early early rob_release "$build/rob_release/1_synth.v"
 start rob.early early rob "$build/rob/1_synth.v"
 start floorplan.targets floorplan_targets
 start xcheck make --no-print-directory xcheck xcheck-bad
+start ir.cells make --no-print-directory ir-cells-bad
 
-for name in rob_bank.early rob_release.early rob.early floorplan.targets xcheck; do
+for name in rob_bank.early rob_release.early rob.early floorplan.targets xcheck ir.cells; do
     finish "$name"
 done
 

@@ -28,3 +28,44 @@ register starting at one (at 10,137 ns), for both the synthesized and the final 
 The RTL runs of the same tests pass. The interface lets a list broken by an uncorrectable link
 error free a slot twice until the next reset, which may explain the second case but not the
 first. Neither has been diagnosed yet, and both stand as misses.
+
+Diagnosis of the bank runs' free-slot failures
+----------------------------------------------
+
+The bank netlists are not at fault. Built with every partition as RTL, and with the registers
+started from the same values as in the gate-level runs (seed 1, or all ones), the bench fails
+the same runs at the same times: ``test=reset`` with seed 1 and with all ones at 3,155 ns, and
+``test=inject`` with all ones at 10,137 ns. The sign-off ``bench`` group starts every register
+at zero, so it never saw them. The four banks' ports in the netlist runs match the RTL runs
+with the same start on every cycle up to the failure.
+
+Both tests flip bits 7 and 8 of a link on purpose (``counter_reset_case`` and ``test_inject``
+in ``tb/rob_tb.sv``). The broken link names a slot that has not been appended since power-up,
+and the list pops into it. That slot's completion bit (``complete_q`` in
+``rob_release_lists.sv``) has no reset, so it holds its power-up value. From zeros the domain
+stalls until the next reset. From a random or all-ones start the bit is 1, so the domain
+releases the slot, egress frees it a second time, and the check in ``rob_release_tokens.sv``
+fires because the slot is already free. The ``test=reset`` failure comes from the same
+injection, not from the bench's reset in mid-run as we first supposed:
+
+========== ==============================================================================
+Time (ns)  ``test=reset``, seed 1 (RTL and synthesized bank netlists agree)
+========== ==============================================================================
+3,133      INJECT armed with a flip of link bits 7 and 8
+3,140      domain 30 appends slot 10 behind slot 33, and the link is written to name 394
+3,148      slot 33 popped, the link decodes as uncorrectable and names slot 394
+3,150      domain 30 issues slot 394, whose ``complete_q`` bit is 1 (0 from zeros)
+3,151      bank 2 sees ``rd_valid`` with ``rd_row`` 0x62, the row of slot 394
+3,154      slot 394 is freed although it is free, and the check fires at 3,155
+========== ==============================================================================
+
+The interface allows this: after an uncorrectable link error a slot may be freed twice until
+the next reset (``doc/interface.rst``). So the RTL check is stricter than the interface. The
+fix is to let a flag set by ``link_uncorrectable`` and cleared by reset mask the check. With
+that change all 48 gate-level runs (12 tests, seeds 1 to 3 and all ones) passed on the RTL, the
+synthesized and the final bank netlists, in a scratch build. It is not applied. The RTL is
+frozen, and a synthesis of the release partition with the change gave a netlist that differs
+from the frozen one, so it would take a new release partition and top. The misses stay in
+``signoff/pending`` with this cause. We did not find out why the release partition's own
+gate-level runs pass. Its registers start from other values, so the two completion bits may
+simply start at 0 there.

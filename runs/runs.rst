@@ -230,6 +230,46 @@ taps and macros) with the utilization over the core.
      - 27,937
      - 60,773
      - 177 Vt swaps; IR drop 5.4%
+   * - Top, bank abstract with its M5 obstruction cut per routing cell, dry run
+     - ``top_route.rst``
+     - a739ff2
+     - rob, global route
+     - n/r
+     - n/r
+     - n/r
+     - 2,337
+     - n/r
+     - database of 235ebc7; M6 resources 599,658 to 1,018,648
+   * - Top, skid buffers of ports 0 and 1 fenced in the crossbar region
+     - ``top_route.rst``
+     - before a739ff2
+     - rob, global route
+     - n/r
+     - n/r
+     - n/r
+     - 6,700
+     - n/r
+     - dropped; cells spilled into the east and read-return channels
+   * - Top, cut abstract and moved engine port buffers, repair at global route
+     - ``top_route.rst``
+     - a739ff2
+     - rob, global route
+     - -243.9
+     - -5,941
+     - -52.8 at FF
+     - 477
+     - n/r
+     - 1,215 buffers for slew, 21 for hold
+   * - Top, detailed route of the same, six iterations
+     - ``top_route.rst``
+     - a739ff2
+     - rob, detailed route
+     - n/r
+     - n/r
+     - n/r
+     - 477
+     - 65,024
+     - 24,314 of 36,979 listed in the west bank-row channel
 
 n/r: not run at this stage. The bank's global route reaches zero overflow only with reduced layer adjustments, and
 detailed route did not converge (12,816, 7,728 and 8,453 violations in its first three iterations, stopped), so the

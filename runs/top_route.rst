@@ -191,3 +191,25 @@ through six hold buffers (three from the clock tree stage, three from this one) 
 crosses the west bank, each driving a long piece of it at up to 290 ps of slew, and arrives
 244 ps late at its skid buffer. The hold buffers of the engine inputs belong next to the
 flip-flops, after the moved port buffer.
+
+Detailed route then ran on 14 threads, about eight minutes an iteration:
+
+================ ========= ========= ========= ========= ========= =========
+Iteration        0         1         2         3         4         5
+Violations       76,115    69,500    71,765    66,947    65,889    65,024
+================ ========= ========= ========= ========= ========= =========
+
+So the route stalls as it did from the overflowed global route of 235ebc7 (72,021 to 60,773),
+and the global route was not what held it. Of the 36,979 violations that the stage's report
+lists (it stops at 10,000 of one type), 24,314 lie in the channel between the west bank rows,
+7,862 over the west banks next to it, 3,481 in the crossbar region's south end, where engine
+ports 2 and 3 enter, and only 1,176 in the channel between the east bank rows. By layer they
+are M2 8,395, M4 7,446, M3 4,573 and M6 4,531, mostly shorts and end-of-line keep-out. Those
+12 um channels hold the banks' pins on both edges, the through traffic on M2, M4 and M6, and
+about 2,000 top cells in the west channel alone (skid buffers of ports 0 and 1, the crossbar's
+bank registers, read-return gates and hold buffers). A channel kept free of cells, with the
+crossbar's registers and the read-return gates in the crossbar region and the read-return
+channel, is the next step. A first try with placement blockages over both channels stopped in
+legalization with 11 cells unplaced in the crowded crossbar region, so it needs the crossbar
+region's density planned as well. The session ended after the route stage, so the top has no
+ECO, GDS or sign-off run at a739ff2.

@@ -401,8 +401,9 @@ Floorplan
 The die is a rectangle with a 3:2 aspect ratio, wider than tall. The banks sit in two columns of two, with the crossbar
 region between the columns. The release partition runs along the east edge, 2.16 um in from it, next to the dispatch,
 token and egress pins. The column between the partition and the edge holds the top's port buffers, which would
-otherwise have to sit west of the 69 um wide partition. A 12 um channel between the release partition and the east
-bank column holds the OR of the read returns.
+otherwise have to sit west of the 69 um wide partition. In the same way the west bank column stands 2.016 um in from the
+west edge, and that column holds the buffers of engine ports 0 and 1, whose pins lie over the west banks. A 12 um
+channel between the release partition and the east bank column holds the OR of the read returns.
 
 Sizing
 ~~~~~~
@@ -439,8 +440,9 @@ partition of 6,645 um2 at 50%, the regions are as follows.
 =================================== ================== ========================
 Region                              x (um)             y (um)
 =================================== ================== ========================
-Bank 0 (R0), bank 2 (MX)            0 to 83.376        103.41 to 194.94, 0 to 91.53
-Crossbar region, with the keep-out  83.376 to 123.696  0 to 194.94
+Engine port buffer column           0 to 2.016         0 to 194.94
+Bank 0 (R0), bank 2 (MX)            2.016 to 85.392    103.41 to 194.94, 0 to 91.53
+Crossbar region, with the keep-out  85.392 to 123.696  0 to 194.94
 Keep-out                            85.49 to 109.49    48 to 72
 Bank 1 (R0), bank 3 (MX)            123.696 to 207.072 103.41 to 194.94, 0 to 91.53
 Read return channel                 207.072 to 219.024 0 to 194.94
@@ -455,8 +457,11 @@ The keep-out for the cluster's thermal and process monitor is 24 by 24 um, cente
 edge. It holds no cells, and no routing or power on any layer from M1 to M7. Because it stops the west bank column at
 W/3 - 14, the crossbar region is wider than the crossbar alone needs. That room carries the south ports' buses, which
 pass east of the keep-out, and the crossbar's 1,136 input wires and its four 282-bit bank buses. The channels between
-the north and south banks are plain channels 12 um wide. Top wires that pass over a bank can be repeated only in the
-channels and the crossbar region, since the top places no cells inside a partition.
+the north and south banks are plain channels 12 um wide: they have no rows, so they hold only the banks' pins and the
+wires between them and the crossbar region. With the top's cells among those pins the top's detailed route did not
+converge (runs/top_route.rst). Top wires that pass over a bank can be repeated only in the crossbar region, the
+read-return channel and the two port buffer columns, since the top places no cells inside a partition. The west bank
+column ends 0.1 um short of the keep-out, so the crossbar region passes the keep-out on its east side only.
 
 Bank arrangement
 ~~~~~~~~~~~~~~~~
@@ -495,8 +500,9 @@ Dispatch, slot tokens, egress  East       Along the release partition, whose pin
 ``rst_n`` and scan ports       South      Below the crossbar region, beside ``core_clk``
 ============================== ========== ===========================================================
 
-Ports 0 and 1 bring 570 pins to the west edge. At one pin per two M6 tracks they span about 73 um and lie over banks 0
-and 2 on either side of the channel. Ports 2 and 3 bring the same 570 pins to the 52 um of south edge
+Ports 0 and 1 bring 570 pins to the west edge. At one pin per four M6 tracks they span about 166 um and lie over
+banks 0 and 2 on either side of the channel. Each pin's buffer stands in the port buffer column at the pin's height,
+which takes about one buffer a row, and drives its wire east over the bank to the crossbar region. Ports 2 and 3 bring the same 570 pins to the 52 um of south edge
 between the keep-out and bank 3. One layer at one pin per two tracks gives only 541 places on M5 there, so these
 pins are spread over M3 and M5. The release partition has its bank interfaces on its west edge, facing the read return
 channel.
@@ -517,10 +523,14 @@ macros.
 Clock tree
 ----------
 
-Each partition builds a clock tree, with the SRAM clock pins joined to the register tree. From the ``core_clk`` pin the
-top builds one trunk to the five partition clock pins and the top's registers. It drives each partition's pin early by
-that partition's measured insertion delay, so that the registers on the two sides of any boundary are within 30 ps. The
-insertion delays are taken from each partition's clock tree run and updated whenever a partition is rebuilt.
+Each partition builds a clock tree, with the SRAM clock pins joined to the register tree. In the release partition
+the link SRAM's write clock pin alone comes 20 ps after the registers' mean, since its write data arrive late and its
+write port drives no output. From the ``core_clk`` pin the top builds one trunk to the five partition clock pins and
+the top's registers. It drives each partition's pin early by that partition's measured insertion delay, so that the
+registers on the two sides of any boundary are within 30 ps. The insertion delay is measured from the partition's clock
+pin, with no driving cell on it, in the session that writes the partition's slow view, and is updated whenever a
+partition is rebuilt. The top's clusters are kept within 20 um. The top's tree comes out slower on its routed wires than
+on the clock tree stage's estimate, so the global route stage balances each partition pin again on the routed estimate.
 
 Revision B
 ----------

@@ -145,7 +145,7 @@ VIEW_CORNERS := slow fast typical
 define partition_rules
 $(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/views,$(ROB_BUILD)/$(1)/final.odb $(ROB_BUILD)/$(1)/final.spef $(SDC_$(1)) $(SHARED_TCL) $(SCRIPTS)/views.tcl,)
 
-$(ROB_BUILD)/$(1)/$(1).lef $(foreach c,$(VIEW_CORNERS),$(ROB_BUILD)/$(1)/$(1)_$(c).lib) &: $(ROB_BUILD)/$(1)/stamps/views
+$(ROB_BUILD)/$(1)/$(1).lef $(foreach c,$(VIEW_CORNERS),$(ROB_BUILD)/$(1)/$(1)_$(c).lib $(ROB_BUILD)/$(1)/reports/insertion_$(c).txt) &: $(ROB_BUILD)/$(1)/stamps/views
 	$(call run_view,$(1),SS,slow)
 	$(call run_view,$(1),FF,fast)
 	$(call run_view,$(1),TT,typical)
@@ -185,16 +185,19 @@ ECO_ITERATIONS := 20
 # bank stops at 30 and sign-off judges what is left.
 ROUTE_ITERATIONS_rob_bank := 30
 
-# The top's detailed route does not converge yet: the violations stay near 70,000 in the
-# channels between the bank rows (runs/top_route.rst). It stops after six iterations, and
-# sign-off judges what is left.
-ROUTE_ITERATIONS_rob := 5
+# The top's detailed route does not converge yet. With the channels between the bank rows
+# kept plain, six iterations fell from 30,184 to 11,149 violations, most of them at the
+# channels' mouths and in the read-return channel (runs/top_route.rst). It stops after
+# twelve iterations, and sign-off judges what is left.
+ROUTE_ITERATIONS_rob := 11
 
-# The top's ECO swaps threshold voltages only. An ECO with new buffers routed into the top has
+# The top's ECO swaps threshold voltages only, and so does the release partition's since its
+# SRAM write clock is delayed: the hold and slew buffers of the repairing ECO left 318 to 328
+# violations there (runs/release_route.rst). An ECO with new buffers routed into the top has
 # not been tried yet.
 ECO_SCRIPT_rob_bank := eco
-ECO_SCRIPT_rob_release := eco
-ECO_SCRIPT_rob := eco_top
+ECO_SCRIPT_rob_release := eco_vt
+ECO_SCRIPT_rob := eco_vt
 
 # Cell GDS of every Vt, and the partitions' own at the top
 CELL_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -202,18 +205,18 @@ CELL_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 GDS_rob := $(foreach p,$(PARTITIONS),$(ROB_BUILD)/$(p)/final.gds)
-INSERTION_rob := $(foreach p,$(PARTITIONS),$(ROB_BUILD)/$(p)/reports/final.summary.txt)
+INSERTION_rob := $(foreach p,$(PARTITIONS),$(ROB_BUILD)/$(p)/reports/insertion_slow.txt)
 LEFS_rob := $(foreach p,$(PARTITIONS),$(ROB_BUILD)/$(p)/$(p).lef)
 
 define route_rules
-$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/cts,$(ROB_BUILD)/$(1)/5_place.odb $(SDC_$(1)) $(ROUTE_TCL) $(SCRIPTS)/cts.tcl $(INSERTION_$(1)),$(THREADS_cts))
+$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/cts,$(ROB_BUILD)/$(1)/5_place.odb $(SDC_$(1)) $(ROUTE_TCL) $(SCRIPTS)/cts.tcl $(SCRIPTS)/clock_arrivals.tcl $(INSERTION_$(1)),$(THREADS_cts))
 
 $(ROB_BUILD)/$(1)/6_cts.odb: $(ROB_BUILD)/$(1)/stamps/cts
 	$(call run_stage,$(1),cts,6_cts)
 
 cts-$(1): $(ROB_BUILD)/$(1)/6_cts.odb
 
-$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/groute,$(ROB_BUILD)/$(1)/6_cts.odb $(SDC_$(1)) $(ROUTE_TCL) $(SCRIPTS)/$(GROUTE_SCRIPT_$(1)).tcl,$(THREADS_global_route))
+$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/groute,$(ROB_BUILD)/$(1)/6_cts.odb $(SDC_$(1)) $(ROUTE_TCL) $(SCRIPTS)/$(GROUTE_SCRIPT_$(1)).tcl $(if $(filter rob,$(1)),$(SCRIPTS)/clock_arrivals.tcl $(INSERTION_$(1))),$(THREADS_global_route))
 
 $(ROB_BUILD)/$(1)/7_groute.odb: $(ROB_BUILD)/$(1)/stamps/groute
 	$(call run_stage,$(1),$(GROUTE_SCRIPT_$(1)),7_groute)

@@ -108,3 +108,52 @@ What we would try next: a late write enable. The write data and mask would come 
 entry through a registered select, and only the enable would depend on P0's row. That needs a
 proof that two entries still suffice when the older entry waits, which the release-loop model
 can give.
+
+A later write clock for the link SRAM (flow of this revision)
+-------------------------------------------------------------
+
+The worst setup paths of the whole sign-off run of 9ca58ab end at the link SRAM's write data,
+whose clock pin came at 270.3 ps (SS, early derate) against 321.6 ps at the launching
+register: the SRAM sat 26 ps before the flip-flops' mean, since its BUFx16f stands two levels
+above the leaves. The SRAM's write port drives no output, so its write clock pin alone may come
+later. The clock tree stage now puts BUFx4 delay buffers ahead of it until it comes 20 ps after
+the flip-flops' mean (``cts.tcl``): one buffer, 337.6 ps against 314.7 ps. The read clock stays
+on the BUFx16f.
+
+The partition was built again from its clock tree on this change:
+
+=================================== ============ ============ ============ =====
+Stage                               Setup WNS    Hold at SS   Hold at FF   DRC
+=================================== ============ ============ ============ =====
+Clock tree                          -2.6 ps      +5.4 ps      +2.3 ps      n/r
+Global route                        -12.9 ps     +7.5 ps      +5.0 ps      n/r
+Detailed route                      -62.2 ps     +9.3 ps      -0.9 ps      0
+ECO, Vt swaps only                  -22.6 ps     -1.9 ps      -4.4 ps      0
+=================================== ============ ============ ============ =====
+
+The hold buffers in the SRAM's input cones rose from 86 to 346. At global route the worst
+path became ``egr_ready`` to the enables of the egress entries' clock gates, which are clocked
+at the root of the tree; the same path reads -6.5 ps on the final database of 9ca58ab. After
+detailed route the P1 lookup (``event_domain_q`` to ``head_complete_q``) led again at
+-62.2 ps, as it moves 30 to 50 ps with any change of the partition, and after the ECO's swaps
+the worst path runs from the SRAM's read data to ``replay_valid_q`` (-22.6 ps). The write data
+no longer leads. Hold misses by 4.4 ps at FF at the SRAM's mask inputs, from the later write
+clock, since this ECO adds no cells.
+
+The repairing ECO (``eco.tcl``) was run first. Its 910 swaps took setup from -62.2 to
+-22.5 ps, and its hold and slew repair added 139 cells (89 hold buffers, 50 slew buffers) and
+routed 267 nets again. The route then stood at 328 violations for the last 17 of its 20
+iterations, shorts and end-of-line spacing on M2 to M5 between old wires within 20 um of the
+partition's west edge, beside the 540 bank-interface pins there. Two rounds that took off the
+wires of every net a violation named, 252 nets each, came back to the same 328. With the SDC
+read before the parasitics, as before, it added 123 cells and stopped at 318. The release
+partition's ECO therefore swaps threshold voltages only now (``eco_vt.tcl``, as at the top).
+
+The order in which a stage reads the SDC and the parasitics decides the port delays, since
+the SDC counts them from the register nearest the clock's mean arrival, and that register is
+chosen when the SDC is read. On the final database of 9ca58ab, read SDC first the reference
+was ``u_lists.head_complete_q[48]`` and hold from ``evt1_domain[5]`` read +5.5 ps at SS; read
+parasitics first, as sign-off reads them, the reference was ``u_lists.tail_q[49][3]`` and the
+same hold read -4.1 ps (sign-off: -4.5 ps). The final stage's reports and the Vt-only ECO now
+read the parasitics first. The repairing ECO still reads the SDC first, since its hold repair
+on the other reference is what added the cells that did not route.

@@ -213,3 +213,81 @@ channel, is the next step. A first try with placement blockages over both channe
 legalization with 11 cells unplaced in the crowded crossbar region, so it needs the crossbar
 region's density planned as well. The session ended after the route stage, so the top has no
 ECO, GDS or sign-off run at a739ff2.
+
+Plain channels, delay cells for hold and the west port buffer column
+--------------------------------------------------------------------
+
+The top's cells in the channel between the west bank rows were counted on the global-route
+database of a739ff2: 5,432 cells, of them 2,821 logic cells (crossbar registers and the gates
+beside the banks' pins), 2,333 hold buffers and 278 input buffers, 1,010 um2 of cells in the
+channel's 12 by 83 um, which is 78% of its area. Most of the top's 6,099 hold buffers were
+single BUFx2 stages: about 2,800 on the engine inputs, 1,545 between two flip-flops of the skid
+buffers and 1,130 between an input buffer and its flip-flop.
+
+Three changes followed, each tried in a build folder of its own on the views of 9ca58ab:
+
+* The channels between the bank rows have no rows (``floorplan_rob.tcl``), so they are plain
+  channels as the specification plans them, and legalization may carry a cell up to 100 by
+  60 um out of them (``place.tcl``, ``cts.tcl``).
+* Hold repair at the top may use the kit's delay cells HB1xp67 to HB4xp67, which the
+  platform's list bars, and only hold repair (``cts.tcl``, ``global_route_top.tcl``).
+* The top feeds each partition's clock pin by the partition's insertion delay from that pin.
+  The partitions' final reports count the SDC's driving cell on the clock port as well,
+  which at the top is a BUFx16f beside the pin: the bank's registers sit 247.0 ps after the
+  ideal edge at SS but 212.7 ps after their pin, and the release partition's 314.0 ps and
+  242.0 ps. The top fed the release partition 72 ps too early and the banks 34 ps too early,
+  which is the boundary crossings' -72.3 ps in the flat timing of d2efabb. The view stage now
+  writes the insertion delay from the pin (``views.tcl``, ``reports/insertion_CORNER.txt``),
+  and the top reads it.
+
+The first of them, with the delay cells (figures from the flow's reports):
+
+======================================= ================= ================
+Figure                                  a739ff2           plain channels
+======================================= ================= ================
+Hold buffers after the clock tree       3,270             1,208
+Hold buffers after global route         6,099             1,710
+Global-route overflow                   477               239
+Setup / hold at the clock tree          -65.8 / -8.0 ps   -88.3 / +3.9 ps
+Setup / hold at global route            -243.9 / -52.8 ps -136.6 / -26.7 ps
+======================================= ================= ================
+
+Detailed route of that database on 8 threads, six iterations:
+
+================ ========= ========= ========= ========= ========= =========
+Iteration        0         1         2         3         4         5
+Violations       30,184    18,346    18,929    13,687    12,051    11,149
+================ ========= ========= ========= ========= ========= =========
+
+against 76,115 to 65,024 before. Of the 11,149, 4,658 lie in the crossbar region, most at the
+west channel's mouth (x from 80 to 90 um, y from 70 to 110 um), and 4,439 in the read-return
+channel where the east channel meets it (x from 200 to 210 um, y from 90 to 110 um); the west
+channel itself holds 556 and the east one 284. Both mouths take every wire between a bank row's
+pins and the crossbar or the release partition, whose 540 pins on that side lie on M4 between
+y = 60 and 120 um.
+
+Its setup misses at global route came from two causes:
+
+* ``egr_ready`` to the release partition, -136.6 ps, from the release partition fed 72 ps early.
+* The engine inputs of ports 0 and 1, -61.8 ps. Their buffers stood next to their loads, so
+  the outside driver of the SDC (a BUFx2) drove the wire across the bank, 51 fF at the
+  global route's estimate, with 418 ps of slew against the 320 ps limit and 239 ps of delay.
+  The west bank column now stands 2.016 um in from the west edge, and each of these 568 ports'
+  buffers stands in that column at its pin (``floorplan_rob.tcl``, ``place.tcl``). The pins are
+  four M6 tracks apart, so that the column's rows, 1 um wide inside the macros' halo, take
+  about one buffer each. Global placement also left 632 other cells over the west banks and
+  in that column, pulled by those pins. The placement stage moves them east of the west banks
+  ahead of legalization. All 568 buffers then stood within 0.37 um of their pins' height.
+
+The clock tree also put up to four clock gates on one leaf buffer 66 um across, around the
+keep-out, and the skid registers of port 0 behind them came 60 ps after the top's mean at
+global route. The tree's clusters are now kept within 20 um at the top (``cts.tcl``), which
+took the tree from 492 to 199 buffers. On the west-column database the top's flip-flops then
+sat at 361 to 415 ps at SS after the tree and at 390 to 491 ps at global route, mean 437 ps.
+The gated branches still grow most: the gate of port 0's output registers is clocked at
+355 ps, and its three buffer levels below, about 20 um apart around the keep-out's east edge,
+add 40 to 50 ps each on the routed estimate, which brings those registers to 506 ps.
+
+The partitions' pins barely move from the tree to the global route while the top's tree grows
+by about 43 ps in the mean, so the global route stage now balances each partition's pin again
+on the routed estimate, with BUFx4 delay buffers ahead of its feed (``global_route_top.tcl``).

@@ -19,6 +19,7 @@ SLVT_SHARE = 35.0
 TOP_LAYER = {"rob_bank": "M5", "rob_release": "M6", "rob": "M7"}
 CHANNEL_UM = 12.0
 PORT_COLUMN_UM = 2.16
+WEST_COLUMN_UM = 2.016
 PIN_CHANNEL_UM = 10.0
 KEEPOUT_UM = 24.0
 BALANCE = 0.10
@@ -110,6 +111,7 @@ def dump(path, lefs, out, revision="A"):
         "highest_layer": None,
         "macros": [],
         "keepout_instances": [],
+        "channel_instances": [],
         "shapes": [],
         "pins": [],
         "chains": {},
@@ -155,6 +157,18 @@ def dump(path, lefs, out, revision="A"):
                                    "status": inst.getPlacementStatus()})
         if overlaps(box, keepout):
             data["keepout_instances"].append(inst.getName())
+
+    # Cells in the plain channels between the north and south banks of each column
+    banks = {m["name"]: m["box"] for m in data["macros"]}
+    channel_boxes = [[banks[south][0], banks[south][3], banks[south][2], banks[north][1]]
+                     for north, south in (("u_bank0", "u_bank2"), ("u_bank1", "u_bank3"))
+                     if north in banks and south in banks]
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            continue
+        box = um(inst.getBBox())
+        if any(overlaps(box, channel) for channel in channel_boxes):
+            data["channel_instances"].append(inst.getName())
 
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
@@ -474,7 +488,7 @@ def check_partitions(data, revision, failures):
         return None
     die = data["die"]
     macros = {m["name"]: m for m in data["macros"]}
-    plan = {"u_bank0": ("R0", "west", "north"), "u_bank2": ("MX", "west", "south"),
+    plan = {"u_bank0": ("R0", None, "north"), "u_bank2": ("MX", None, "south"),
             "u_bank1": ("R0", None, "north"), "u_bank3": ("MX", None, "south"),
             "u_release": ("R0", None, None)}
     for name, (orient, side, end) in plan.items():
@@ -504,6 +518,14 @@ def check_partitions(data, revision, failures):
         print(f"east port buffer column: {column:.3f} um")
         if abs(column - PORT_COLUMN_UM) > 1e-3:
             failures.append(f"partition u_release stands {column:.3f} um in from the east edge, not {PORT_COLUMN_UM}")
+
+    # The west banks stand one column of engine port buffers in from the west edge
+    for name in ("u_bank0", "u_bank2"):
+        if name in macros:
+            column = macros[name]["box"][0] - die[0]
+            print(f"{name} west port buffer column: {column:.3f} um")
+            if abs(column - WEST_COLUMN_UM) > 1e-3:
+                failures.append(f"partition {name} stands {column:.3f} um in from the west edge, not {WEST_COLUMN_UM}")
     return f"{len(macros)} partitions"
 
 
@@ -529,6 +551,17 @@ def check_channels(data, revision, failures):
         print(f"channel {name}: {width:.2f} um")
         if width > CHANNEL_UM + 1e-3:
             failures.append(f"channel {name} is {width:.2f} um, wider than {CHANNEL_UM:.0f}")
+
+    # The channels between the bank rows are plain: no cells at all. A dump written before
+    # this check existed has no such list and cannot pass.
+    if "channel_instances" not in data:
+        failures.append("the layout dump has no list of the cells in the channels between the bank rows")
+    else:
+        instances = data["channel_instances"]
+        print(f"cells in the channels between the bank rows: {len(instances)}")
+        if instances:
+            failures.append(f"{len(instances)} cells stand in the plain channels between the bank rows, "
+                            f"such as {some(instances)}")
     widest = max(channels.values(), default=0.0)
     return f"widest {widest:.2f} um (at most {CHANNEL_UM:.0f})"
 

@@ -63,6 +63,7 @@ layout-check-bad:
 	$(call layout_case,slvt,layout_bank_over_target.def)
 	$(call layout_case,revision-b,layout_release_revision_b.def)
 	$(call layout_case,channels,layout_top_wide_channel.json)
+	$(call layout_case,channels,layout_top_channel_cells.json)
 	$(call layout_case,keep-out,layout_top_keepout_wiring.def)
 	$(call layout_case,pins,floorplan_bank_bad.json)
 	$(call layout_case,layers,floorplan_bank_bad.json)

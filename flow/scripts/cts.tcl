@@ -39,7 +39,16 @@ foreach inst [$block getInsts] {
 # Tree. scan_clk shares the port and stops the tree builder (CTS-0114), so it is dropped
 # until the SDC is read again.
 delete_clock [get_clocks scan_clk]
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+
+# At the top, the tree's clusters are kept within 20 um: with the default of 50 um one
+# leaf buffer fed four clock gates 66 um apart around the keep-out, and after global route
+# the skid registers of port 0 behind them came 60 ps after the registers' mean
+# (runs/top_route.rst).
+set cluster_args {}
+if { $level == "rob" } {
+  set cluster_args {-sink_clustering_max_diameter 20}
+}
+clock_tree_synthesis -sink_clustering_enable {*}$cluster_args -repair_clock_nets -apply_ndr none \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
@@ -116,6 +125,44 @@ foreach sram [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] 
     [ord::dbu_to_microns $best_distance]]
 }
 
+source $::env(ROB_ROOT)/flow/scripts/clock_arrivals.tcl
+
+# The release partition's link SRAM takes its write row from the link write buffer through
+# the buffer's merge and code logic. Clocked with its flip-flops, its write inputs missed
+# setup by 27.5 ps at SS on 148 endpoints (runs/release_route.rst), since the SRAM came 26 ps
+# before the flip-flops' mean and the launching flip-flops after it. Its write clock pin
+# alone is delayed to 20 ps after the flip-flops' mean arrival. The write port drives no
+# output, so this costs only hold on the write inputs, which hold repair below mends.
+if { $level == "rob_release" } {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  foreach sram [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] {
+    set pin_name [get_full_name $sram]/wclk
+    set macro [sta::sta_to_db_inst $sram]
+    set outline [$macro getBBox]
+    set pin_box [[$macro findITerm wclk] getBBox]
+    set edge [expr { 2 * [$pin_box xCenter] < [$outline xMin] + [$outline xMax] ? -2.5 : 2.5 }]
+    set location [list [expr { [ord::dbu_to_microns [$pin_box xCenter]] + $edge }] \
+      [ord::dbu_to_microns [$pin_box yCenter]]]
+    # flop_mean updates the timing, which a pin's arrival alone does not after an insertion
+    set added 0
+    while { 1 } {
+      set mean [flop_mean]
+      set arrival [pin_arrival $pin_name]
+      if { $arrival >= $mean + 20 || $added >= 6 } {
+        break
+      }
+      insert_buffer -net [get_full_name [get_nets -of_objects [get_pins $pin_name]]] \
+        -load_pins [get_pins $pin_name] -buffer_cell BUFx4_ASAP7_75t_L -location $location \
+        -buffer_name clkbuf_sram_write_delay
+      estimate_parasitics -placement
+      incr added
+    }
+    puts [format "%s at %.1f ps, flip-flops' mean %.1f ps, %d delay buffers" $pin_name \
+      $arrival $mean $added]
+  }
+}
+
 # Partition clock pins. Each partition's registers are clocked its measured insertion delay
 # after its pin, so the pin is fed early by that much against the top's registers. A
 # chain of buffers is added ahead of whichever side is early until they meet.
@@ -124,17 +171,7 @@ if { $partition_clock_pins != {} } {
   set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
   set port_location [list [ord::dbu_to_microns [$port_box xCenter]] [expr { [ord::dbu_to_microns [$port_box yMax]] + 2 }]]
 
-  # Insertion delay of each partition at SS, from its own final report
-  set insertion [dict create]
-  foreach partition {rob_bank rob_release} {
-    set report [open $::env(ROB_BUILD)/$partition/reports/final.summary.txt r]
-    set text [read $report]
-    close $report
-    if { ![regexp {flop_clock_ps_slow min \S+ mean (\S+)} $text -> mean] } {
-      utl::error FLW 50 "no flop clock arrival in the $partition final report"
-    }
-    dict set insertion $partition $mean
-  }
+  set insertion [partition_insertions]
 
   # A trunk buffer at the port, and one BUFx16f at each partition pin
   set partition_pins {}
@@ -163,25 +200,11 @@ if { $partition_clock_pins != {} } {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 
-  # Mean arrival at the top's own flip-flops and at each partition pin, SS, in ps
-  proc top_flop_mean { } {
-    set sum 0.0
-    set count 0
-    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
-      set sum [expr { $sum + [dict get $corners slow] }]
-      incr count
-    }
-    return [expr { 1e12 * $sum / $count }]
-  }
-  proc pin_arrival { pin } {
-    return [expr { 1e12 * [dict get [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise] core_clk slow] }]
-  }
-
   # The top's tree is delayed at its root until no partition is late, then each partition's
   # feed is delayed until it is within one buffer of its target
   set root_buffers 0
   while { 1 } {
-    set top_mean [top_flop_mean]
+    set top_mean [flop_mean]
     set late 0
     dict for {name feed} $partition_feeds {
       set arrival [expr { [pin_arrival $name/core_clk] + [dict get $insertion [lindex $feed 0]] }]
@@ -197,13 +220,13 @@ if { $partition_clock_pins != {} } {
     incr root_buffers
     estimate_parasitics -placement
   }
-  puts [format "top flip-flops at %.1f ps after %d root buffers" [top_flop_mean] $root_buffers]
+  puts [format "top flip-flops at %.1f ps after %d root buffers" [flop_mean] $root_buffers]
 
   dict for {name feed} $partition_feeds {
     set partition [lindex $feed 0]
     set added 0
     while { $added < 12 } {
-      set early [expr { [top_flop_mean] - [pin_arrival $name/core_clk] - [dict get $insertion $partition] }]
+      set early [expr { [flop_mean] - [pin_arrival $name/core_clk] - [dict get $insertion $partition] }]
       if { $early < 12 } {
         break
       }
@@ -237,10 +260,23 @@ repair_design
 # Setup at SS, then hold at FF. The hold margin of 5 ps is what flat timing at the top loses
 # against the block alone. The SDC's 8 ps of hold uncertainty already covers the estimate.
 repair_timing -setup -setup_margin 0 -repair_tns 100
+# At the top, hold repair may use the kit's delay cells, which the platform's list bars: the
+# engine inputs and the skid registers took over 6,000 buffers of one stage each, over a
+# third of them in the channel between the west bank rows (runs/top_route.rst). Only hold repair uses
+# them, and they are barred again after it.
+if { $level == "rob" } {
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+}
 repair_timing -hold -hold_margin 5
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 
-# Legalization
-detailed_placement
+# Legalization. At the top, buffers for the partitions' pins start in the plain channels,
+# up to 50 um from the nearest row.
+if { $level == "rob" } {
+  detailed_placement -max_displacement {100 60}
+} else {
+  detailed_placement
+}
 check_placement -verbose
 check_macros
 connect_supplies

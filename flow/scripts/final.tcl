@@ -18,15 +18,15 @@ write_def $work/final.def
 write_verilog $work/final.v
 write_verilog -include_pwr_gnd $work/final.pg.v
 
-# Parasitics for the hand-off and the reports
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+# Parasitics for the hand-off and the reports, read ahead of the SDC as in the ECO stage
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $work/final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $work/final.spef
 }
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
 set prefix $work/reports/final
 source $::env(ROB_ROOT)/flow/scripts/stage_report.tcl

@@ -9,6 +9,17 @@ source $::env(ROB_ROOT)/flow/scripts/sizes.tcl
 set east_column 2.16
 set release_x [expr { $die_width - $east_column - $release_width }]
 
+# Engine ports 0 and 1 enter on the west edge over the west banks, where no cell can stand,
+# so the west bank column stands one narrow column in from the west edge as well, and its
+# rows take those ports' buffers. With the buffers beside their loads instead, the wire
+# across the bank loaded each port's outside driver with about 50 fF (runs/top_route.rst).
+# The width is a multiple of 0.144 um, so that the banks' M3 and M5 pins stay on the top's
+# tracks, and the column stops short of the keep-out.
+set west_column 2.016
+if { $west_column + $bank_width > $keepout_x } {
+  utl::error FLW 15 "the west bank column reaches into the keep-out"
+}
+
 # The east bank column ends one channel short of the release partition, and its x is a
 # multiple of 0.144 um so that the banks' M3 and M5 pins stay on the top's tracks.
 # Rounding it up keeps the read-return channel within 12 um.
@@ -22,7 +33,7 @@ set north_bank_y [expr { $die_height - $bank_height }]
 # boundaries, in both bank columns and both orientations. The cuts are 10 nm wide, so no
 # wire or via fits in them. The global route stage checks that the cuts meet its cells.
 set route_cell 0.57
-set cut_phases_x [list 0.0 [expr { fmod(-$east_bank_x, $route_cell) }]]
+set cut_phases_x [list [expr { fmod(-$west_column, $route_cell) }] [expr { fmod(-$east_bank_x, $route_cell) }]]
 set cut_phases_y [list [expr { fmod(-$north_bank_y, $route_cell) }] [expr { fmod($bank_height, $route_cell) }]]
 
 proc cut_points { low high phases } {
@@ -111,8 +122,8 @@ if { $banks != {u_bank0 u_bank1 u_bank2 u_bank3} || $release != "u_release" } {
 }
 
 # Banks 2 and 3 are mirrored (MX), so that every bank's inner edge faces the channel
-place_macro -macro_name u_bank0 -orientation R0 -location [list 0 $north_bank_y] -exact
-place_macro -macro_name u_bank2 -orientation MX -location [list 0 0] -exact
+place_macro -macro_name u_bank0 -orientation R0 -location [list $west_column $north_bank_y] -exact
+place_macro -macro_name u_bank2 -orientation MX -location [list $west_column 0] -exact
 place_macro -macro_name u_bank1 -orientation R0 -location [list $east_bank_x $north_bank_y] -exact
 place_macro -macro_name u_bank3 -orientation MX -location [list $east_bank_x 0] -exact
 place_macro -macro_name u_release -orientation R0 -location [list $release_x 0] -exact
@@ -127,30 +138,43 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$keepout
 }
 
-# Rows through the keep-out are split around it, so that no tap or end cap lands inside
-lassign $keepout keepout_left keepout_bottom keepout_right keepout_top
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if { [$box yMin] >= $keepout_top || [$box yMax] <= $keepout_bottom } {
-    continue
+# Rows are split around an area that takes no cells, so that no cell, tap or end cap lands
+# inside it
+proc clear_rows { block box } {
+  lassign $box left bottom right top
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if { [$row_box yMin] >= $top || [$row_box yMax] <= $bottom
+      || [$row_box xMin] >= $right || [$row_box xMax] <= $left } {
+      continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set site_step [$row getSpacing]
+    set orient [$row getOrient]
+    set row_left [$row_box xMin]
+    set row_right [$row_box xMax]
+    set row_y [$row_box yMin]
+    odb::dbRow_destroy $row
+    set west_sites [expr { max(0, $left - $row_left) / $site_step }]
+    set east_start [expr { $row_left + int(ceil(double(max(0, $right - $row_left)) / $site_step)) * $site_step }]
+    set east_sites [expr { max(0, $row_right - $east_start) / $site_step }]
+    if { $west_sites > 0 } {
+      odb::dbRow_create $block ${name}_west $site $row_left $row_y $orient HORIZONTAL $west_sites $site_step
+    }
+    if { $east_sites > 0 } {
+      odb::dbRow_create $block ${name}_east $site $east_start $row_y $orient HORIZONTAL $east_sites $site_step
+    }
   }
-  set name [$row getName]
-  set site [$row getSite]
-  set site_step [$row getSpacing]
-  set orient [$row getOrient]
-  set row_left [$box xMin]
-  set row_right [$box xMax]
-  set row_y [$box yMin]
-  odb::dbRow_destroy $row
-  set west_sites [expr { ($keepout_left - $row_left) / $site_step }]
-  set east_start [expr { $row_left + int(ceil(double($keepout_right - $row_left) / $site_step)) * $site_step }]
-  set east_sites [expr { ($row_right - $east_start) / $site_step }]
-  if { $west_sites > 0 } {
-    odb::dbRow_create $block ${name}_west $site $row_left $row_y $orient HORIZONTAL $west_sites $site_step
-  }
-  if { $east_sites > 0 } {
-    odb::dbRow_create $block ${name}_east $site $east_start $row_y $orient HORIZONTAL $east_sites $site_step
-  }
+}
+clear_rows $block $keepout
+
+# The channels between the bank rows are plain channels (Manganite-ROB design specification,
+# Floorplan): no cells, only the banks' pins and the wires between them and the crossbar.
+# With the top's cells among the banks' pins, detailed route stalled there
+# (runs/top_route.rst). The crossbar region keeps its rows at that height.
+foreach x [list $west_column $east_bank_x] {
+  clear_rows $block [list [um $x] [um $bank_height] [um [expr { $x + $bank_width }]] [um $north_bank_y]]
 }
 
 # East ports at the release partition's pins, in the same order and at the same offsets
@@ -166,11 +190,12 @@ foreach port $east_pins {
     -force_to_die_boundary
 }
 
-# Engine ports 0 and 1 on M6 on the west edge around mid-height, two tracks apart and clear
-# of the M6 straps. They lie over the west banks, which place_pins counts as blocked, so
-# they are placed one by one.
+# Engine ports 0 and 1 on M6 on the west edge around mid-height, four tracks apart and clear
+# of the M6 straps, so that the west column's rows, 1 um wide inside the macros' halo, take
+# about one of their buffers each. They lie over the west banks, which place_pins counts as
+# blocked, so they are placed one by one.
 set west_pins [concat [ordered_ports eng0_*] [ordered_ports eng1_*]]
-set west_pitch 0.128
+set west_pitch 0.256
 set west_span [expr { [llength $west_pins] * $west_pitch / (1 - 0.672 / $strap_pitch) }]
 set west_start [expr { 0.016 + $west_pitch * round(($die_height - $west_span) / 2 / $west_pitch) }]
 place_pins_in_order $west_pins left M6 $west_start $west_pitch [strap_intervals M6 0 $die_height]
@@ -179,7 +204,7 @@ place_pins_in_order $west_pins left M6 $west_start $west_pitch [strap_intervals 
 # scan at its west end. The region is only about 45 um wide, because the release partition
 # came out near twice its planned width, so the ports take all of it rather than only the
 # part east of the keep-out.
-set crossbar_west [expr { $bank_width + 1 }]
+set crossbar_west [expr { $west_column + $bank_width + 1 }]
 set crossbar_east [expr { $east_bank_x - 1 }]
 set_io_pin_constraint -pin_names [get_ports {core_clk rst_n scan_*}] \
   -region bottom:$crossbar_west-[expr { $crossbar_west + 4 }]
@@ -194,20 +219,28 @@ place_pins -hor_layers M6 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_t
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 1.0 -halo_width_y 1.0
 
-# tapcell gives the column's short rows end caps only. These are the same tap cell, and a
+# tapcell gives the columns' short rows end caps only. These are the same tap cell, and a
 # row without them would leave its buffers unbiased.
-set column_left [um [expr { $die_width - $east_column }]]
+set east_left [um [expr { $die_width - $east_column }]]
+set west_right [um $west_column]
 set tapped_rows {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  if { [[$inst getMaster] getName] == "TAPCELL_ASAP7_75t_R" && [$box xMin] >= $column_left } {
-    dict set tapped_rows [$box yMin] 1
+  if { [[$inst getMaster] getName] == "TAPCELL_ASAP7_75t_R" } {
+    if { [$box xMin] >= $east_left } {
+      dict set tapped_rows east,[$box yMin] 1
+    } elseif { [$box xMax] <= $west_right } {
+      dict set tapped_rows west,[$box yMin] 1
+    }
   }
 }
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if { [$box xMin] >= $column_left && ![dict exists $tapped_rows [$box yMin]] } {
+  if { [$box xMin] >= $east_left && ![dict exists $tapped_rows east,[$box yMin]] } {
     utl::error FLW 13 "row [$row getName] beside the east edge has no tap cell"
+  }
+  if { [$box xMax] <= $west_right && ![dict exists $tapped_rows west,[$box yMin]] } {
+    utl::error FLW 16 "row [$row getName] beside the west edge has no tap cell"
   }
 }
 

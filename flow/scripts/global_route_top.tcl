@@ -65,19 +65,92 @@ if { $split > 0 } {
 estimate_parasitics -global_routing
 puts [format "before repair: setup %.1f ps at SS, hold %.1f ps at FF" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+
+# Partition clock pins, balanced again on the routed estimate. The top's tree comes out slower
+# on its routed wires than on the clock tree stage's estimate (flip-flops' mean 394 to 437 ps
+# at SS), while the feeds of the partition pins hardly change, so the partitions' registers
+# came up to 41 ps early (runs/top_route.rst). Delay buffers go ahead of each early feed, as
+# many as its offset needs at the mean delay of those that the clock tree stage added there.
+# They are placed and routed with the repair below. A late partition is only reported.
+source $::env(ROB_ROOT)/flow/scripts/clock_arrivals.tcl
+set insertion [partition_insertions]
+set top_mean [flop_mean]
+
+# The delay of one BUFx4 in a feed, from those that the clock tree stage put there
+set steps {}
+foreach inst [$block getInsts] {
+  if { [string match clkbuf_feed_*_delay_* [$inst getName]] } {
+    lappend steps [expr { [pin_arrival [$inst getName]/Y] - [pin_arrival [$inst getName]/A] }]
+  }
+}
+if { $steps == {} } {
+  utl::error FLW 47 "the partition feeds hold no delay buffer to measure"
+}
+set step [expr { [tcl::mathop::+ {*}$steps] / [llength $steps] }]
+set feed_delays [dict create]
+foreach inst [$block getInsts] {
+  set partition [[$inst getMaster] getName]
+  if { $partition ni {rob_bank rob_release} } {
+    continue
+  }
+  set name [$inst getName]
+  set feed [[[$inst findITerm core_clk] getNet] getFirstOutput]
+  if { $feed == "NULL" } {
+    utl::error FLW 46 "the clock pin of $name has no driver"
+  }
+  set feed [$feed getInst]
+  set early [expr { $top_mean - [pin_arrival $name/core_clk] - [dict get $insertion $partition] }]
+  set count [expr { $early > 12 ? int(round($early / $step)) : 0 }]
+  dict set feed_delays $name [list $feed $count]
+  puts [format "%s registers %.1f ps from the top's mean of %.1f ps, %d delay buffers of %.1f ps" \
+    $name [expr { -$early }] $top_mean $count $step]
+}
 # repair_design puts the buffers of long wires over the partitions, where there are no rows, and
 # legalization must carry them up to half a bank's height to the nearest channel. The routes of
 # the changed nets take two congestion iterations: with the default 50, the router spent over
 # half an hour on the small overflow that the first route left.
 repair_design
 global_route -start_incremental
+# Inserted only once every offset is read, since an arrival is not updated after an insertion.
+# insert_buffer stops here in the legalizer (a floating-point fault in pointOffMacro after the
+# global route), so each buffer is made in the database, at its feed, and legalized with the
+# repair's buffers.
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+dict for {name delays} $feed_delays {
+  lassign $delays feed count
+  for { set i 0 } { $i < $count } { incr i } {
+    set feed_pin [$feed findITerm A]
+    set net [$feed_pin getNet]
+    set buffer [odb::dbInst_create $block $delay_master clkbuf_feed_${name}_route_delay_$i]
+    set buffered [odb::dbNet_create $block clknet_feed_${name}_route_delay_$i]
+    $buffered setSigType CLOCK
+    $feed_pin disconnect
+    $feed_pin connect $buffered
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    set box [$feed getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+  }
+}
 detailed_placement -max_displacement {100 60}
 global_route -end_incremental -allow_congestion -congestion_iterations 2 \
   -congestion_report_file $prefix.congestion_design.rpt
+estimate_parasitics -global_routing
+set top_mean [flop_mean]
+dict for {name delays} $feed_delays {
+  set count [lindex $delays 1]
+  set partition [[[$block findInst $name] getMaster] getName]
+  puts [format "%s registers %.1f ps from the top's mean of %.1f ps after %d delay buffers" $name \
+    [expr { [pin_arrival $name/core_clk] + [dict get $insertion $partition] - $top_mean }] $top_mean $count]
+}
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100
+# Hold repair may use the kit's delay cells, as at the clock tree stage
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 5
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 global_route -start_incremental
 detailed_placement -max_displacement {100 60}
 global_route -end_incremental -allow_congestion -congestion_iterations 2 \

@@ -72,13 +72,15 @@ proc buffer_tree { net_name } {
 # One buffer at every port, as the partitions' port rule allows
 buffer_ports -inputs -outputs
 
-# At the top, engine ports 0 and 1 enter on M6 over the west banks, where no buffer can
-# stand, and legalization would put all their buffers at the west end of the channel between
-# the banks. Each is moved next to the cells that it drives, so that the wire from the pin
-# runs over the bank.
+# At the top, engine ports 0 and 1 enter on M6 over the west banks, and only the narrow
+# column west of them takes cells (floorplan_rob.tcl). Each of their buffers goes to its pin.
+# Global placement leaves other cells over the west banks and in that column, pulled by the
+# same pins: they go to the crossbar region's west edge at their height, so that the
+# column keeps its rows for the port buffers.
 if { $level == "rob" } {
   set block [ord::get_db_block]
-  set moved 0
+  set west_bank [[$block findInst u_bank0] getBBox]
+  set port_buffers [dict create]
   foreach port [$block getBTerms] {
     if { ![regexp {^eng[01]_} [$port getName]] || [$port getIoType] != "INPUT" } {
       continue
@@ -87,31 +89,23 @@ if { $level == "rob" } {
     if { [llength $sinks] != 1 } {
       utl::error FLW 44 "port [$port getName] does not drive exactly one buffer"
     }
-    set buffer [[lindex $sinks 0] getInst]
-    set x 0
-    set y 0
-    set loads 0
-    foreach iterm [$buffer getITerms] {
-      if { ![$iterm isOutputSignal] } {
-        continue
-      }
-      foreach load [[$iterm getNet] getITerms] {
-        if { [$load getInst] == $buffer } {
-          continue
-        }
-        set box [[$load getInst] getBBox]
-        incr x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-        incr y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-        incr loads
-      }
-    }
-    if { $loads == 0 } {
-      utl::error FLW 45 "the buffer of port [$port getName] drives nothing"
-    }
-    $buffer setLocation [expr { $x / $loads }] [expr { $y / $loads }]
-    incr moved
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    dict set port_buffers [[lindex $sinks 0] getInst] [$pin_box yCenter]
   }
-  puts "engine port buffers moved to their loads: $moved"
+  set moved 0
+  foreach inst [$block getInsts] {
+    if { [$inst isFixed] || [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    if { [dict exists $port_buffers $inst] } {
+      $inst setLocation [[$block getDieArea] xMin] [dict get $port_buffers $inst]
+    } elseif { [$box xMin] < [$west_bank xMax] } {
+      $inst setLocation [$west_bank xMax] [$box yMin]
+      incr moved
+    }
+  }
+  puts "engine port buffers at their pins: [dict size $port_buffers], other cells moved east of the west banks: $moved"
 }
 
 set heavy_nets {}
@@ -142,10 +136,11 @@ repair_tie_fanout -separation 2 [get_lib_pins TIEHIx1_ASAP7_75t_L/H]
 # Setup repair
 repair_timing -setup -setup_margin 0 -repair_tns 100
 
-# Legalization. At the top, the moved port buffers land among the skid registers, and some
-# move further than the default limit of 500 sites.
+# Legalization. At the top, global placement leaves some cells over the banks and in the
+# plain channels, up to 60 um from a row: they may move further than the default limit of
+# 500 sites.
 if { $level == "rob" } {
-  detailed_placement -max_displacement {60 30}
+  detailed_placement -max_displacement {100 60}
 } else {
   detailed_placement
 }

@@ -270,6 +270,66 @@ taps and macros) with the utilization over the core.
      - 477
      - 65,024
      - 24,314 of 36,979 listed in the west bank-row channel
+   * - Top, plain bank-row channels and delay cells for hold, trial on the views of 9ca58ab
+     - ``top_route.rst``
+     - before ef705f3
+     - rob, global route
+     - -136.6
+     - -559.3
+     - -26.7 at FF
+     - 239
+     - n/r
+     - hold cells 6,099 to 1,710
+   * - Top, detailed route of the same, six iterations on 8 threads
+     - ``top_route.rst``
+     - before ef705f3
+     - rob, detailed route
+     - -144.8
+     - -1,620
+     - -27.3 at FF
+     - 239
+     - 11,149
+     - 4,658 at the west channel's mouth, 4,439 in the read-return channel
+   * - Release partition, SRAM write clock 20 ps late, repairing ECO
+     - ``release_route.rst``
+     - before ef705f3
+     - rob_release, ECO
+     - -21.3
+     - n/r
+     - +1.7 at FF
+     - 0
+     - 328
+     - dropped: the ECO's 139 cells did not route
+   * - Release partition, same, Vt-only ECO, whole sign-off run
+     - ``release_route.rst``
+     - ef705f3
+     - rob_release, sign-off
+     - -22.6
+     - n/r
+     - -4.4 at FF
+     - 0
+     - 0
+     - 77 slew misses; SIGNOFF FAIL (electrical)
+   * - Top, west port buffer column, insertion from the pins, rebalanced feeds
+     - ``top_route.rst``
+     - ef705f3
+     - rob, global route
+     - -33.2
+     - -106.6
+     - -11.8 at FF
+     - 265
+     - n/r
+     - +6.9 ps setup before repair
+   * - Top, detailed route of the same, twelve iterations on 14 threads, Vt-only ECO
+     - ``top_route.rst``
+     - ef705f3
+     - rob, detailed route
+     - -45.0
+     - -69.3
+     - -15.3 at FF
+     - 265
+     - 8,882
+     - GDS stopped on a duplicate rob_bank macro
 
 n/r: not run at this stage. The bank's global route reaches zero overflow only with reduced layer adjustments, and
 detailed route did not converge (12,816, 7,728 and 8,453 violations in its first three iterations, stopped), so the

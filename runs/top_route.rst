@@ -232,15 +232,17 @@ Three changes followed, each tried in a build folder of its own on the views of 
 * Hold repair at the top may use the kit's delay cells HB1xp67 to HB4xp67, which the
   platform's list bars, and only hold repair (``cts.tcl``, ``global_route_top.tcl``).
 * The top feeds each partition's clock pin by the partition's insertion delay from that pin.
-  The partitions' final reports count the SDC's driving cell on the clock port as well,
-  which at the top is a BUFx16f beside the pin: the bank's registers sit 247.0 ps after the
-  ideal edge at SS but 212.7 ps after their pin, and the release partition's 314.0 ps and
-  242.0 ps. The top fed the release partition 72 ps too early and the banks 34 ps too early,
-  which is the boundary crossings' -72.3 ps in the flat timing of d2efabb. The view stage now
-  writes the insertion delay from the pin (``views.tcl``, ``reports/insertion_CORNER.txt``),
-  and the top reads it.
+  The partitions' final reports count the SDC's driving cell on the clock port as well (a
+  BUFx2 into 20 fF), where the top drives the pin with a BUFx16f beside it. On the final
+  databases of 9ca58ab at SS the bank's registers sit at 247.0 ps in the mean and the loads
+  of its clock port at 34 ps, the release partition's at 314.0 ps and 72 ps, so the top fed
+  the banks about 34 ps and the release partition about 72 ps too early, which matches the
+  boundary crossings' -72.3 ps in the flat timing of d2efabb. The view stage now writes the
+  insertion delay from the pin, with no driving cell, as the Liberty view sees it
+  (``views.tcl``, ``reports/insertion_CORNER.txt``): 198.7 ps for the bank and 234.5 ps for
+  the release partition of ef705f3. The top reads it.
 
-The first of them, with the delay cells (figures from the flow's reports):
+The first two of them, on the old insertion delays (figures from the flow's reports):
 
 ======================================= ================= ================
 Figure                                  a739ff2           plain channels
@@ -291,3 +293,64 @@ add 40 to 50 ps each on the routed estimate, which brings those registers to 506
 The partitions' pins barely move from the tree to the global route while the top's tree grows
 by about 43 ps in the mean, so the global route stage now balances each partition's pin again
 on the routed estimate, with BUFx4 delay buffers ahead of its feed (``global_route_top.tcl``).
+
+Top built on these changes (flow of ef705f3)
+--------------------------------------------
+
+The top was built from its floorplan with ``make final-rob`` on the partitions of this flow:
+the bank's databases came out byte for byte those of 9ca58ab, and the release partition's are
+new (``release_route.rst``). Its insertion delays from the pin, from the views: bank 198.7 ps,
+release partition 234.5 ps at SS.
+
+===================================== =========================================================
+Stage                                 Figures (flow's reports; SS setup, FF hold unless said)
+===================================== =========================================================
+Placement                             +74.8 ps (ideal clocks); 568 port buffers in the west
+                                      column, 627 other cells moved east of the west banks
+Clock tree                            three root delay buffers (eight before); top flip-flops
+                                      339 to 413 ps, mean 381 ps; setup +2.9 ps, hold -18.4 ps
+                                      at FF; 199 clock buffers, 1,482 hold cells
+Global route, before repair           overflow 265; setup +6.9 ps, hold -46.1 ps
+Partition pins balanced again         banks 1 and 3 -34.6 and -23.5 ps, release -39.1 ps from
+                                      the top's mean of 426.4 ps: one delay buffer each
+After the repair's incremental route  banks 1 and 3 -10.8 and -11.6 ps, release -9.6 ps, banks
+                                      0 and 2 +29.0 ps
+Global route, after repair            setup -33.2 ps (TNS -106.6 ps), hold -11.8 ps at FF and
+                                      -33.0 ps at SS; 2,493 hold cells; 193 overflowed cells
+===================================== =========================================================
+
+The setup miss at global route is ``eng0_data[135]`` into its skid register; the rest of the
+design met setup before the repair. The west banks came 29 ps late after the repair because
+their feed buffers stand in the west port buffer column, 39 um from their pins, which lie in
+the plain channel: legalization took each to the nearest row, and its input wire runs from the
+trunk near the south edge of the crossbar region to the west edge. A feed placed at the
+crossbar region's edge beside the channel would keep it short.
+
+What we would try next, judged at global route and the first detailed-route iterations:
+
+* The partition feed buffers at the crossbar region's edge beside each channel, not at the
+  pins, so that the west banks' feeds stay short.
+* Lower global-route capacity (layer adjustments of a region) at the two channel mouths and
+  in the read-return channel, so that the global route spreads the bank rows' wires over the
+  banks on M6 and M7 before detailed routing meets them there.
+* The top's gated clock branches built or balanced on the routed estimate, since the tree's
+  stages around the keep-out come 40 to 50 ps slower each than the clock tree stage's
+  estimate.
+
+Detailed route of the top of ef705f3, on 14 threads (``make final-rob``):
+
+========== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ===== =====
+Iteration  0      1      2      3      4      5      6      7      8      9      10    11
+Violations 31,942 19,303 20,116 14,039 12,597 11,979 11,167 10,839 10,350 10,233 9,585 8,882
+========== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ===== =====
+
+The late iterations took 20 to 25 minutes each. Of the 8,882 left, 3,714 lie in the
+read-return channel, 2,292 in the crossbar region, 1,318 over the west banks, 656 in the
+west channel, 472 over the east banks and 430 in the east channel. On extracted wires the
+route stage reads setup -45.0 ps (TNS -69.3 ps) and hold -40.9 ps at SS and -15.3 ps at FF;
+the Vt-only ECO (406 swaps) ends at -59.3 ps of setup and -7.7 ps of hold at FF by its own
+report. The GDS step then stopped: KLayout read the top's routing copy of the bank abstract,
+which the floorplan stage writes beside the DEF (``build/rob/rob_bank.route.lef``), as well as
+the bank's LEF, and found the macro ``rob_bank`` twice. The copy belongs in a folder of its
+own. The top of ef705f3 therefore has no GDS and no sign-off run, and the routed picture in
+``runs/rob_route.png`` is still that of 235ebc7.

@@ -15,29 +15,31 @@ The top's M6 and M7 wires cover the west banks and the east banks' west halves.
 ## Targets and results
 
 Figures are from the whole sign-off runs (`signoff run signoff/LEVEL.toml --record`), with their figures in
-`runs/signoff.csv`: the partitions' databases come from the flow at commit 9ca58ab and the top's from 235ebc7, all built
-on a clean build folder, and the partitions were judged again at da1118f with the same figures. The flow at a739ff2
-rebuilt the partitions' changed stages byte for byte the same. It takes the top through global route (477 overflow
-against 27,937) and six detailed-route iterations, which end at 65,024 violations, but not yet through its ECO, GDS and
-sign-off, so the top's figures below are still those of 235ebc7 (`runs/top_route.rst`). Sign-off times the
-layout at SS 0.63 V 100 C for setup and at SS, TT and FF for hold, with its own extraction. Figures that rest on the
-SRAM's typical-only view are estimates. Nothing is signed off: the verdicts are SIGNOFF OPEN for `rob_bank` (gatesim,
-routing, LVS) and `rob_release` (slack), and SIGNOFF OPEN for `rob` at d2efabb (gatesim, routing, IR, DRC, LVS, slack,
-clocks, electrical, levels), with every miss in `signoff/pending`.
+`runs/signoff.csv`. The bank's databases come from the flow at commit 9ca58ab, judged again at da1118f, and the flow of
+ef705f3 rebuilds them byte for byte the same. The release partition's come from the flow of ef705f3 (a later write
+clock for its link SRAM and a Vt-only ECO), judged by a whole run in this revision. The top's sign-off figures are
+still those of 235ebc7: the flow of ef705f3 takes the top through global route (setup -33.2 ps, 265 overflow) and
+twelve detailed-route iterations (31,942 violations after the first, 8,882 after the last), and its ECO, GDS and sign-off
+were not run in this revision (`runs/top_route.rst`). Sign-off times the layout at SS 0.63 V 100 C for setup and at
+SS, TT and FF for hold, with its own extraction. Figures that rest on the SRAM's typical-only view are estimates.
+Nothing is signed off: the verdicts are SIGNOFF OPEN for `rob_bank` (gatesim, routing, LVS), SIGNOFF OPEN for
+`rob_release` (slack, electrical), and SIGNOFF OPEN for `rob` at d2efabb (gatesim, routing, IR, DRC, LVS, slack, clocks,
+electrical, levels), with every miss in `signoff/pending`.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| core_clk, setup | 909 ps at SS, 5% OCV, 27 ps uncertainty | bank +5.1 ps, release -27.5 ps (148 endpoints), top -264.7 ps (50 endpoints) | sign-off `slack`, 9ca58ab; top 235ebc7 |
-| Hold | met at SS, TT and FF | bank +2.4 ps, release -4.5 ps at SS on 19 input-port paths, top -88.7 ps at FF (509 endpoints) | sign-off `slack`, 9ca58ab; top 235ebc7 |
-| Routing and DRC | clean | bank 14 router violations at the tag SRAM's edges (DRC deck passes, LVS finds their one short), release clean, top 60,773 router violations after six iterations from an overflowed global route (235ebc7); with the global route at 477 overflow (a739ff2) the top's detailed route still stalls, at 65,024 after six iterations | sign-off `routing`, `drc`, `lvs` |
+| core_clk, setup | 909 ps at SS, 5% OCV, 27 ps uncertainty | bank +5.1 ps, release -22.6 ps (103 endpoints), top -264.7 ps (50 endpoints); the top of ef705f3 reads -33.2 ps at global route | sign-off `slack`: bank 9ca58ab, release ef705f3, top 235ebc7 |
+| Hold | met at SS, TT and FF | bank +2.4 ps, release -2.0 ps at SS (6 input ports) and -4.4 ps at FF (65 SRAM mask inputs), top -88.7 ps at FF (509 endpoints) | sign-off `slack`: bank 9ca58ab, release ef705f3, top 235ebc7 |
+| Routing and DRC | clean | bank 14 router violations at the tag SRAM's edges (DRC deck passes, LVS finds their one short), release clean, top 60,773 router violations after six iterations (235ebc7); the top of ef705f3, with plain bank-row channels, 8,882 after twelve iterations | sign-off `routing`, `drc`, `lvs`; top of ef705f3 from its route log |
+| Slew and capacitance | Liberty's limits | bank passes, release 77 pins over the slew limit (worst 0.373 ns against 0.32 ns) since its ECO swaps Vt only, top 3,386 pins (235ebc7) | sign-off `electrical`: bank 9ca58ab, release ef705f3, top 235ebc7 |
 | Port budgets | engine 400/450, dispatch 450/450, tokens 450/450, egress 360/400 ps | held in `constraints/`; sign-off `sdc`, `constrained` and `exceptions` pass at both partitions | 9ca58ab |
 | Multi-domain rate | 1 header per cycle | 1.0 | bench `test=workload` in every sign-off run |
 | Lone-domain rate | at least 0.5 per cycle | 0.5 | bench `test=lone_domain` |
 | Bank write rate | 1 per bank per cycle | 1.0 (`QUEUE_DEPTH` 6) | bench `test=bank_rate` |
 | Head latency | at most 20 cycles | 14 | bench `test=latency` |
-| SLVT share | at most 35% of cells per level | bank 8.0%, release 16.7% after the ECO's swaps | flow reports, 9ca58ab |
-| Utilization (core area) | banks 53%, release 50% | bank 56.4%, release 53.6% (58.6% over revision B's core, against 56%), macros and taps counted, fill not; both miss, since the clock tree and hold repair added 3 to 4 points after placement | `scripts/check_floorplan.py` on the final databases (`make signoff-checks`) |
-| Plain channels at the top | at most 12 um | 11.88 um between bank rows, 11.95 um read-return channel | `scripts/check_floorplan.py` |
+| SLVT share | at most 35% of cells per level | bank 8.0%, release 16.6% after the ECO's swaps | bank: flow reports, 9ca58ab; release: `scripts/check_floorplan.py` on the final database of ef705f3 |
+| Utilization (core area) | banks 53%, release 50% | bank 56.4%, release 53.6% (58.6% over revision B's core, against 56%; 53.6% again at ef705f3), macros and taps counted, fill not; both miss, since the clock tree and hold repair added 3 to 4 points after placement | `scripts/check_floorplan.py` on the final databases (`make signoff-checks`) |
+| Plain channels at the top | at most 12 um | 11.88 um between bank rows, 11.95 um read-return channel; since ef705f3 the channels between the bank rows have no rows, and the check fails any cell in them | `scripts/check_floorplan.py` |
 | Layers | M5 banks, M6 release, M7 top | set in the flow and held by sign-off `routing` | |
 | Static IR drop | 3% per rail, 1.5% per level | sign-off `ir` passes at both partitions; at the top it reads 5.4% at the banks' one-node loads (a `tool:` row) and 0.70% at the top's own cells (`make ir-cells`) | 9ca58ab; top 235ebc7 |
 | Mutants | 26 of 30, 14 of 20 | pass at both partitions | sign-off `mutants`, 9ca58ab |
@@ -49,7 +51,8 @@ Closed: the port contract and specification (`doc/`), the review table of R1 to 
 ordering models, the reference model and testbench (fifteen runs, all passing), RTL of every level at full size, the
 constraints of every level in modes `func` and `shift`, the flow of every level from synthesis to GDS and hand-off views
 (LEF, Liberty at SS, TT and FF written one corner a session, netlist, SPEF), the scan shift simulation through all 24
-chains, the four-state check after reset, and the whole sign-off runs of both partitions.
+chains, the four-state check after reset, and the whole sign-off runs of both partitions (the release partition's
+again on the flow of ef705f3).
 
 The RTL is frozen at commit f24e68c. Its last change only delays when the crossbar's simulation checks start
 (`runs/gatesim_reset.rst`); the synthesized logic did not change.
@@ -57,24 +60,36 @@ The RTL is frozen at commit f24e68c. Its last change only delays when the crossb
 Open (issue 3 is open):
 
 - No level signs off. The open items stand in `signoff/pending`, each with its figure.
-- The release partition misses setup by 27.5 ps at the link SRAM's write data (148 endpoints). The fix is a change to
-  the link write buffer, which the freeze now excludes, or a later SRAM clock there. A same-edge bypass was tried and
-  failed the bench (`runs/release_route.rst`). Hold misses by 4.5 ps at SS on 19 input-port paths.
+- The release partition misses setup by 22.6 ps (103 endpoints) at the link SRAM's read data. Its write clock now comes
+  20 ps after its registers, which took the write data (-27.5 ps at 9ca58ab) off the worst paths and costs 4.4 ps of
+  hold at FF at the SRAM's mask inputs. Hold also misses by 2.0 ps at SS at 6 input ports. Its ECO now swaps threshold
+  voltages only, since the repairing ECO's 139 new cells left 318 to 328 routing violations beside the partition's west
+  edge, and so 77 pins stay over the slew limit: the release partition's verdict is SIGNOFF FAIL on `electrical`
+  until that row is accepted as open (`runs/release_route.rst`, `signoff/pending`). A change to the link write buffer,
+  which the freeze excludes, remains the fix for the write path.
 - The bank's detailed route leaves 14 violations at the tag SRAM's edges, one of them a short that LVS reports
   (`runs/bank_route.rst`).
-- The top does not route yet. The global router had counted only half of M6's tracks over the banks, a fat-via
-  derate that it applies over any obstruction of the layer below. With the bank abstract's M5 obstruction cut along
-  the router's cells for the top, and the engine port buffers moved next to their loads, the overflow fell from
-  27,937 to 477 (`runs/top_route.rst`). Detailed routing still stalls (65,024 violations after six iterations), two
-  thirds of them on M2 to M4 in the 12 um channel between the west bank rows, where some 2,000 top cells sit between
-  the banks' pins. Channels kept free of cells are the next step. Hold repair on the engine inputs puts its
-  buffers on the wires over the west bank, and costs 244 ps of setup at global route.
+- The top does not route yet. The channels between the bank rows are now plain (they had held 5,432 of the top's
+  cells at 78% of their area), hold repair may use the kit's delay cells, the buffers of engine ports 0 and 1 stand in
+  a 2.016 um column west of the west banks at their pins, and each partition's clock pin is fed by its insertion delay
+  from the pin (the final reports had counted the clock port's driving cell, 34 ps at the bank and 72 ps at the
+  release partition). The top then met setup before the global route's repair (+6.9 ps), and its first detailed-route
+  iteration fell from 76,115 to 31,942 violations, but twelve iterations still leave 8,882, most at the west
+  channel's mouth and in the read-return channel, where every wire between a bank row and the crossbar or the release
+  partition's 540 west-edge pins passes (`runs/top_route.rst`). The west banks' clock feeds were legalized into the
+  west port column, 39 um from their pins, and come 29 ps late; the top's gated clock branches around the keep-out
+  come up to 50 ps after the mean. Its route stage ends at setup -45.0 ps and hold -15.3 ps at FF (-40.9 ps at SS), and
+  the Vt-only ECO at -59.3 ps and -7.7 ps; the GDS step then stopped, since KLayout also read the top's routing copy of
+  the bank abstract (`build/rob/rob_bank.route.lef`, beside the DEF) and found the macro `rob_bank` twice. That copy
+  belongs in a folder of its own; until then the top of ef705f3 has no GDS and no sign-off run.
 - The top's sign-off run reads 5.4% of static drop at the banks against 1.5%. That figure is a fault of the check,
   which loads each partition's power at one node in its middle (`signoff/pending`, a `tool:` row). The top's own
   cells read at most 0.70% in the same run (`make ir-cells`).
 - Flat timing across the hierarchy (`runs/signoff_checks.rst`) misses setup by 226.4 ps at SS and hold by 88.7 ps at
-  FF, and 72.3 ps of setup on the paths that cross a partition boundary. It was run at the slow and fast corners, its
-  default, and not at the typical one.
+  FF, and 72.3 ps of setup on the paths that cross a partition boundary. That run's top fed the release partition's
+  clock pin 72 ps early and the banks' 34 ps early (see the top bullet above), which matches the crossing miss; the
+  flow of ef705f3 feeds them by the insertion from the pin, and flat timing has not been run on it. It was run at the
+  slow and fast corners, its default, and not at the typical one.
 - Partition utilization after routing misses its targets: bank 56.4% against 53%, release 53.6% against 51%, which
   would give 58.6% in revision B against 56%.
 - Gate-level simulation with the bank netlists fails four runs on the release partition's free-slot check. The bank
@@ -83,7 +98,11 @@ Open (issue 3 is open):
   interface allows after an uncorrectable link error. The RTL check is stricter than the interface, and the fix
   changes the frozen release netlist, so it waits (`runs/gatesim_reset.rst`).
 - `make signoff` has not been run from a clean checkout in one go, so its wall time is not measured. The stages of the
-  runs recorded here took about 1 h 50 min for the bank, 1 h 20 min for the release partition and 1 h 35 min for the top from synthesis to GDS, and 10, 16 and about 20 minutes for their sign-off runs, so about 5.5 hours in one go.
+  runs recorded here took about 1 h 50 min for the bank, 1 h 20 min for the release partition and 1 h 35 min for the
+  top from synthesis to GDS, and 10, 16 and about 20 minutes for their sign-off runs, so about 5.5 hours in one go. The
+  top's detailed route of ef705f3 alone took over 1 h 45 min for twelve iterations on 14 threads, so the figure now
+  lies nearer 7 hours. `make signoff-checks` was not run on this revision, since the top of ef705f3 has no final
+  database yet; its last table stands in `runs/signoff_checks.rst`.
 - After an uncorrectable link error the release partition's free-slot assertion can stop an RTL simulation, because
   the interface lets a broken list free a slot twice until the next reset.
 - The bank's mutant 103 (the control decode's corrected flag on an all-ones syndrome) survives: no flip of one or two

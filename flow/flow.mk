@@ -243,12 +243,15 @@ $(ROB_BUILD)/$(1)/final.odb $(ROB_BUILD)/$(1)/final.def $(ROB_BUILD)/$(1)/final.
 	$(call run_stage,$(1),final,final)
 
 # GDS: the DEF streamed with the cells' layouts by the flow's merge script. The SRAM has
-# no layout in the kit, so its cell stays empty.
+# no layout in the kit, so its cell stays empty. KLayout reads only the LEFs that the tech
+# file lists, not every LEF beside the DEF: the top's folder holds the routing copy of the
+# bank abstract, whose macro would be read twice.
 $(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/gds,$(ROB_BUILD)/$(1)/final.def $(GDS_$(1)) $(LEFS_$(1)),)
 
 $(ROB_BUILD)/$(1)/final.gds: $(ROB_BUILD)/$(1)/stamps/gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  --output $(ROB_BUILD)/$(1)/klayout.lyt --lef-files $(CELL_LEFS) $(LEFS_$(1)) --reference-dir $(ROB_BUILD)/$(1)
+	sed -i 's|<lefdef>|<lefdef><read-lef-with-def>false</read-lef-with-def>|' $(ROB_BUILD)/$(1)/klayout.lyt
 	cd $(ROB_BUILD)/$(1) && GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=final.def \
 	  -rd in_files="$(CELL_GDS) $(GDS_$(1))" -rd seal_file="" -rd out_file=final.gds \
 	  -rd tech_file=klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > logs/gds.log 2>&1 \

@@ -10,9 +10,13 @@ gds = "build/rob/final.gds"
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
+# The top is placed and routed on the routing copy of the bank abstract, which the top's floorplan
+# stage writes: the bank's hand-off LEF with its M5 obstruction cut by 10 nm slits along the global
+# router's cells, where no wire or via fits, so that the router counts M6 over the banks in full
+# (flow/scripts/floorplan_rob.tcl). Pins and every other shape are the hand-off LEF's.
 [[macro]]
 name = "rob_bank"
-lef = "build/rob_bank/rob_bank.lef"
+lef = "build/rob/rob_bank.route.lef"
 gds = "build/rob_bank/final.gds"
 lib = { slow = "build/rob_bank/rob_bank_slow.lib", fast = "build/rob_bank/rob_bank_fast.lib", typical = "build/rob_bank/rob_bank_typical.lib" }
 

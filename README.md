@@ -8,9 +8,9 @@ partition (`rob_release`, one SRAM) and the top (`rob`).
 
 <img src="runs/rob_route.png" alt="Routed top level" width="360">
 
-The picture is the first routed top level (flow of 235ebc7): the four banks at the corners of the west and east
-columns, the crossbar region between them with the monitor keep-out, and the release partition along the east edge.
-The top's M6 and M7 wires cover the west banks and the east banks' west halves.
+The picture is the routed top level of the flow of ef705f3: the four banks at the corners of the west and east
+columns with plain channels between the rows, the crossbar region between the columns with the monitor keep-out, and
+the release partition along the east edge. The top's M6 and M7 wires cover the banks.
 
 ## Targets and results
 

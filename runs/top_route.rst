@@ -392,3 +392,59 @@ gatesim               release free-slot assertion             the same
 The IR item was tried again on signoff 1.6d, as its notice asks: the check still loads each
 hardened partition's power at one node in its middle, and reads the same 5.37%, so the
 ``tool:`` row stays.
+
+Merge gates at their pins, spread crossbar edge, channel mouths and west feeds (this revision)
+-----------------------------------------------------------------------------------------------
+
+The detailed-route violations of ef705f3 were sorted by place from ``reports/route.drc.rpt``
+(7,466 parsed markers): 3,842 at the east channel's mouth into the read-return channel
+(x 205 to 212 um, y 80 to 110 um), whose nets were ``bank_rd_data`` and ``rd_data`` alone, 1,730
+in the crossbar region just north of the keep-out (y 70 to 80 um) and 506 along its south edge,
+670 in the west channel. Two causes were read from the global-route database:
+
+* The read return's 384 merge gates (one OR4 of the four banks' words a bit) stood in 25 um of
+  the read-return channel's height (y 85 to 110 um), pulled by their four inputs from the
+  east channel's mouth, while the release partition's ``rd_data`` pins span y 67 to 119 um.
+* The crossbar region's cell area, in 4 by 5 um tiles, was 84 to 94% along its west edge beside
+  the west channel (x 88 to 92 um, y 75 to 105 um) and 90 to 104% along its south edge, and under
+  30% north of y = 125 um. The west edge held the 627 cells that the placement stage moves out
+  of the west bank column, all set on the region's edge.
+
+Changes, all in the top's flow:
+
+* ``place.tcl``: each merge gate goes to the read-return channel's middle at its release pin's
+  height, and the moved cells are spread over the region's first 9.6 um.
+* ``global_route_top.tcl``: M2 to M4 count 60% of their tracks at the two channel mouths, so that
+  the router moves wires onto M6 and M7 over the banks; and the west banks' feeds, which the
+  clock tree stage's legalization took into the west port buffer column, go to the crossbar
+  region's west edge at their pins' height.
+* A global placement density of 0.50 instead of 0.60 at the top was tried first: RePlAce diverged
+  (GPL-0305, an invalid step length) and the stage stopped, so the density stays at 0.60.
+
+Global route of this revision against ef705f3 (the flow's reports):
+
+===================================== ======================== ==========================
+Figure                                ef705f3                  this revision
+===================================== ======================== ==========================
+Global-route overflow, first route    265                      1,058 (M4 373, M6 376,
+                                                               M2 237), of which most in
+                                                               the mouths' reduced gcells
+Setup / hold before repair            +6.9 / -46.1 ps          -22.7 / -24.3 ps
+Partitions from the top's mean after  -10.8 to +29.0 ps        -8.1 to +7.1 ps
+the repair's incremental route
+Setup after repair (SS)               -33.2 ps                 -4.1 ps
+Hold after repair (FF / SS)           -11.8 / -33.0 ps         -12.1 / -14.4 ps
+Hold cells                            2,493                    1,905
+Top flip-flops' clock at SS           n/r                      367 to 463 ps, mean 420 ps
+Overflow after the incremental routes 193 cells                none reported
+===================================== ======================== ==========================
+
+Most of the first route's overflow lies just inside the two channels, at the banks' read pins
+(x 70 to 80 um and 190 to 200 um, y 90 to 110 um). Each bank's 384 ``rd_data`` pins are packed
+in 19 um of its inner edge (x 51 to 70 um of the bank), so each channel holds 768 read pins
+within 19 um. Their wires leave the channel either through its mouth, whose cross-section
+holds about 740 horizontal tracks on M2, M4 and M6 (11.9 um at pitches of 36, 48 and 64 nm,
+less the M6 straps), or upwards on M7 over the banks. The mouth alone cannot take them, and the
+west mouth takes the west banks' write data as well. The read group's pins spread over the
+whole eastern half of the bank's inner edge, as the plan allows, would give the M7 escape about
+twice the tracks; that changes the bank's pins and so every level, and was not tried.

@@ -16,6 +16,44 @@ set_global_routing_layer_adjustment M2 0.10
 set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4-M7 0.0
 
+# The west channel's mouth into the crossbar region and the east channel's mouth into the
+# read-return channel carry every wire between a bank row and the crossbar or the release
+# partition, and the detailed route of ef705f3 left 1,730 and 3,842 of its 8,882 violations
+# there, on M2 to M4, where the global route had seen almost no overflow
+# (runs/top_route.rst). The router counts 40% fewer tracks on those layers there, so that it
+# spreads the wires over the banks on M6 and M7 instead.
+set west_bank [[$block findInst u_bank0] getBBox]
+set south_west_bank [[$block findInst u_bank2] getBBox]
+set east_bank [[$block findInst u_bank1] getBBox]
+set release_box [[$block findInst u_release] getBBox]
+set mouths [list \
+  [list [expr { [$west_bank xMax] - [um 10] }] [expr { [$south_west_bank yMax] - [um 8] }] \
+    [expr { [$west_bank xMax] + [um 8] }] [expr { [$west_bank yMin] + [um 8] }]] \
+  [list [expr { [$east_bank xMax] - [um 10] }] [expr { [$south_west_bank yMax] - [um 15] }] \
+    [$release_box xMin] [expr { [$west_bank yMin] + [um 15] }]]]
+foreach mouth $mouths {
+  set area [lmap value $mouth { ord::dbu_to_microns $value }]
+  foreach layer {M2 M3 M4} {
+    set_global_routing_region_adjustment $area -layer $layer -adjustment 0.4
+  }
+  puts "mouth at $area: M2 to M4 at 60% of their tracks"
+}
+
+# The west banks' clock pins lie in the plain west channel, so the clock tree stage's
+# legalization took their feeds to the nearest rows, in the west port buffer column, about
+# 40 um west of the pins and twice that from the trunk, and the feeds came 29 ps late after
+# the repair below (runs/top_route.rst). They go to the crossbar region's west edge, at the
+# pins' height, with their delay buffers.
+foreach inst [$block getInsts] {
+  if { ![regexp {^clkbuf_feed_(u_bank[02])} [$inst getName] whole partition] } {
+    continue
+  }
+  set pin_box [[[$block findInst $partition] findITerm core_clk] getBBox]
+  $inst setLocation [expr { [$west_bank xMax] + [um 0.5] }] [$pin_box yCenter]
+  puts "[$inst getName] moved to the crossbar region's west edge"
+}
+detailed_placement -max_displacement {100 60}
+
 # Any overflow left is kept and reported, and detailed routing and sign-off judge it
 file mkdir $work/reports
 set prefix $work/reports/groute

@@ -76,7 +76,9 @@ buffer_ports -inputs -outputs
 # column west of them takes cells (floorplan_rob.tcl). Each of their buffers goes to its pin.
 # Global placement leaves other cells over the west banks and in that column, pulled by the
 # same pins: they go to the crossbar region's west edge at their height, so that the
-# column keeps its rows for the port buffers.
+# column keeps its rows for the port buffers. They are spread over the first 9.6 um of the
+# region: set on its edge, legalization packed that strip to over 90% of its area where the
+# west channel meets it, and the detailed route left 1,730 violations there (runs/top_route.rst).
 if { $level == "rob" } {
   set block [ord::get_db_block]
   set west_bank [[$block findInst u_bank0] getBBox]
@@ -101,11 +103,35 @@ if { $level == "rob" } {
     if { [dict exists $port_buffers $inst] } {
       $inst setLocation [[$block getDieArea] xMin] [dict get $port_buffers $inst]
     } elseif { [$box xMin] < [$west_bank xMax] } {
-      $inst setLocation [$west_bank xMax] [$box yMin]
+      $inst setLocation [expr { [$west_bank xMax] + ($moved % 16) * [um 0.6] }] [$box yMin]
       incr moved
     }
   }
   puts "engine port buffers at their pins: [dict size $port_buffers], other cells moved east of the west banks: $moved"
+
+  # The read return's merge gates (an OR of the four banks' words for each bit) go to their
+  # release pins' height in the read-return channel. Pulled by their four inputs from the
+  # east channel's mouth, global placement packed all 384 into 25 um of the channel's height
+  # while their pins span 52 um, and the detailed route left 3,842 violations there
+  # (runs/top_route.rst).
+  set release [$block findInst u_release]
+  set channel_west [[[$block findInst u_bank1] getBBox] xMax]
+  set channel_east [[$release getBBox] xMin]
+  set merged 0
+  foreach iterm [$release getITerms] {
+    if { ![string match rd_data* [[$iterm getMTerm] getName]] } {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if { $driver == "NULL" || ![string match OR4* [[[$driver getInst] getMaster] getName]] } {
+      utl::error FLW 48 "release pin [[$iterm getMTerm] getName] is not driven by a merge gate"
+    }
+    set gate [$driver getInst]
+    set width [[$gate getBBox] getDX]
+    $gate setLocation [expr { ($channel_west + $channel_east - $width) / 2 }] [[$iterm getBBox] yCenter]
+    incr merged
+  }
+  puts "read-return merge gates at their release pins: $merged"
 }
 
 set heavy_nets {}

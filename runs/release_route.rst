@@ -157,3 +157,25 @@ parasitics first, as sign-off reads them, the reference was ``u_lists.tail_q[49]
 same hold read -4.1 ps (sign-off: -4.5 ps). The final stage's reports and the Vt-only ECO now
 read the parasitics first. The repairing ECO still reads the SDC first, since its hold repair
 on the other reference is what added the cells that did not route.
+
+Repairing ECO with every signal wire routed again (experiment, not in the flow)
+-------------------------------------------------------------------------------
+
+On the release partition's route of ef705f3 (``8_route.odb``), a copy of ``eco.tcl`` that takes
+off every signal wire after the repair's incremental global route, keeping its guides, and then
+runs the detailed route (30 iterations at most, 6 threads), in a build folder of its own,
+2026-12-23. Figures from that stage's own reports, not from sign-off:
+
+* Vt swaps 916 (setup -62.2 to -24.9 ps at SS), then slew and hold repair with 123 new cells
+  and one changed; hold -4.4 to +2.0 ps at FF by the repair's estimate.
+* Detailed route from the guides: 18,993, 3,796, 2,946, 63, 4, 4 and 0 violations in seven
+  iterations, 19 minutes.
+* On the extraction of that route: setup -25.0 ps at SS (TNS -1,071 ps), hold +9.4 ps at SS
+  and +2.0 ps at FF, SLVT 8,064 of 48,529 cells (16.6%).
+
+So the 318 to 328 violations of the incremental route came from routing only the changed
+nets among the old wires; a route of every net from the repair's guides is clean. Taking it
+into the flow changes the release partition's views, and so the top, from its floorplan on,
+and the release partition's and the top's sign-off runs; that was left for the next run of
+both, since it does not fit this revision's time. The electrical figure (slew) of that
+database was not read.

@@ -330,6 +330,56 @@ taps and macros) with the utilization over the core.
      - 265
      - 8,882
      - GDS stopped on a duplicate rob_bank macro
+   * - Top of the same, GDS from the listed LEFs only, whole sign-off run
+     - ``top_route.rst``
+     - d5a0191 (database of ef705f3)
+     - rob, sign-off
+     - -59.3
+     - -99.4
+     - -7.7 at FF
+     - n/a
+     - 8,905 router, 780 deck markers
+     - cells 2,766 um2; SIGNOFF FAIL on macros (fixed in d5a0191), IR 5.37% (tool row)
+   * - Top, merge gates at their pins, crossbar edge spread, mouths at 60% of M2 to M4, west feeds moved
+     - ``top_route.rst``
+     - aa553fc
+     - rob, global route
+     - -4.1
+     - n/r
+     - -12.1 at FF
+     - 1,058 first route, none after repair
+     - n/r
+     - 1,905 hold cells
+   * - Top, detailed route of the same, twelve iterations on 14 threads, Vt-only ECO, whole sign-off run
+     - ``top_route.rst``
+     - aa553fc
+     - rob, sign-off
+     - -42.2
+     - -80.6
+     - -25.0 at SS, -14.1 at FF
+     - n/a
+     - 4,289 router (4,228 at the route stage), 646 deck markers
+     - cells 2,823 um2; SIGNOFF OPEN
+   * - Top, engine port 0 and 1 pins clear of the keep-out's height (experiment)
+     - ``top_route.rst``
+     - aa553fc plus a floorplan copy
+     - rob, detailed route, 3 iterations
+     - -6.5 at global route
+     - n/r
+     - -15.7 at FF at global route
+     - 983 first route, none after repair
+     - 12,396 after 3 iterations (13,320 without)
+     - stopped after 3 iterations
+   * - Release partition, repairing ECO with every signal net routed again (experiment)
+     - ``release_route.rst``
+     - ef705f3 database
+     - rob_release, ECO
+     - -25.0
+     - -1,071.2
+     - +2.0 at FF
+     - n/a
+     - 0
+     - 123 cells added
 
 n/r: not run at this stage. The bank's global route reaches zero overflow only with reduced layer adjustments, and
 detailed route did not converge (12,816, 7,728 and 8,453 violations in its first three iterations, stopped), so the

@@ -1,8 +1,9 @@
 Project checks on the final databases
 =====================================
 
-``make signoff-checks`` on the final databases of the bank and the release partition (flow of 9ca58ab) and the
-top (flow of 235ebc7), 2026-12-22. Flat timing was run at the slow and fast corners, its default; the
+``make signoff-checks`` on the final databases of the bank (flow of 9ca58ab), the release
+partition (flow of ef705f3) and the top (flow of aa553fc), with each level's latest
+whole sign-off output (the top's of this revision), run 2026-12-23. Flat timing was run at the slow and fast corners, its default; the
 typical corner was not run. The table is the script's own summary::
 
     check         level        figure                                                        verdict
@@ -13,48 +14,60 @@ typical corner was not run. The table is the script's own summary::
     srams         rob_bank     7 SRAMs, 3 facing pairs                                       PASS
     chains        rob_bank     3 chains, 957 to 958 flip-flops                               PASS
     utilization   rob_release  53.6% (target 50, at most 51)                                 MISS
-    revision-b    rob_release  58.6% (at most 56)                                            MISS
-    slvt          rob_release  16.7% of 48,393 cells (at most 35)                            PASS
+    revision-b    rob_release  58.7% (at most 56)                                            MISS
+    slvt          rob_release  16.6% of 48,529 cells (at most 35)                            PASS
     pins          rob_release  0 of 914 ports misplaced                                      PASS
     layers        rob_release  highest M6 (at most M6)                                       PASS
     srams         rob_release  1 SRAM                                                        PASS
     chains        rob_release  8 chains, 900 to 901 flip-flops                               PASS
-    slvt          rob          23.5% of 17,748 cells (at most 35)                            PASS
+    slvt          rob          23.5% of 17,003 cells (at most 35)                            PASS
     channels      rob          widest 11.95 um (at most 12)                                  PASS
-    keep-out      rob          0 cells, 6 shapes in (85.49, 48.00, 109.49, 72.00)            MISS
+    keep-out      rob          0 cells, 13 shapes in (85.49, 48.00, 109.49, 72.00)           MISS
     pins          rob          0 of 1546 ports misplaced                                     PASS
     layers        rob          highest M7 (at most M7)                                       PASS
     partitions    rob          5 partitions                                                  PASS
     chains        rob          24 chains, 861 to 862 flip-flops                              PASS
-    scan-shift    rob_bank     3 chains, 2048 cycles, 11 s                                   PASS
-    scan-shift    rob_release  8 chains, 1934 cycles, 61 s                                   PASS
-    scan-shift    rob          24 chains, 2048 cycles, 199 s                                 PASS
+    scan-shift    rob_bank     3 chains, 2048 cycles, 12 s                                   PASS
+    scan-shift    rob_release  8 chains, 1934 cycles, 54 s                                   PASS
+    scan-shift    rob          24 chains, 2048 cycles, 172 s                                 PASS
     xcheck        rob          0 unknown samples in 234 cycles                               PASS
-    flat-timing   all          func slow setup -226.4 ps at 186 endpoints, and 4 more        MISS
-    clock-report  all          top to u_bank0 at slow, -31.7 ps between reset_n_pipe$_DF...  MISS
+    flat-timing   all          func slow setup -39.1 ps at 106 endpoints, and 4 more         MISS
+    clock-report  all          top to u_bank0 at slow, -66.4 ps between u_crossbar.g_ban...  MISS
+    ir-cells      all          ir-cells: worst cell drop VDD 0.68%, VSS 0.86% (at most 1...  PASS
 
     Not passed:
       rob_bank utilization: utilization 56.4% is above the ceiling of 54.0% in revision A
       rob_release utilization: utilization 53.6% is above the ceiling of 51.0% in revision A
-      rob_release revision-b: revision B would fill the narrowed core to 58.6%, above 56%
-      rob keep-out: 6 shapes lie in the keep-out, for example wire of _00886_ on M4/M5, wire of _01318_ on M5/M6, wire of _01857_ on M2/M3, wire of clknet_leaf_22_g_ingress\[0\].u_skid_buffer.skid_clk on M2/M3
-      flat-timing all: func slow setup -226.4 ps at 186 endpoints, and 4 more (log build/checks/logs/flat-timing.log)
-      clock-report all: top to u_bank0 at slow, -31.7 ps between reset_n_pipe$_DFF_P_/CLK and u_bank0/reset_n_q$_DFF_P_/CLK, and 28 more (log build/checks/logs/clock-report.log)
+      rob_release revision-b: revision B would fill the narrowed core to 58.7%, above 56%
+      rob keep-out: 13 shapes lie in the keep-out, for example wire of _01046_ on M2, wire of _01046_ on M2/M3, wire of _01046_ on M3, wire of _01104_ on M6/M7
+      flat-timing all: func slow setup -39.1 ps at 106 endpoints, and 4 more (log /work/main/build/checks/logs/flat-timing.log)
+      clock-report all: top to u_bank0 at slow, -66.4 ps between u_crossbar.g_bank[0].valid_q$_SDFF_PN0_/CLK and u_bank0/u_queue.arrival_q$_SDFF_PN0_/CLK, and 31 more (log /work/main/build/checks/logs/clock-report.log)
 
-    26 checks: 20 PASS, 6 MISS, 0 ERROR
+    27 checks: 21 PASS, 6 MISS, 0 ERROR
 
 Flat timing across the hierarchy, from the same run (every level's final netlist and sign-off
 parasitics, read flat)::
 
     level  mode   corner  setup_worst_ps  setup_tns_ps  setup_failing  hold_worst_ps  hold_tns_ps  hold_failing  crossing_setup_ps  crossing_hold_ps
-    flat   func   slow    -226.4          -4982.7       186            -66.3          -6698.2      239           -72.3              29.7
-    flat   func   fast    15.1            0.0           0              -88.7          -14669.8     539           156.6              -12.5
-    flat   shift  slow    381.2           0.0           0              -66.3          -6698.2      239           5418.7             29.7
-    flat   shift  fast    580.4           0.0           0              -88.7          -14669.8     539           5647.6             -12.5
+    flat   func   slow    -39.1           -843.1        106            -32.7          -164.1       11            -39.1              21.4
+    flat   func   fast    179.9           0.0           0              -7.3           -173.1       75            179.9              1.1
+    flat   shift  slow    418.8           0.0           0              -32.7          -164.1       11            5451.9             21.4
+    flat   shift  fast    612.1           0.0           0              -7.3           -173.1       75            5670.9             1.1
 
-    MISS: func slow setup -226.4 ps at 186 endpoints
-    MISS: func slow hold -66.3 ps at 239 endpoints
-    MISS: func fast hold -88.7 ps at 539 endpoints
-    MISS: shift slow hold -66.3 ps at 239 endpoints
-    MISS: shift fast hold -88.7 ps at 539 endpoints
+    inputs: /var/cache/manganite-build/signoff/rob_bank, /var/cache/manganite-build/signoff/rob_release, /var/cache/manganite-build/signoff/rob
+    MISS: func slow setup -39.1 ps at 106 endpoints
+    MISS: func slow hold -32.7 ps at 11 endpoints
+    MISS: func fast hold -7.3 ps at 75 endpoints
+    MISS: shift slow hold -32.7 ps at 11 endpoints
+    MISS: shift fast hold -7.3 ps at 75 endpoints
     flat timing: MISS
+
+The same checks on the top of ef705f3 (its sign-off run of d5a0191), the same day: 21 PASS and
+6 MISS, the same six; flat timing func slow setup -62.6 ps (116 endpoints, -34.5 ps on the
+boundary crossings), func fast hold -7.7 ps (74 endpoints), clock report worst -100.5 ps
+between the crossbar's bank 0 registers and bank 0's queue, the top's own cells at most 0.71%
+of static drop.
+
+Before them, on the top of 235ebc7 (2026-12-22): 20 PASS and 6 MISS, flat timing func slow
+setup -226.4 ps (186 endpoints, -72.3 ps on the boundary crossings) and func fast hold
+-88.7 ps (539 endpoints).

@@ -448,3 +448,69 @@ less the M6 straps), or upwards on M7 over the banks. The mouth alone cannot tak
 west mouth takes the west banks' write data as well. The read group's pins spread over the
 whole eastern half of the bank's inner edge, as the plan allows, would give the M7 escape about
 twice the tracks; that changes the bank's pins and so every level, and was not tried.
+
+Detailed route, GDS and whole sign-off of the top of aa553fc
+------------------------------------------------------------
+
+``make -j4 final-rob`` from the top's global placement (the partitions' databases came out byte
+for byte the same), detailed route on 14 threads, twelve iterations, 71 minutes:
+
+========== ====== ====== ====== ===== ===== ===== ===== ===== ===== ===== ===== =====
+Iteration  0      1      2      3     4     5     6     7     8     9     10    11
+Violations 26,525 12,570 13,320 8,131 6,950 6,366 5,911 5,632 5,294 5,134 4,737 4,228
+========== ====== ====== ====== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+against 31,942 to 8,882 for ef705f3. The read-return channel is clean now (3,842 markers
+before). Of the 3,198 markers of the final report that carry a location, 1,702 lie in the
+crossbar region (1,246 at y 70 to 80 um, just north of the keep-out, and 402 at y 40 to 50 um,
+just south of it, most at x 100 to 120 um), 1,315 over the west banks' east edge (1,106 at
+x 80 to 85 um, 773 of them at y 70 to 80 um: the keep-out's north-west corner), 120 over the
+east banks and 61 in the channels. The keep-out (x 85.5 to 109.5 um, y 48 to 72 um) blocks M1 to
+M7 and abuts the west banks, so the M6 wires of engine ports 0 and 1 whose pins lie at its
+height turn at its west edge and crowd its corners.
+
+The route stage read setup -38.3 ps and hold -16.8 ps at FF (-28.8 ps at SS) on its
+extraction; the Vt-only ECO found 10 swaps (setup -42.4 ps, hold -14.2 ps at FF by its own
+report). The GDS streamed. The whole sign-off run (``signoff run signoff/rob.toml --record``,
+2026-12-23, ``runs/signoff.csv``) ended SIGNOFF OPEN, every miss on the pending list:
+
+===================== ========================================== ==========================================
+Check                 ef705f3 (d5a0191 run)                      aa553fc
+===================== ========================================== ==========================================
+macros                FAIL (hand-off LEF named)                  pass
+slack, setup at SS    -59.3 ps, 4 endpoints                      -42.2 ps, 6 endpoints (eng0_valid into its
+                                                                 skid buffer's clock gate, clocked at
+                                                                 258 ps against the budget's 466.7 ps)
+slack, hold           -7.7 ps at FF, 13 endpoints                -25.0 ps at SS, -15.4 ps at TT, -14.1 ps
+                                                                 at FF (engine port 0's inputs into their
+                                                                 skid registers)
+electrical            1,236 slew at SS, 94 at TT, 34 at FF       1,227 at SS, 47 at TT, 9 at FF, one
+                                                                 capacitance pin
+clocks                port skew 70.5 ps (26 registers over)      port skew 62.9 ps (119 registers over),
+                                                                 135 clock pins over 60 ps slew at TT
+routing               8,905                                      4,289
+drc (120 windows)     15 of 18 rules fail, 780 markers           14 of 17 rules fail, 646 markers
+lvs                   243 shorts                                 81 shorts
+ir                    5.37% (``tool:`` row)                      5.37% (``tool:`` row)
+===================== ========================================== ==========================================
+
+The hold misses are engine port 0's inputs: their port buffers stand in the west column and
+their skid registers in the crossbar region, and hold repair at global route was not enough
+once the wires were extracted. They would be an ECO's first work; this flow's top ECO swaps
+threshold voltages only.
+
+Engine port 0 and 1 pins clear of the keep-out's height (experiment, not in the flow)
+------------------------------------------------------------------------------------------
+
+A copy of ``floorplan_rob.tcl`` in a build folder of its own placed the west-edge pins at a
+pitch of 0.192 um (three M6 tracks) instead of 0.256 um, skipping y 45 to 75 um, the keep-out's
+height with 3 um on each side, so that no M6 wire of those ports meets the keep-out's west edge.
+Global route, after repair (flow's report): setup -6.5 ps, hold -15.7 ps at FF, 2,305 hold
+cells, 983 overflow in the first route, none after the repair, about the same as this
+revision's -4.1 ps, -12.1 ps and 1,905. Its first three detailed-route iterations on 4 threads
+left 27,157, 13,093 and 12,396 violations, against 26,525, 12,570 and 13,320 here, so the pins
+alone do not clear the keep-out's corners at this stage; where its violations lie was not read,
+since the route wrote its first report at iteration 5. The keep-out's corners stay the next
+target: the wires of ports 2 and 3 from the south edge pass the 14 um between the keep-out and
+the east banks as well, and a placement halo round the keep-out, to leave its edges to the
+wires, was not tried.

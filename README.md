@@ -15,23 +15,22 @@ the release partition along the east edge. The top's M6 and M7 wires cover the b
 ## Targets and results
 
 Figures are from the whole sign-off runs (`signoff run signoff/LEVEL.toml --record`), with their figures in
-`runs/signoff.csv`. The bank's databases come from the flow at commit 9ca58ab, judged again at da1118f, and the flow of
-ef705f3 rebuilds them byte for byte the same. The release partition's come from the flow of ef705f3 (a later write
-clock for its link SRAM and a Vt-only ECO), judged by a whole run in this revision. The top's sign-off figures are
-still those of 235ebc7: the flow of ef705f3 takes the top through global route (setup -33.2 ps, 265 overflow) and
-twelve detailed-route iterations (31,942 violations after the first, 8,882 after the last), and its ECO, GDS and sign-off
-were not run in this revision (`runs/top_route.rst`). Sign-off times the layout at SS 0.63 V 100 C for setup and at
-SS, TT and FF for hold, with its own extraction. Figures that rest on the SRAM's typical-only view are estimates.
-Nothing is signed off: the verdicts are SIGNOFF OPEN for `rob_bank` (gatesim, routing, LVS), SIGNOFF OPEN for
-`rob_release` (slack, electrical), and SIGNOFF OPEN for `rob` at d2efabb (gatesim, routing, IR, DRC, LVS, slack, clocks,
-electrical, levels), with every miss in `signoff/pending`.
+`runs/signoff.csv`. The bank's databases come from the flow at commit 9ca58ab, judged again at da1118f, and the flows of
+ef705f3 and aa553fc rebuild them byte for byte the same. The release partition's come from the flow of ef705f3 (a later
+write clock for its link SRAM and a Vt-only ECO), judged by a whole run at 803361b, and aa553fc rebuilds them byte for
+byte the same. The top's come from the flow of aa553fc (read-return merge gates at their pins, channel mouths narrowed
+for the global router), judged by a whole run at this revision (`runs/top_route.rst`). Sign-off times the layout at SS
+0.63 V 100 C for setup and at SS, TT and FF for hold, with its own extraction. Figures that rest on the SRAM's
+typical-only view are estimates. Nothing is signed off: the verdicts are SIGNOFF OPEN for `rob_bank` (gatesim, routing,
+LVS), SIGNOFF OPEN for `rob_release` (slack, electrical), and SIGNOFF OPEN for `rob` (gatesim, routing, IR, DRC, LVS,
+slack, clocks, electrical, levels), with every miss in `signoff/pending`.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| core_clk, setup | 909 ps at SS, 5% OCV, 27 ps uncertainty | bank +5.1 ps, release -22.6 ps (103 endpoints), top -264.7 ps (50 endpoints); the top of ef705f3 reads -33.2 ps at global route | sign-off `slack`: bank 9ca58ab, release ef705f3, top 235ebc7 |
-| Hold | met at SS, TT and FF | bank +2.4 ps, release -2.0 ps at SS (6 input ports) and -4.4 ps at FF (65 SRAM mask inputs), top -88.7 ps at FF (509 endpoints) | sign-off `slack`: bank 9ca58ab, release ef705f3, top 235ebc7 |
-| Routing and DRC | clean | bank 14 router violations at the tag SRAM's edges (DRC deck passes, LVS finds their one short), release clean, top 60,773 router violations after six iterations (235ebc7); the top of ef705f3, with plain bank-row channels, 8,882 after twelve iterations | sign-off `routing`, `drc`, `lvs`; top of ef705f3 from its route log |
-| Slew and capacitance | Liberty's limits | bank passes, release 77 pins over the slew limit (worst 0.373 ns against 0.32 ns) since its ECO swaps Vt only, top 3,386 pins (235ebc7) | sign-off `electrical`: bank 9ca58ab, release ef705f3, top 235ebc7 |
+| core_clk, setup | 909 ps at SS, 5% OCV, 27 ps uncertainty | bank +5.1 ps, release -22.6 ps (103 endpoints), top -42.2 ps (6 endpoints, an engine valid into its skid buffer's clock gate) | sign-off `slack`: bank 9ca58ab, release ef705f3, top aa553fc |
+| Hold | met at SS, TT and FF | bank +2.4 ps, release -2.0 ps at SS (6 input ports) and -4.4 ps at FF (65 SRAM mask inputs), top -25.0 ps at SS and -14.1 ps at FF (engine port 0's inputs) | sign-off `slack`: bank 9ca58ab, release ef705f3, top aa553fc |
+| Routing and DRC | clean | bank 14 router violations at the tag SRAM's edges (DRC deck passes, LVS finds their one short), release clean, top 4,289 router violations after twelve iterations (8,905 at ef705f3), 646 deck markers in 120 windows, 81 shorts | sign-off `routing`, `drc`, `lvs`: bank 9ca58ab, release ef705f3, top aa553fc |
+| Slew and capacitance | Liberty's limits | bank passes, release 77 pins over the slew limit (worst 0.373 ns against 0.32 ns) since its ECO swaps Vt only, top 1,227 pins at SS and one over its capacitance limit | sign-off `electrical`: bank 9ca58ab, release ef705f3, top aa553fc |
 | Port budgets | engine 400/450, dispatch 450/450, tokens 450/450, egress 360/400 ps | held in `constraints/`; sign-off `sdc`, `constrained` and `exceptions` pass at both partitions | 9ca58ab |
 | Multi-domain rate | 1 header per cycle | 1.0 | bench `test=workload` in every sign-off run |
 | Lone-domain rate | at least 0.5 per cycle | 0.5 | bench `test=lone_domain` |
@@ -41,7 +40,7 @@ electrical, levels), with every miss in `signoff/pending`.
 | Utilization (core area) | banks 53%, release 50% | bank 56.4%, release 53.6% (58.6% over revision B's core, against 56%; 53.6% again at ef705f3), macros and taps counted, fill not; both miss, since the clock tree and hold repair added 3 to 4 points after placement | `scripts/check_floorplan.py` on the final databases (`make signoff-checks`) |
 | Plain channels at the top | at most 12 um | 11.88 um between bank rows, 11.95 um read-return channel; since ef705f3 the channels between the bank rows have no rows, and the check fails any cell in them | `scripts/check_floorplan.py` |
 | Layers | M5 banks, M6 release, M7 top | set in the flow and held by sign-off `routing` | |
-| Static IR drop | 3% per rail, 1.5% per level | sign-off `ir` passes at both partitions; at the top it reads 5.4% at the banks' one-node loads (a `tool:` row) and 0.70% at the top's own cells (`make ir-cells`) | 9ca58ab; top 235ebc7 |
+| Static IR drop | 3% per rail, 1.5% per level | sign-off `ir` passes at both partitions; at the top it reads 5.37% at the banks' one-node loads (a `tool:` row, tried again on signoff 1.6d) and at most 0.86% at the top's own cells (`make ir-cells`) | 9ca58ab; top aa553fc |
 | Mutants | 26 of 30, 14 of 20 | pass at both partitions | sign-off `mutants`, 9ca58ab |
 | Coverage | 90% lines and branches | passes at both partitions | sign-off `coverage`, 9ca58ab |
 
@@ -51,8 +50,9 @@ Closed: the port contract and specification (`doc/`), the review table of R1 to 
 ordering models, the reference model and testbench (fifteen runs, all passing), RTL of every level at full size, the
 constraints of every level in modes `func` and `shift`, the flow of every level from synthesis to GDS and hand-off views
 (LEF, Liberty at SS, TT and FF written one corner a session, netlist, SPEF), the scan shift simulation through all 24
-chains, the four-state check after reset, and the whole sign-off runs of both partitions (the release partition's
-again on the flow of ef705f3).
+chains, the four-state check after reset, the whole sign-off runs of every level in both modes (the release
+partition's on the flow of ef705f3, the top's on the flow of aa553fc), flat timing across the hierarchy and the
+project's own checks (`runs/signoff_checks.rst`).
 
 The RTL is frozen at commit f24e68c. Its last change only delays when the crossbar's simulation checks start
 (`runs/gatesim_reset.rst`); the synthesized logic did not change.
@@ -69,27 +69,29 @@ Open (issue 3 is open):
   which the freeze excludes, remains the fix for the write path.
 - The bank's detailed route leaves 14 violations at the tag SRAM's edges, one of them a short that LVS reports
   (`runs/bank_route.rst`).
-- The top does not route yet. The channels between the bank rows are now plain (they had held 5,432 of the top's
-  cells at 78% of their area), hold repair may use the kit's delay cells, the buffers of engine ports 0 and 1 stand in
-  a 2.016 um column west of the west banks at their pins, and each partition's clock pin is fed by its insertion delay
-  from the pin (the final reports had counted the clock port's driving cell, 34 ps at the bank and 72 ps at the
-  release partition). The top then met setup before the global route's repair (+6.9 ps), and its first detailed-route
-  iteration fell from 76,115 to 31,942 violations, but twelve iterations still leave 8,882, most at the west
-  channel's mouth and in the read-return channel, where every wire between a bank row and the crossbar or the release
-  partition's 540 west-edge pins passes (`runs/top_route.rst`). The west banks' clock feeds were legalized into the
-  west port column, 39 um from their pins, and come 29 ps late; the top's gated clock branches around the keep-out
-  come up to 50 ps after the mean. Its route stage ends at setup -45.0 ps and hold -15.3 ps at FF (-40.9 ps at SS), and
-  the Vt-only ECO at -59.3 ps and -7.7 ps; the GDS step then stopped, since KLayout also read the top's routing copy of
-  the bank abstract (`build/rob/rob_bank.route.lef`, beside the DEF) and found the macro `rob_bank` twice. That copy
-  belongs in a folder of its own; until then the top of ef705f3 has no GDS and no sign-off run.
-- The top's sign-off run reads 5.4% of static drop at the banks against 1.5%. That figure is a fault of the check,
-  which loads each partition's power at one node in its middle (`signoff/pending`, a `tool:` row). The top's own
-  cells read at most 0.70% in the same run (`make ir-cells`).
-- Flat timing across the hierarchy (`runs/signoff_checks.rst`) misses setup by 226.4 ps at SS and hold by 88.7 ps at
-  FF, and 72.3 ps of setup on the paths that cross a partition boundary. That run's top fed the release partition's
-  clock pin 72 ps early and the banks' 34 ps early (see the top bullet above), which matches the crossing miss; the
-  flow of ef705f3 feeds them by the insertion from the pin, and flat timing has not been run on it. It was run at the
-  slow and fast corners, its default, and not at the typical one.
+- The top does not route clean yet. With the read return's merge gates at their release pins and the channel mouths
+  narrowed for the global router (aa553fc), twelve detailed-route iterations leave 4,289 violations (8,905 at
+  ef705f3) and the read-return channel is clean; the rest crowd the keep-out's corners, which the M6 wires of engine
+  ports 0 and 1 meet, and the crossbar region south and north of it (`runs/top_route.rst`). The read pins of each bank
+  row (768 within 19 um) also leave their channel through a mouth of about 740 horizontal tracks, so they rely on M7
+  over the banks. The top's sign-off misses setup by 42.2 ps (an engine valid into its skid buffer's clock gate, which
+  is clocked 209 ps before the register that the port budget counts from), hold by 25.0 ps at SS and 14.1 ps at FF
+  (engine port 0's inputs), slew at 1,227 pins, port-register skew (62.9 ps) and clock slew at 135 pins, and has
+  81 shorts and 646 deck markers, all from the unconverged route and its Vt-only ECO. Pins of ports 0 and 1 kept clear
+  of the keep-out's height were tried in a build folder and left about as many violations after three iterations.
+- The top's sign-off run reads 5.37% of static drop at the banks against 1.5%. That figure is a fault of the check,
+  which loads each partition's power at one node in its middle (`signoff/pending`, a `tool:` row, tried again on
+  signoff 1.6d with the same result). The top's own cells read at most 0.86% in the same run (`make ir-cells`).
+- Flat timing across the hierarchy (`runs/signoff_checks.rst`, top of aa553fc) misses setup by 39.1 ps at SS (106
+  endpoints, the worst on a boundary crossing) and hold by 32.7 ps at SS and 7.3 ps at FF; the clock report's worst
+  boundary is 66.4 ps between the crossbar's bank 0 registers and bank 0. It was run at the slow and fast corners, its
+  default, and not at the typical one. Before the partitions were fed by their insertion from the pin (235ebc7) it
+  read -226.4 ps.
+- The top's keep-out holds 13 wire shapes of the unconverged route (`make signoff-checks`).
+- A repairing ECO on the release partition that routes every signal net again from the repair's guides came out
+  clean (0 violations in seven iterations, hold +2.0 ps at FF, setup -25.0 ps by the flow's report) in a build folder
+  of its own (`runs/release_route.rst`). It is not in the flow yet, since it changes the release partition's views and
+  so the top from its floorplan on.
 - Partition utilization after routing misses its targets: bank 56.4% against 53%, release 53.6% against 51%, which
   would give 58.6% in revision B against 56%.
 - Gate-level simulation with the bank netlists fails four runs on the release partition's free-slot check. The bank
@@ -98,11 +100,9 @@ Open (issue 3 is open):
   interface allows after an uncorrectable link error. The RTL check is stricter than the interface, and the fix
   changes the frozen release netlist, so it waits (`runs/gatesim_reset.rst`).
 - `make signoff` has not been run from a clean checkout in one go, so its wall time is not measured. The stages of the
-  runs recorded here took about 1 h 50 min for the bank, 1 h 20 min for the release partition and 1 h 35 min for the
-  top from synthesis to GDS, and 10, 16 and about 20 minutes for their sign-off runs, so about 5.5 hours in one go. The
-  top's detailed route of ef705f3 alone took over 1 h 45 min for twelve iterations on 14 threads, so the figure now
-  lies nearer 7 hours. `make signoff-checks` was not run on this revision, since the top of ef705f3 has no final
-  database yet; its last table stands in `runs/signoff_checks.rst`.
+  runs recorded here took about 1 h 50 min for the bank and 1 h 20 min for the release partition from synthesis to GDS;
+  the top took about 1 h 40 min from its global placement to GDS at aa553fc (detailed route 71 minutes on 14 threads). The whole
+  sign-off runs took about 10, 16 and 56 minutes (the top's mutants alone 52). Added up, about 6.5 hours in one go.
 - After an uncorrectable link error the release partition's free-slot assertion can stop an RTL simulation, because
   the interface lets a broken list free a slot twice until the next reset.
 - The bank's mutant 103 (the control decode's corrected flag on an all-ones syndrome) survives: no flip of one or two

@@ -58,7 +58,8 @@ STRIP_PARAMETERS = perl -0pi -e 's/\b(rob_bank|rob_release) \#\(.*?\n  \) (u_\w+
 stage_env = ROB_LEVEL=$(1) ROB_WORK=$(ROB_BUILD)/$(1) ROB_SDC=$(SDC_$(1)) \
   ROB_ROOT=$(ROB_ROOT) ROB_BUILD=$(ROB_BUILD) FLOW_HOME=$(FLOW_HOME) \
   ROB_THREADS=$(or $(THREADS_$(2)_$(1)),$(THREADS_$(2)),4) \
-  ROB_ROUTE_ITERATIONS=$(ECO_ITERATIONS) ROB_DR_ITERATIONS=$(or $(ROUTE_ITERATIONS_$(1)),64)
+  ROB_ROUTE_ITERATIONS=$(ECO_ITERATIONS) ROB_DR_ITERATIONS=$(or $(ROUTE_ITERATIONS_$(1)),64) \
+  ROB_ECO_REROUTE_ALL=$(or $(ECO_REROUTE_ALL_$(1)),0)
 
 # $(call run_stage,level,script,log)
 run_stage = mkdir -p $(ROB_BUILD)/$(1)/logs && cd $(ROB_BUILD)/$(1) && $(stage_env) $(OPENROAD) -no_init -exit \
@@ -191,13 +192,14 @@ ROUTE_ITERATIONS_rob_bank := 30
 # twelve iterations, and sign-off judges what is left.
 ROUTE_ITERATIONS_rob := 11
 
-# The top's ECO swaps threshold voltages only, and so does the release partition's since its
-# SRAM write clock is delayed: the hold and slew buffers of the repairing ECO left 318 to 328
-# violations there (runs/release_route.rst). An ECO with new buffers routed into the top has
-# not been tried yet.
+# The top's ECO swaps threshold voltages only. At the release partition the incremental route
+# of the repairing ECO's hold and slew buffers left 318 to 328 violations; routing every signal
+# net again from the repair's global route came out clean in seven iterations
+# (runs/release_route.rst), so the release ECO does that.
 ECO_SCRIPT_rob_bank := eco
-ECO_SCRIPT_rob_release := eco_vt
+ECO_SCRIPT_rob_release := eco
 ECO_SCRIPT_rob := eco_vt
+ECO_REROUTE_ALL_rob_release := 1
 
 # Cell GDS of every Vt, and the partitions' own at the top
 CELL_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -230,7 +232,7 @@ $(ROB_BUILD)/$(1)/8_route.odb $(ROB_BUILD)/$(1)/8_route.spef &: $(ROB_BUILD)/$(1
 
 route-$(1): $(ROB_BUILD)/$(1)/8_route.odb
 
-$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/eco,$(ROB_BUILD)/$(1)/8_route.odb $(ROB_BUILD)/$(1)/8_route.spef $(SDC_$(1)) $(ROUTE_TCL) $(SCRIPTS)/$(ECO_SCRIPT_$(1)).tcl $(SCRIPTS)/vt_swap.tcl,$(or $(THREADS_eco_$(1)),$(THREADS_eco)) $(ECO_ITERATIONS))
+$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/eco,$(ROB_BUILD)/$(1)/8_route.odb $(ROB_BUILD)/$(1)/8_route.spef $(SDC_$(1)) $(ROUTE_TCL) $(SCRIPTS)/$(ECO_SCRIPT_$(1)).tcl $(SCRIPTS)/vt_swap.tcl,$(or $(THREADS_eco_$(1)),$(THREADS_eco)) $(ECO_ITERATIONS) $(ECO_REROUTE_ALL_$(1)))
 
 $(ROB_BUILD)/$(1)/9_eco.odb: $(ROB_BUILD)/$(1)/stamps/eco
 	$(call run_stage,$(1),$(ECO_SCRIPT_$(1)),9_eco)

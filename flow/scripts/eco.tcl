@@ -4,16 +4,18 @@ source $::env(ROB_ROOT)/flow/scripts/corners.tcl
 
 read_db $work/8_route.odb
 set_layers
+
+# Parasitics from the route stage, ahead of the SDC as sign-off reads them: the SDC's port
+# delays count from the register nearest the clock's mean arrival, which the parasitics move
+# (eco_vt.tcl). Extracting here would drop the router's patches from the database that this
+# stage writes.
+foreach corner {slow fast} {
+  read_spef -corner $corner $work/8_route.spef
+}
 set ::clock_tree_built 1
 read_constraints
 check_constraints
 set_propagated_clock [all_clocks]
-
-# Parasitics from the route stage. Extracting here would drop the router's patches from the
-# database that this stage writes.
-foreach corner {slow fast} {
-  read_spef -corner $corner $work/8_route.spef
-}
 set before [format "setup %.1f ps at SS, hold %.1f ps at FF" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 puts "before the ECO: $before"
@@ -102,6 +104,22 @@ foreach inst [$block getInsts] {
     incr changed_cells
   }
 }
+# Where the incremental route leaves violations round the new cells, every signal net is
+# routed again from the repair's global route (ECO_REROUTE_ALL in flow/flow.mk)
+set reroute_all [expr { [info exists ::env(ROB_ECO_REROUTE_ALL)] && $::env(ROB_ECO_REROUTE_ALL) }]
+set route_iterations $::env(ROB_ROUTE_ITERATIONS)
+if { $reroute_all } {
+  set touched {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ni {POWER GROUND} } {
+      lappend touched $net
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  set route_iterations $::env(ROB_DR_ITERATIONS)
+}
 puts [format "cells added %d, changed %d, nets routed again %d, hold %.1f ps before and %.1f ps after" \
   $added $changed_cells [llength $touched] $hold_before [worst_hold]]
 
@@ -116,7 +134,7 @@ if { [llength $touched] > 0 } {
   set routed 0
   while { !$routed && $access_retries < 8 } {
     if { ![catch { detailed_route -output_drc $prefix.drc.rpt -drc_report_iter_step 5 -verbose 1 \
-                     -droute_end_iter $::env(ROB_ROUTE_ITERATIONS) } message] } {
+                     -droute_end_iter $route_iterations } message] } {
       set routed 1
       break
     }
@@ -190,6 +208,7 @@ puts $summary "cells_added $added"
 puts $summary "cells_changed $changed_cells"
 puts $summary "access_retries $access_retries"
 puts $summary "full_reroute $full_reroute"
+puts $summary "reroute_all $reroute_all"
 puts $summary "nets_routed_again [llength $touched]"
 puts $summary "drc_violations $violations"
 close $summary

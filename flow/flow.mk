@@ -31,6 +31,10 @@ RTL_rob_release := $(addprefix $(ROB_ROOT)/rtl/,$(RTL_COMMON) \
   rob_secded_14_9_decode.sv rob_secded_14_9_encode.sv)
 RTL_rob := $(RTL)
 SHARED_TCL := $(SCRIPTS)/setup.tcl $(SCRIPTS)/sizes.tcl
+
+# The top's stages after its floorplan time the partitions through their views, so each of
+# them is redone when a view changes
+VIEWS_rob = $(ABSTRACTS)
 OPTIONAL_SCAN := $(wildcard $(SCRIPTS)/scan_swap.tcl)
 OPTIONAL_STITCH := $(wildcard $(SCRIPTS)/scan_stitch.tcl)
 
@@ -104,7 +108,7 @@ $(ROB_BUILD)/$(1)/2_floorplan.odb: $(ROB_BUILD)/$(1)/stamps/floorplan
 floorplan-$(1): $(ROB_BUILD)/$(1)/2_floorplan.odb
 
 # Power grid
-$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/pdn,$(ROB_BUILD)/$(1)/2_floorplan.odb $(SHARED_TCL) $(SCRIPTS)/pdn.tcl,)
+$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/pdn,$(ROB_BUILD)/$(1)/2_floorplan.odb $(SHARED_TCL) $(SCRIPTS)/pdn.tcl $(VIEWS_$(1)),)
 
 $(ROB_BUILD)/$(1)/3_pdn.odb: $(ROB_BUILD)/$(1)/stamps/pdn
 	$(call run_stage,$(1),pdn,3_pdn)
@@ -112,7 +116,7 @@ $(ROB_BUILD)/$(1)/3_pdn.odb: $(ROB_BUILD)/$(1)/stamps/pdn
 pdn-$(1): $(ROB_BUILD)/$(1)/3_pdn.odb
 
 # Scan flip-flops
-$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/scan,$(ROB_BUILD)/$(1)/3_pdn.odb $(SDC_$(1)) $(SHARED_TCL) $(SCRIPTS)/scan.tcl $(OPTIONAL_SCAN),)
+$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/scan,$(ROB_BUILD)/$(1)/3_pdn.odb $(SDC_$(1)) $(SHARED_TCL) $(SCRIPTS)/scan.tcl $(OPTIONAL_SCAN) $(VIEWS_$(1)),)
 
 $(ROB_BUILD)/$(1)/4_scan.odb: $(ROB_BUILD)/$(1)/stamps/scan
 	$(call run_stage,$(1),scan,4_scan)
@@ -120,7 +124,7 @@ $(ROB_BUILD)/$(1)/4_scan.odb: $(ROB_BUILD)/$(1)/stamps/scan
 scan-$(1): $(ROB_BUILD)/$(1)/4_scan.odb
 
 # Timing-driven global placement and scan stitching
-$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/global_place,$(ROB_BUILD)/$(1)/4_scan.odb $(SDC_$(1)) $(SHARED_TCL) $(SCRIPTS)/global_place.tcl $(OPTIONAL_STITCH),)
+$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/global_place,$(ROB_BUILD)/$(1)/4_scan.odb $(SDC_$(1)) $(SHARED_TCL) $(SCRIPTS)/global_place.tcl $(OPTIONAL_STITCH) $(VIEWS_$(1)),)
 
 $(ROB_BUILD)/$(1)/gpl.odb: $(ROB_BUILD)/$(1)/stamps/global_place
 	$(call run_stage,$(1),global_place,5_1_global_place)
@@ -128,7 +132,7 @@ $(ROB_BUILD)/$(1)/gpl.odb: $(ROB_BUILD)/$(1)/stamps/global_place
 global-place-$(1): $(ROB_BUILD)/$(1)/gpl.odb
 
 # Repair, legalization, reports and the layout picture
-$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/place,$(ROB_BUILD)/$(1)/gpl.odb $(SDC_$(1)) $(SHARED_TCL) $(SCRIPTS)/place.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/image.py,)
+$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/place,$(ROB_BUILD)/$(1)/gpl.odb $(SDC_$(1)) $(SHARED_TCL) $(SCRIPTS)/place.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/image.py $(VIEWS_$(1)),)
 
 $(ROB_BUILD)/$(1)/5_place.odb: $(ROB_BUILD)/$(1)/stamps/place
 	$(call run_stage,$(1),place,5_2_place)
@@ -211,35 +215,35 @@ INSERTION_rob := $(foreach p,$(PARTITIONS),$(ROB_BUILD)/$(p)/reports/insertion_s
 LEFS_rob := $(foreach p,$(PARTITIONS),$(ROB_BUILD)/$(p)/$(p).lef)
 
 define route_rules
-$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/cts,$(ROB_BUILD)/$(1)/5_place.odb $(SDC_$(1)) $(ROUTE_TCL) $(SCRIPTS)/cts.tcl $(SCRIPTS)/clock_arrivals.tcl $(INSERTION_$(1)),$(THREADS_cts))
+$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/cts,$(ROB_BUILD)/$(1)/5_place.odb $(SDC_$(1)) $(ROUTE_TCL) $(SCRIPTS)/cts.tcl $(SCRIPTS)/clock_arrivals.tcl $(INSERTION_$(1)) $(VIEWS_$(1)),$(THREADS_cts))
 
 $(ROB_BUILD)/$(1)/6_cts.odb: $(ROB_BUILD)/$(1)/stamps/cts
 	$(call run_stage,$(1),cts,6_cts)
 
 cts-$(1): $(ROB_BUILD)/$(1)/6_cts.odb
 
-$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/groute,$(ROB_BUILD)/$(1)/6_cts.odb $(SDC_$(1)) $(ROUTE_TCL) $(SCRIPTS)/$(GROUTE_SCRIPT_$(1)).tcl $(if $(filter rob,$(1)),$(SCRIPTS)/clock_arrivals.tcl $(INSERTION_$(1))),$(THREADS_global_route))
+$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/groute,$(ROB_BUILD)/$(1)/6_cts.odb $(SDC_$(1)) $(ROUTE_TCL) $(SCRIPTS)/$(GROUTE_SCRIPT_$(1)).tcl $(if $(filter rob,$(1)),$(SCRIPTS)/clock_arrivals.tcl $(INSERTION_$(1))) $(VIEWS_$(1)),$(THREADS_global_route))
 
 $(ROB_BUILD)/$(1)/7_groute.odb: $(ROB_BUILD)/$(1)/stamps/groute
 	$(call run_stage,$(1),$(GROUTE_SCRIPT_$(1)),7_groute)
 
 groute-$(1): $(ROB_BUILD)/$(1)/7_groute.odb
 
-$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/route,$(ROB_BUILD)/$(1)/7_groute.odb $(SDC_$(1)) $(ROUTE_TCL) $(SCRIPTS)/detail_route.tcl,$(or $(THREADS_detail_route_$(1)),$(THREADS_detail_route)) $(ROUTE_ITERATIONS_$(1)))
+$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/route,$(ROB_BUILD)/$(1)/7_groute.odb $(SDC_$(1)) $(ROUTE_TCL) $(SCRIPTS)/detail_route.tcl $(VIEWS_$(1)),$(or $(THREADS_detail_route_$(1)),$(THREADS_detail_route)) $(ROUTE_ITERATIONS_$(1)))
 
 $(ROB_BUILD)/$(1)/8_route.odb $(ROB_BUILD)/$(1)/8_route.spef &: $(ROB_BUILD)/$(1)/stamps/route
 	$(call run_stage,$(1),detail_route,8_route)
 
 route-$(1): $(ROB_BUILD)/$(1)/8_route.odb
 
-$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/eco,$(ROB_BUILD)/$(1)/8_route.odb $(ROB_BUILD)/$(1)/8_route.spef $(SDC_$(1)) $(ROUTE_TCL) $(SCRIPTS)/$(ECO_SCRIPT_$(1)).tcl $(SCRIPTS)/vt_swap.tcl,$(or $(THREADS_eco_$(1)),$(THREADS_eco)) $(ECO_ITERATIONS) $(ECO_REROUTE_ALL_$(1)))
+$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/eco,$(ROB_BUILD)/$(1)/8_route.odb $(ROB_BUILD)/$(1)/8_route.spef $(SDC_$(1)) $(ROUTE_TCL) $(SCRIPTS)/$(ECO_SCRIPT_$(1)).tcl $(SCRIPTS)/vt_swap.tcl $(VIEWS_$(1)),$(or $(THREADS_eco_$(1)),$(THREADS_eco)) $(ECO_ITERATIONS) $(ECO_REROUTE_ALL_$(1)))
 
 $(ROB_BUILD)/$(1)/9_eco.odb: $(ROB_BUILD)/$(1)/stamps/eco
 	$(call run_stage,$(1),$(ECO_SCRIPT_$(1)),9_eco)
 
 eco-$(1): $(ROB_BUILD)/$(1)/9_eco.odb
 
-$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/final,$(ROB_BUILD)/$(1)/9_eco.odb $(SDC_$(1)) $(ROUTE_TCL) $(SCRIPTS)/final.tcl,$(THREADS_final))
+$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/final,$(ROB_BUILD)/$(1)/9_eco.odb $(SDC_$(1)) $(ROUTE_TCL) $(SCRIPTS)/final.tcl $(VIEWS_$(1)),$(THREADS_final))
 
 $(ROB_BUILD)/$(1)/final.odb $(ROB_BUILD)/$(1)/final.def $(ROB_BUILD)/$(1)/final.v $(ROB_BUILD)/$(1)/final.spef &: $(ROB_BUILD)/$(1)/stamps/final
 	$(call run_stage,$(1),final,final)

@@ -14,11 +14,14 @@ foreach inst [$block getInsts] {
   }
 }
 set slvt_limit [expr { int(0.30 * $cells) }]
+# The swaps aim 5 ps above zero: sign-off's own extraction read the bank 2.8 ps worse than this
+# stage's (setup +1.5 ps here, -1.3 ps at sign-off, on the flow of 017aa71)
+set vt_margin 5.0
 set swaps 0
-for { set pass 0 } { $pass < 8 && [sta::worst_slack -max -corner slow] < 0 } { incr pass } {
+for { set pass 0 } { $pass < 8 && [sta::worst_slack -max -corner slow] < $vt_margin } { incr pass } {
   set candidates [dict create]
   foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 2000 \
-                      -endpoint_path_count 1 -slack_max 0] {
+                      -endpoint_path_count 1 -slack_max $vt_margin] {
     foreach point [get_property $path_end points] {
       set cell [get_cells -quiet -of_objects [get_property $point pin]]
       if { $cell == "" } {

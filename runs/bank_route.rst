@@ -183,3 +183,14 @@ data SRAMs 2 and 3 (outer row)      12.0 um  214 / 333    125 / 231    60%
 data SRAM 4 and the tag SRAM        32.1 um  492 / 892    243 / 611    49%
 tag SRAM and data SRAM 5            24.1 um  344 / 668    232 / 455    51%
 =================================== ======== ============ ============ ======
+
+ECO reading parasitics first, Vt swaps to +5 ps (017aa71, 0559e3c)
+------------------------------------------------------------------
+
+The shared ECO (``eco.tcl``) now reads the route stage's parasitics ahead of the SDC, as
+sign-off does. At 017aa71 that took the bank's swaps from 46 to 43 and its ECO report to
++1.5 ps, and the whole sign-off run failed slack at -1.3 ps at SS (SIGNOFF FAIL). From
+0559e3c the swaps aim 5 ps above zero: 48 swaps, 19 cells added, +5.1 ps at SS and +2.4 ps at
+FF by the ECO's report, 14 route violations as before. The whole sign-off run on that
+database (``signoff run signoff/rob_bank.toml --record``, 0559e3c) reads setup +5.1 ps and
+hold +2.4 ps, SIGNOFF OPEN on gatesim, routing and LVS, as at 9ca58ab.

@@ -179,3 +179,31 @@ into the flow changes the release partition's views, and so the top, from its fl
 and the release partition's and the top's sign-off runs; that was left for the next run of
 both, since it does not fit this revision's time. The electrical figure (slew) of that
 database was not read.
+
+Repairing ECO with every signal net routed again, in the flow (017aa71, 0559e3c)
+--------------------------------------------------------------------------------
+
+The release partition's ECO is ``eco.tcl`` again, with ``ECO_REROUTE_ALL_rob_release = 1`` in
+``flow/flow.mk``: after the repair's incremental global route it takes off every signal
+wire, keeps the guides, and runs the detailed route for up to 64 iterations on 8 threads.
+The ECO now reads the route stage's parasitics ahead of the SDC, as sign-off and
+``eco_vt.tcl`` do, so that the port delays count from the same reference register. From
+0559e3c the Vt swaps aim 5 ps above zero (``vt_swap.tcl``), since sign-off's extraction
+read the bank 2.8 ps worse than the flow's (+1.5 ps in the flow, -1.3 ps at sign-off, on the
+flow of 017aa71).
+
+Figures from the ECO stage's own reports on the flow of 0559e3c, 2026-12-23:
+
+* Vt swaps 1,013 in eight passes (setup -62.2 to -22.6 ps at SS), SLVT 8,112 of 48,529 cells
+  (16.7%); slew and hold repair added 139 cells and resized one.
+* Detailed route from the guides: 19,123, 3,868, 2,930, 85, 8, 8 and 0 violations in seven
+  iterations, 22 minutes.
+* On the extraction of that route: setup -24.9 ps at SS, hold +2.4 ps at SS and +1.8 ps at FF.
+
+The whole sign-off run of the same database (``signoff run signoff/rob_release.toml
+--record``, 0559e3c) reads SIGNOFF OPEN: routing, DRC and LVS pass; setup -23.7 ps at SS
+(132 endpoints, the link SRAM's read data to ``replay_valid_q``, every cell on the path
+SLVT already); hold passes at every corner (+1.1 ps at FF, +1.2 ps at SS), where the Vt-only
+ECO had missed by 2.0 ps at SS and 4.4 ps at FF; and one pin is over the slew limit
+(``_55646_/A``, 0.329 ns against 0.32 ns), where the Vt-only ECO had left 77. Both misses
+stand in ``signoff/pending``.

@@ -380,6 +380,36 @@ taps and macros) with the utilization over the core.
      - n/a
      - 0
      - 123 cells added
+   * - Bank, ECO reading parasitics ahead of the SDC, Vt swaps to +5 ps, whole sign-off run
+     - ``bank_route.rst``
+     - 0559e3c
+     - rob_bank, sign-off
+     - +5.1
+     - 0
+     - +2.4 at FF
+     - n/a
+     - 14 router (tag SRAM)
+     - cells 2,083 um2; SIGNOFF OPEN (-1.3 ps and FAIL at 017aa71, before the 5 ps aim)
+   * - Release partition, repairing ECO with every signal net routed again, whole sign-off run
+     - ``release_route.rst``
+     - 0559e3c
+     - rob_release, sign-off
+     - -23.7
+     - -704.8
+     - +1.1 at FF, +1.2 at SS
+     - n/a
+     - 0 (ECO route clean in 7 iterations)
+     - cells 6,804 um2; 139 ECO cells, 1,013 Vt swaps; SIGNOFF OPEN (slack, one slew pin)
+   * - Top, keep-out halo of 2.16 um, repair margins 20 ps setup and 15 ps hold (margins not kept)
+     - ``top_route.rst``
+     - 0559e3c partitions, halo of the next commit
+     - rob, global route
+     - -177.5
+     - -17,112.8
+     - +5.8 at FF, -1.5 at SS
+     - 571 first route, none after repair
+     - n/r (route stopped)
+     - 3,215 hold cells; delay chains on engine port 0's nets
 
 n/r: not run at this stage. The bank's global route reaches zero overflow only with reduced layer adjustments, and
 detailed route did not converge (12,816, 7,728 and 8,453 violations in its first three iterations, stopped), so the

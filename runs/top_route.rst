@@ -514,3 +514,45 @@ since the route wrote its first report at iteration 5. The keep-out's corners st
 target: the wires of ports 2 and 3 from the south edge pass the 14 um between the keep-out and
 the east banks as well, and a placement halo round the keep-out, to leave its edges to the
 wires, was not tried.
+
+Keep-out halo and larger repair margins at global route (partitions of 0559e3c, not kept)
+------------------------------------------------------------------------------------------
+
+Where the violations of aa553fc lie: of the 4,228 that the route stage reported, about 2,870
+lie within 10 um of the keep-out: 891 at its north-west corner (x 80 to 90 um, y 70 to 80 um,
+M3 to M6, mostly the crossbar's bank data registers ``data_q`` and the read return
+``bank_rd_data``, in the 1 um between bank 2's M5 obstruction and the keep-out), 1,271 along its
+north edge and north-east corner (x 100 to 120 um, y 71 to 75 um, M2 to M5, local nets of the
+cells packed against it) and 462 at its south-east corner (y 45 to 48 um). The crossbar's bank
+data registers spread from y 40 to 120 um, so those south of the keep-out reach the channel
+mouths round it. The channels take about 1,000 more (50 to 100 per 10 um square).
+
+The top's floorplan now keeps 2.16 um (eight rows) on the keep-out's north, south and east
+sides free of rows (``floorplan_rob.tcl``), so that the wires round it have room at its corners
+(``runs/rob_place.png``). With the partitions of 0559e3c, the top was taken through global route
+with that halo and with repair margins of 20 ps for setup and 15 ps for hold (from the 38 ps of
+setup and 11 ps of hold that aa553fc lost between global route and sign-off). Figures from the
+global route stage's report, 2026-12-23:
+
+============================================== ====================== ======================
+Item                                           aa553fc                halo, margins 20 / 15
+============================================== ====================== ======================
+Overflow, first route / after repair           651 / 0                571 / 0
+Before repair: setup at SS / hold at FF        -22.7 / -24.3 ps       +10.6 / -71.6 ps
+Hold endpoints found by the repair             361                    1,783
+After repair: setup at SS                      -4.1 ps                -177.5 ps (TNS -17,113)
+After repair: hold at SS / FF                  -14.4 / -12.1 ps       -1.5 / +5.8 ps
+Hold cells                                     1,905                  3,215
+============================================== ====================== ======================
+
+The setup collapse is hold repair on engine port 0's inputs. It put up to three HB4 delay
+cells on each port's net ahead of its buffer in the west column; legalization then carried
+the last of them away from the column, and that cell drives the 23.6 fF wire over the bank,
+with a 403 ps slew and 294 ps of delay (``eng0_data[104]`` to the skid buffer's ``out_data``).
+The hold misses come from the clock: at FF the skid buffer's registers of engine port 0 are
+clocked at 305.8 ps, 86 ps after the register that the port budget counts from (219.6 ps),
+behind their clock gate (75 ps) and three buffer levels. At the clock tree stage the same
+registers were within the tree (latest register 237.7 ps at FF, hold +0.5 ps). So every bit
+of engine port 0 needs about 90 ps of delay, which its short path from the west column does
+not have. The detailed route of this run was stopped at once, and the margins went back to
+0 and 5 ps. The halo stays in the flow, judged so far only by this global route.

@@ -169,6 +169,13 @@ proc clear_rows { block box } {
 }
 clear_rows $block $keepout
 
+# The keep-out's three open sides keep 2.16 um (eight rows) free of cells. The wires that go
+# round it turn at its corners, and with cells packed up to its edges the top's last route
+# left 2,870 of its 4,228 violations within 10 um of them (runs/top_route.rst).
+set keepout_halo 2.16
+clear_rows $block [list [um [expr { $west_column + $bank_width }]] [um [expr { $keepout_y - $keepout_halo }]] \
+  [um [expr { $keepout_x + $keepout_size + $keepout_halo }]] [um [expr { $keepout_y + $keepout_size + $keepout_halo }]]]
+
 # The channels between the bank rows are plain channels (Manganite-ROB design specification,
 # Floorplan): no cells, only the banks' pins and the wires between them and the crossbar.
 # With the top's cells among the banks' pins, detailed route stalled there

@@ -8,36 +8,35 @@ partition (`rob_release`, one SRAM) and the top (`rob`).
 
 <img src="runs/rob_route.png" alt="Routed top level" width="360">
 
-The picture is the routed top level of the flow of ef705f3: the four banks at the corners of the west and east
+The picture is the routed top level of the flow of aa553fc (on the partitions of ef705f3): the four banks at the corners of the west and east
 columns with plain channels between the rows, the crossbar region between the columns with the monitor keep-out, and
 the release partition along the east edge. The top's M6 and M7 wires cover the banks.
 
 ## Targets and results
 
 Figures are from the whole sign-off runs (`signoff run signoff/LEVEL.toml --record`), with their figures in
-`runs/signoff.csv`. The bank's databases come from the flow at commit 9ca58ab, judged again at da1118f, and the flows of
-ef705f3 and aa553fc rebuild them byte for byte the same. The release partition's come from the flow of ef705f3 (a later
-write clock for its link SRAM and a Vt-only ECO), judged by a whole run at 803361b, and aa553fc rebuilds them byte for
-byte the same. The top's come from the flow of aa553fc (read-return merge gates at their pins, channel mouths narrowed
+`runs/signoff.csv`. The partitions' databases come from the flow of 0559e3c (the release partition's repairing ECO
+routes every signal net again, the ECO reads parasitics ahead of the SDC, and Vt swaps aim 5 ps above zero), each
+judged by a whole run at that commit. The top's come from the flow of aa553fc (read-return merge gates at their pins, channel mouths narrowed
 for the global router), judged by a whole run at this revision (`runs/top_route.rst`). Sign-off times the layout at SS
 0.63 V 100 C for setup and at SS, TT and FF for hold, with its own extraction. Figures that rest on the SRAM's
 typical-only view are estimates. Nothing is signed off: the verdicts are SIGNOFF OPEN for `rob_bank` (gatesim, routing,
-LVS), SIGNOFF OPEN for `rob_release` (slack, electrical), and SIGNOFF OPEN for `rob` (gatesim, routing, IR, DRC, LVS,
+LVS), SIGNOFF OPEN for `rob_release` (slack, electrical: one pin), and SIGNOFF OPEN for `rob` (gatesim, routing, IR, DRC, LVS,
 slack, clocks, electrical, levels), with every miss in `signoff/pending`.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| core_clk, setup | 909 ps at SS, 5% OCV, 27 ps uncertainty | bank +5.1 ps, release -22.6 ps (103 endpoints), top -42.2 ps (6 endpoints, an engine valid into its skid buffer's clock gate) | sign-off `slack`: bank 9ca58ab, release ef705f3, top aa553fc |
-| Hold | met at SS, TT and FF | bank +2.4 ps, release -2.0 ps at SS (6 input ports) and -4.4 ps at FF (65 SRAM mask inputs), top -25.0 ps at SS and -14.1 ps at FF (engine port 0's inputs) | sign-off `slack`: bank 9ca58ab, release ef705f3, top aa553fc |
-| Routing and DRC | clean | bank 14 router violations at the tag SRAM's edges (DRC deck passes, LVS finds their one short), release clean, top 4,289 router violations after twelve iterations (8,905 at ef705f3), 646 deck markers in 120 windows, 81 shorts | sign-off `routing`, `drc`, `lvs`: bank 9ca58ab, release ef705f3, top aa553fc |
-| Slew and capacitance | Liberty's limits | bank passes, release 77 pins over the slew limit (worst 0.373 ns against 0.32 ns) since its ECO swaps Vt only, top 1,227 pins at SS and one over its capacitance limit | sign-off `electrical`: bank 9ca58ab, release ef705f3, top aa553fc |
+| core_clk, setup | 909 ps at SS, 5% OCV, 27 ps uncertainty | bank +5.1 ps, release -23.7 ps (132 endpoints, the link SRAM's read data), top -42.2 ps (6 endpoints, an engine valid into its skid buffer's clock gate) | sign-off `slack`: partitions 0559e3c, top aa553fc |
+| Hold | met at SS, TT and FF | bank +2.4 ps, release +1.1 ps, top -25.0 ps at SS and -14.1 ps at FF (engine port 0's inputs) | sign-off `slack`: partitions 0559e3c, top aa553fc |
+| Routing and DRC | clean | bank 14 router violations at the tag SRAM's edges (DRC deck passes, LVS finds their one short), release clean, top 4,289 router violations after twelve iterations (8,905 at ef705f3), 646 deck markers in 120 windows, 81 shorts | sign-off `routing`, `drc`, `lvs`: partitions 0559e3c, top aa553fc |
+| Slew and capacitance | Liberty's limits | bank passes, release one pin over the slew limit (0.329 ns against 0.32 ns; 77 with the Vt-only ECO of ef705f3), top 1,227 pins at SS and one over its capacitance limit | sign-off `electrical`: partitions 0559e3c, top aa553fc |
 | Port budgets | engine 400/450, dispatch 450/450, tokens 450/450, egress 360/400 ps | held in `constraints/`; sign-off `sdc`, `constrained` and `exceptions` pass at both partitions | 9ca58ab |
 | Multi-domain rate | 1 header per cycle | 1.0 | bench `test=workload` in every sign-off run |
 | Lone-domain rate | at least 0.5 per cycle | 0.5 | bench `test=lone_domain` |
 | Bank write rate | 1 per bank per cycle | 1.0 (`QUEUE_DEPTH` 6) | bench `test=bank_rate` |
 | Head latency | at most 20 cycles | 14 | bench `test=latency` |
-| SLVT share | at most 35% of cells per level | bank 8.0%, release 16.6% after the ECO's swaps | bank: flow reports, 9ca58ab; release: `scripts/check_floorplan.py` on the final database of ef705f3 |
-| Utilization (core area) | banks 53%, release 50% | bank 56.4%, release 53.6% (58.6% over revision B's core, against 56%; 53.6% again at ef705f3), macros and taps counted, fill not; both miss, since the clock tree and hold repair added 3 to 4 points after placement | `scripts/check_floorplan.py` on the final databases (`make signoff-checks`) |
+| SLVT share | at most 35% of cells per level | bank 8.0%, release 16.7% after the ECO's swaps | `scripts/check_floorplan.py` on the final databases of 0559e3c |
+| Utilization (core area) | banks 53%, release 50% | bank 56.4%, release 53.7% (58.7% over revision B's core, against 56%), macros and taps counted, fill not; both miss, since the clock tree and hold repair added 3 to 4 points after placement | `scripts/check_floorplan.py` on the final databases of 0559e3c (`make layout-check`) |
 | Plain channels at the top | at most 12 um | 11.88 um between bank rows, 11.95 um read-return channel; since ef705f3 the channels between the bank rows have no rows, and the check fails any cell in them | `scripts/check_floorplan.py` |
 | Layers | M5 banks, M6 release, M7 top | set in the flow and held by sign-off `routing` | |
 | Static IR drop | 3% per rail, 1.5% per level | sign-off `ir` passes at both partitions; at the top it reads 5.37% at the banks' one-node loads (a `tool:` row, tried again on signoff 1.6d) and at most 0.86% at the top's own cells (`make ir-cells`) | 9ca58ab; top aa553fc |
@@ -50,8 +49,8 @@ Closed: the port contract and specification (`doc/`), the review table of R1 to 
 ordering models, the reference model and testbench (fifteen runs, all passing), RTL of every level at full size, the
 constraints of every level in modes `func` and `shift`, the flow of every level from synthesis to GDS and hand-off views
 (LEF, Liberty at SS, TT and FF written one corner a session, netlist, SPEF), the scan shift simulation through all 24
-chains, the four-state check after reset, the whole sign-off runs of every level in both modes (the release
-partition's on the flow of ef705f3, the top's on the flow of aa553fc), flat timing across the hierarchy and the
+chains, the four-state check after reset, the whole sign-off runs of every level in both modes (the
+partitions' on the flow of 0559e3c, the top's on the flow of aa553fc), flat timing across the hierarchy and the
 project's own checks (`runs/signoff_checks.rst`).
 
 The RTL is frozen at commit f24e68c. Its last change only delays when the crossbar's simulation checks start
@@ -60,13 +59,11 @@ The RTL is frozen at commit f24e68c. Its last change only delays when the crossb
 Open (issue 3 is open):
 
 - No level signs off. The open items stand in `signoff/pending`, each with its figure.
-- The release partition misses setup by 22.6 ps (103 endpoints) at the link SRAM's read data. Its write clock now comes
-  20 ps after its registers, which took the write data (-27.5 ps at 9ca58ab) off the worst paths and costs 4.4 ps of
-  hold at FF at the SRAM's mask inputs. Hold also misses by 2.0 ps at SS at 6 input ports. Its ECO now swaps threshold
-  voltages only, since the repairing ECO's 139 new cells left 318 to 328 routing violations beside the partition's west
-  edge, and so 77 pins stay over the slew limit: the release partition's verdict is SIGNOFF FAIL on `electrical`
-  until that row is accepted as open (`runs/release_route.rst`, `signoff/pending`). A change to the link write buffer,
-  which the freeze excludes, remains the fix for the write path.
+- The release partition misses setup by 23.7 ps (132 endpoints) from the link SRAM's read data, with every cell on the
+  worst path SLVT already, and one pin is over the slew limit by 9 ps. Its repairing ECO now routes every signal net
+  again from the repair's guides (0 violations after seven iterations), which took hold from -4.4 ps at FF to +1.1 ps
+  and the slew misses from 77 to one (`runs/release_route.rst`). A change to the link write buffer or the lookup, which
+  the freeze excludes, remains the fix for the read path.
 - The bank's detailed route leaves 14 violations at the tag SRAM's edges, one of them a short that LVS reports
   (`runs/bank_route.rst`).
 - The top does not route clean yet. With the read return's merge gates at their release pins and the channel mouths
@@ -79,6 +76,13 @@ Open (issue 3 is open):
   (engine port 0's inputs), slew at 1,227 pins, port-register skew (62.9 ps) and clock slew at 135 pins, and has
   81 shorts and 646 deck markers, all from the unconverged route and its Vt-only ECO. Pins of ports 0 and 1 kept clear
   of the keep-out's height were tried in a build folder and left about as many violations after three iterations.
+  Since 0559e3c the top's floorplan keeps a halo of 2.16 um free of rows on the keep-out's three open sides, where about
+  2,870 of the route's violations lay. On the partitions of 0559e3c the top was taken only through global route, with
+  that halo and larger repair margins (`runs/top_route.rst`): hold repair then put delay chains on engine port 0's nets
+  ahead of their west-column buffers, and setup fell to -177.5 ps, so the margins were not kept and the route was
+  stopped. The cause is the clock: engine port 0's skid registers sit behind their clock gate and three buffer levels,
+  86 ps after the register that the port budget counts from at FF. The top of this commit has therefore not been
+  routed; its sign-off figures above stay those of aa553fc, on the older partitions.
 - The top's sign-off run reads 5.37% of static drop at the banks against 1.5%. That figure is a fault of the check,
   which loads each partition's power at one node in its middle (`signoff/pending`, a `tool:` row, tried again on
   signoff 1.6d with the same result). The top's own cells read at most 0.86% in the same run (`make ir-cells`).
@@ -88,12 +92,8 @@ Open (issue 3 is open):
   default, and not at the typical one. Before the partitions were fed by their insertion from the pin (235ebc7) it
   read -226.4 ps.
 - The top's keep-out holds 13 wire shapes of the unconverged route (`make signoff-checks`).
-- A repairing ECO on the release partition that routes every signal net again from the repair's guides came out
-  clean (0 violations in seven iterations, hold +2.0 ps at FF, setup -25.0 ps by the flow's report) in a build folder
-  of its own (`runs/release_route.rst`). It is not in the flow yet, since it changes the release partition's views and
-  so the top from its floorplan on.
-- Partition utilization after routing misses its targets: bank 56.4% against 53%, release 53.6% against 51%, which
-  would give 58.6% in revision B against 56%.
+- Partition utilization after routing misses its targets: bank 56.4% against 53%, release 53.7% against 51%, which
+  would give 58.7% in revision B against 56%.
 - Gate-level simulation with the bank netlists fails four runs on the release partition's free-slot check. The bank
   netlists are not at fault: the RTL fails the same runs from the same register start. A link error that the bench
   injects names a slot whose completion bit has no reset and starts at 1, and the slot is freed twice, which the

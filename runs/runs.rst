@@ -402,7 +402,7 @@ taps and macros) with the utilization over the core.
      - cells 6,804 um2; 139 ECO cells, 1,013 Vt swaps; SIGNOFF OPEN (slack, one slew pin)
    * - Top, keep-out halo of 2.16 um, repair margins 20 ps setup and 15 ps hold (margins not kept)
      - ``top_route.rst``
-     - 0559e3c partitions, halo of the next commit
+     - 0559e3c partitions, halo of 4eb34b9
      - rob, global route
      - -177.5
      - -17,112.8
@@ -410,6 +410,16 @@ taps and macros) with the utilization over the core.
      - 571 first route, none after repair
      - n/r (route stopped)
      - 3,215 hold cells; delay chains on engine port 0's nets
+   * - Top, same, margins 0 and 5 ps, engine port nets dont-touch in hold repair (experiment)
+     - ``top_route.rst``
+     - 4eb34b9 plus a script copy
+     - rob, global route
+     - -201.9
+     - -2,664.5
+     - -31.7 at FF, -36.9 at SS
+     - 578 first route, none after repair
+     - n/r
+     - 2,144 hold cells; clock tree stage's delay cells on the port nets remain
 
 n/r: not run at this stage. The bank's global route reaches zero overflow only with reduced layer adjustments, and
 detailed route did not converge (12,816, 7,728 and 8,453 violations in its first three iterations, stopped), so the

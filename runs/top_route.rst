@@ -556,3 +556,15 @@ registers were within the tree (latest register 237.7 ps at FF, hold +0.5 ps). S
 of engine port 0 needs about 90 ps of delay, which its short path from the west column does
 not have. The detailed route of this run was stopped at once, and the margins went back to
 0 and 5 ps. The halo stays in the flow, judged so far only by this global route.
+
+A second try from the same clock tree database, in a build folder of its own, with the
+margins at 0 and 5 ps and the 570 nets of engine ports 0 and 1 set dont-touch during hold repair
+(a copy of ``global_route_top.tcl``, not in the flow): the repair found 812 endpoints and
+added only 2 buffers and 118 resizes, and the stage read setup -201.9 ps at SS (TNS -2,664.5 ps),
+hold -36.9 ps at SS and -31.7 ps at FF (engine port 0's skid registers), 2,144 hold cells, and
+578 overflow in the first route, none after repair. The worst setup path still runs through
+HB4 cells on the port net (``hold6532``, ``hold8492``) and one after the port buffer
+(``hold8493``, 16.3 fF, 380 ps slew), made by the clock tree stage's hold repair. So keeping the
+global route's repair off the port nets is not enough: the cause is the skid registers' late
+clock, and the fix belongs in the tree (the gated branches within the tree, for example a clock
+gate for each leaf cluster) ahead of any hold repair.

@@ -81,8 +81,11 @@ Open (issue 3 is open):
   that halo and larger repair margins (`runs/top_route.rst`): hold repair then put delay chains on engine port 0's nets
   ahead of their west-column buffers, and setup fell to -177.5 ps, so the margins were not kept and the route was
   stopped. The cause is the clock: engine port 0's skid registers sit behind their clock gate and three buffer levels,
-  86 ps after the register that the port budget counts from at FF. The top of this commit has therefore not been
-  routed; its sign-off figures above stay those of aa553fc, on the older partitions.
+  86 ps after the register that the port budget counts from at FF. With the global route's hold repair kept off the
+  port nets (a build folder of its own), setup still read -201.9 ps, from the clock tree stage's delay cells on those
+  nets, so the fix belongs in the tree: a clock gate for each leaf cluster of the skid registers, which would also
+  clock the gate of the -42.2 ps path later. The top of this commit has therefore not been routed; its sign-off
+  figures above stay those of aa553fc, on the older partitions.
 - The top's sign-off run reads 5.37% of static drop at the banks against 1.5%. That figure is a fault of the check,
   which loads each partition's power at one node in its middle (`signoff/pending`, a `tool:` row, tried again on
   signoff 1.6d with the same result). The top's own cells read at most 0.86% in the same run (`make ir-cells`).

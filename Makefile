@@ -8,7 +8,7 @@ LEVELS := rob_bank rob_release rob
 BUILD := build
 SIGNOFF_JOBS ?= 4
 
-.PHONY: all ci test lint bench model signoff-quick signoff signoff-run early check-floorplan clean help
+.PHONY: all ci test lint bench model signoff-quick signoff signoff-run $(addprefix signoff-level-,$(LEVELS)) early check-floorplan clean help
 
 all: place
 
@@ -30,24 +30,32 @@ signoff-quick: | $(BUILD)
 	  signoff run signoff/$$level.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level.quick; \
 	done
 
-# Every level from a clean checkout to GDS, the full sign-off at every level, partitions
-# first, and the project's own checks. Each level is run to its end whatever the verdict of
-# the one before, and the target fails if any verdict is not PASS or a check could not run.
+# Every level from a clean checkout to GDS, the full sign-off at every level, and the
+# project's own checks. A level's sign-off run starts as soon as its GDS exists, so with make -j
+# the partitions' runs overlap the top's flow. Each level is run to its end whatever the verdict
+# of another, and the target fails if any verdict is not PASS or a check could not run.
+# SIGNOFF_RECORD=--record adds each run's figures to runs/signoff.csv.
+SIGNOFF_RECORD ?=
+
 signoff: | $(BUILD)
-	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory final; \
-	status=0; \
+	@start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	mkdir -p $(BUILD)/signoff; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s" | tee $(BUILD)/signoff/wall_time.txt; \
 	exit $$status
 
-signoff-run: | $(BUILD)
-	@mkdir -p $(BUILD)/signoff; status=0; \
+# One level's whole sign-off run. Its verdict is read by signoff-run, so a run that stops
+# early (no verdict line) is a miss there, never a pass.
+$(addprefix signoff-level-,$(LEVELS)): signoff-level-%: final-% | $(BUILD)
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$* \
+	  > $(BUILD)/signoff/$*.txt 2>&1 || true
+	@tail -1 $(BUILD)/signoff/$*.txt
+
+signoff-run: $(addprefix signoff-level-,$(LEVELS))
+	@status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level > $(BUILD)/signoff/$$level.txt 2>&1; \
-	  tail -1 $(BUILD)/signoff/$$level.txt; \
 	  tail -1 $(BUILD)/signoff/$$level.txt | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
 	exit $$status

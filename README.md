@@ -134,7 +134,7 @@ check loads each hardened partition at one node, and `scripts/ir_cells.py` reads
 | `make scan-shift` | Shift patterns through every scan chain of the placed netlists (Icarus) |
 | `make xcheck` | Four-state RTL simulation: no control output unknown after reset |
 | `make final` | Every level to GDS and hand-off views, partitions first |
-| `make signoff` | `make final`, the whole sign-off run at every level, then the project's own checks (`make signoff-checks`) |
+| `make signoff` | Every level to GDS and its whole sign-off run as soon as its GDS exists (with `-j3`, the partitions' runs overlap the top's flow), then the project's own checks (`make signoff-checks`); `SIGNOFF_RECORD=--record` adds the figures to `runs/signoff.csv` |
 | `make signoff-checks` | Utilization, channels, keep-out, pin sides, SLVT share, scan shift on the final netlists, the four-state check, flat timing, the clock report and the drop at the top's own cells, in one table (`build/checks/summary.txt`) |
 | `make ir-cells` | Worst static drop at the top's own cells, read from the top's sign-off IR run, against 1.5% |
 | `make flat-timing` | Flat timing across the hierarchy from every level's sign-off output, every mode and corner |

@@ -3,19 +3,19 @@ rob,bench_bank_writes_per_cycle,1
 rob,bench_head_latency_cycles,14
 rob,bench_lone_domain_headers_per_cycle,0.5
 rob,bench_multi_domain_headers_per_cycle,1
-rob,cell_area_um2,2822.75
+rob,cell_area_um2,2829.06
 rob,core_area_um2,57012.9
 rob,die_area_um2,57012.9
 rob,excepted_endpoints,4
 rob,exceptions,4
-rob,hold_slack_ns,-0.024971
+rob,hold_slack_ns,-0.012697
 rob,max_delays_ns,0.909
 rob,period_ns,0.909
-rob,power_mw,240.038
-rob,setup_slack_ns,-0.042175
+rob,power_mw,240.106
+rob,setup_slack_ns,-0.037467
 rob,synth_cells,11766
 rob,timed_endpoints,18396
-rob,wire_length_um,632349
+rob,wire_length_um,636712
 rob_bank,bench_bank_writes_per_cycle,1
 rob_bank,bench_head_latency_cycles,14
 rob_bank,bench_lone_domain_headers_per_cycle,0.5

@@ -36,6 +36,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# At the top, every clock gate is split by the location of its registers
+# (split_clock_gates.tcl), at most 20 a copy, the tree builder's cluster size
+if { $level == "rob" } {
+  source $::env(ROB_ROOT)/flow/scripts/split_clock_gates.tcl
+  puts "clock gate copies: [split_clock_gates 20]"
+}
+
 # Tree. scan_clk shares the port and stops the tree builder (CTS-0114), so it is dropped
 # until the SDC is read again.
 delete_clock [get_clocks scan_clk]

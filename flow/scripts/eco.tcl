@@ -49,6 +49,14 @@ set old_nets [dict create]
 foreach net [$block getNets] {
   dict set old_nets [$net getName] [net_pins $net]
 }
+# Where every signal net is routed again (ECO_REROUTE_ALL in flow/flow.mk), the cells of the
+# failing paths may also grow, since their new wires come from the repair's guides anyway. The
+# release partition's worst path at sign-off ran through a BUFx2 driving 30.5 fF, with a 132 ps
+# slew into the BUFx12f after it (flow of 0559e3c, runs/release_route.rst).
+set reroute_all [expr { [info exists ::env(ROB_ECO_REROUTE_ALL)] && $::env(ROB_ECO_REROUTE_ALL) }]
+if { $reroute_all } {
+  source $::env(ROB_ROOT)/flow/scripts/size_up.tcl
+}
 global_route -start_incremental
 repair_design -slew_margin 5
 set hold_before [worst_hold]
@@ -106,7 +114,6 @@ foreach inst [$block getInsts] {
 }
 # Where the incremental route leaves violations round the new cells, every signal net is
 # routed again from the repair's global route (ECO_REROUTE_ALL in flow/flow.mk)
-set reroute_all [expr { [info exists ::env(ROB_ECO_REROUTE_ALL)] && $::env(ROB_ECO_REROUTE_ALL) }]
 set route_iterations $::env(ROB_ROUTE_ITERATIONS)
 if { $reroute_all } {
   set touched {}

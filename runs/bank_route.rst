@@ -194,3 +194,23 @@ sign-off does. At 017aa71 that took the bank's swaps from 46 to 43 and its ECO r
 FF by the ECO's report, 14 route violations as before. The whole sign-off run on that
 database (``signoff run signoff/rob_bank.toml --record``, 0559e3c) reads setup +5.1 ps and
 hold +2.4 ps, SIGNOFF OPEN on gatesim, routing and LVS, as at 9ca58ab.
+
+Routing halo round the tag SRAM (experiment on the route of 1b701fb, not kept)
+-------------------------------------------------------------------------------
+
+On a new build machine the bank was built again from synthesis with ``make -j3 signoff`` at
+1b701fb. Detailed route stopped at the same 14 violations after 30 iterations, and the whole
+sign-off run read setup +5.1 ps and hold +2.4 ps, SIGNOFF OPEN on gatesim, routing and LVS, as
+at 0559e3c. The 14 lie at the tag SRAM (x 41.52 to 49.88 um, y 1.10 to 34.70 um): shorts and
+spacing on M2 to M4 at its north-west and north-east corners (y 34.70 um), and M4 wires ending
+in the 0.1 um between its west edge and its M4 obstruction, beside its pins, where one touches
+VDD.
+
+A routing obstruction of 0.2 um round the macro (M2 and M3 on every side, M4 on the north and
+south edges, where the macro has no pins) was added to the global route stage's database and
+routed on 8 threads in a build folder of its own. The router met it worse: 389 violations
+after eleven iterations against 174 in the flow's run at the same point, most of them in the
+strip along the north edge, where the global route's guides still ran. The run was stopped
+and the change not kept. What we would try next: the same halo from the floorplan, so that
+the global route sees it, or the tag SRAM placed so that its edges fall midway between the
+routing tracks.

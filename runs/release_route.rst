@@ -207,3 +207,37 @@ SLVT already); hold passes at every corner (+1.1 ps at FF, +1.2 ps at SS), where
 ECO had missed by 2.0 ps at SS and 4.4 ps at FF; and one pin is over the slew limit
 (``_55646_/A``, 0.329 ns against 0.32 ns), where the Vt-only ECO had left 77. Both misses
 stand in ``signoff/pending``.
+
+Sizing ahead of the full reroute (experiment on the route of 1b701fb, in the flow from 3f8898a)
+----------------------------------------------------------------------------------------------
+
+The release partition was built again from synthesis on a new build machine with ``make -j3
+signoff`` at 1b701fb. Its ECO and whole sign-off run repeated the figures of 0559e3c
+(setup -23.7 ps at SS, hold +1.1 ps at FF, SIGNOFF OPEN on slack and electrical).
+
+The worst path of that ECO ran from the link SRAM's read data through a BUFx2 (``_58434_``)
+driving 30.5 fF with a 132 ps slew, into a BUFx12f whose delay that slew raised to 100 ps.
+Since the repairing ECO routes every signal net again, the cells of the failing paths may as
+well grow. The resizer's own setup repair (sizing only) stopped with signal 11 in
+``SizeUpMove`` on the routed database with read parasitics, so ``size_up.tcl`` makes the moves
+with ``replace_cell``: each pass takes the 80 cells of the worst 200 paths with the largest
+output slew, tries the next three drives of the same function and flavour, and keeps one
+where the total negative slack at SS improves and the worst slack does not fall. The run, in
+a build folder of its own from the route stage's database of 1b701fb:
+
+=============================================== ============ ============ ==========
+Step                                            Setup WNS    Setup TNS    Hold at FF
+=============================================== ============ ============ ==========
+Vt swaps (as in the flow)                       -22.6 ps     n/r          -4.4 ps
+Sizing, four passes: 7, 1, 1 and 0 cells        -15.8 ps     -57.0 ps     -4.4 ps
+After slew and hold repair and the full route   -21.4 ps     -288.9 ps    +1.9 ps
+Flow of 1b701fb without sizing, same point      -23.7 ps     -674.2 ps    +1.7 ps
+=============================================== ============ ============ ==========
+
+The route came out clean (0 violations after nine iterations). The new route gives back
+5.6 ps of the 6.8 ps gained. The worst path now ends at ``lookup_complete_q[7]``, again from
+the link SRAM's read data (240 ps from its clock to ``rdata_out``). The SRAM's read clock
+cannot come earlier to help it: on the same database the read address misses setup by
+0.06 ps, and the write data and mask by 2.0 and 3.3 ps. The fix for the read path remains the
+RTL change that the freeze excludes. The sizing is in the flow from 3f8898a; the partition has
+not been rebuilt with it, so the figures above come from the experiment only.

@@ -215,7 +215,7 @@ INSERTION_rob := $(foreach p,$(PARTITIONS),$(ROB_BUILD)/$(p)/reports/insertion_s
 LEFS_rob := $(foreach p,$(PARTITIONS),$(ROB_BUILD)/$(p)/$(p).lef)
 
 define route_rules
-$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/cts,$(ROB_BUILD)/$(1)/5_place.odb $(SDC_$(1)) $(ROUTE_TCL) $(SCRIPTS)/cts.tcl $(SCRIPTS)/clock_arrivals.tcl $(INSERTION_$(1)) $(VIEWS_$(1)),$(THREADS_cts))
+$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/cts,$(ROB_BUILD)/$(1)/5_place.odb $(SDC_$(1)) $(ROUTE_TCL) $(SCRIPTS)/cts.tcl $(if $(filter rob,$(1)),$(SCRIPTS)/split_clock_gates.tcl) $(SCRIPTS)/clock_arrivals.tcl $(INSERTION_$(1)) $(VIEWS_$(1)),$(THREADS_cts))
 
 $(ROB_BUILD)/$(1)/6_cts.odb: $(ROB_BUILD)/$(1)/stamps/cts
 	$(call run_stage,$(1),cts,6_cts)
@@ -236,7 +236,7 @@ $(ROB_BUILD)/$(1)/8_route.odb $(ROB_BUILD)/$(1)/8_route.spef &: $(ROB_BUILD)/$(1
 
 route-$(1): $(ROB_BUILD)/$(1)/8_route.odb
 
-$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/eco,$(ROB_BUILD)/$(1)/8_route.odb $(ROB_BUILD)/$(1)/8_route.spef $(SDC_$(1)) $(ROUTE_TCL) $(SCRIPTS)/$(ECO_SCRIPT_$(1)).tcl $(SCRIPTS)/vt_swap.tcl $(VIEWS_$(1)),$(or $(THREADS_eco_$(1)),$(THREADS_eco)) $(ECO_ITERATIONS) $(ECO_REROUTE_ALL_$(1)))
+$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/eco,$(ROB_BUILD)/$(1)/8_route.odb $(ROB_BUILD)/$(1)/8_route.spef $(SDC_$(1)) $(ROUTE_TCL) $(SCRIPTS)/$(ECO_SCRIPT_$(1)).tcl $(SCRIPTS)/vt_swap.tcl $(if $(filter 1,$(ECO_REROUTE_ALL_$(1))),$(SCRIPTS)/size_up.tcl) $(VIEWS_$(1)),$(or $(THREADS_eco_$(1)),$(THREADS_eco)) $(ECO_ITERATIONS) $(ECO_REROUTE_ALL_$(1)))
 
 $(ROB_BUILD)/$(1)/9_eco.odb: $(ROB_BUILD)/$(1)/stamps/eco
 	$(call run_stage,$(1),$(ECO_SCRIPT_$(1)),9_eco)

@@ -196,7 +196,7 @@ database (``signoff run signoff/rob_bank.toml --record``, 0559e3c) reads setup +
 hold +2.4 ps, SIGNOFF OPEN on gatesim, routing and LVS, as at 9ca58ab.
 
 Routing halo round the tag SRAM (experiment on the route of 1b701fb, not kept)
--------------------------------------------------------------------------------
+------------------------------------------------------------------------------
 
 On a new build machine the bank was built again from synthesis with ``make -j3 signoff`` at
 1b701fb. Detailed route stopped at the same 14 violations after 30 iterations, and the whole

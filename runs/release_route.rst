@@ -209,7 +209,7 @@ ECO had missed by 2.0 ps at SS and 4.4 ps at FF; and one pin is over the slew li
 stand in ``signoff/pending``.
 
 Sizing ahead of the full reroute (experiment on the route of 1b701fb, in the flow from 3f8898a)
-----------------------------------------------------------------------------------------------
+-----------------------------------------------------------------------------------------------
 
 The release partition was built again from synthesis on a new build machine with ``make -j3
 signoff`` at 1b701fb. Its ECO and whole sign-off run repeated the figures of 0559e3c

@@ -420,6 +420,46 @@ taps and macros) with the utilization over the core.
      - 578 first route, none after repair
      - n/r
      - 2,144 hold cells; clock tree stage's delay cells on the port nets remain
+   * - All levels from an empty build, ``make -j3 signoff``; top routed on the keep-out halo, whole sign-off run
+     - ``top_route.rst``, ``signoff_checks.rst``
+     - 1b701fb
+     - rob, sign-off (partitions as at 0559e3c)
+     - -37.5
+     - -45.1
+     - -12.7 at FF, -0.8 at SS
+     - 620 first route, none after repair
+     - 2,824 router violations, 419 deck markers, 76 shorts
+     - 4 h 28 min for the whole target; 551 Vt swaps
+   * - Top, clock gates split by their registers' location (experiment)
+     - ``top_route.rst``
+     - 9350715 on the placed top of 1b701fb
+     - rob, global route
+     - -22.5
+     - -22.7
+     - +2.2 at FF, -11.9 at SS
+     - 548 first route, none after repair
+     - n/r
+     - 168 gate copies, 1,544 hold cells
+   * - Release partition, ECO sizing ahead of the full reroute (experiment)
+     - ``release_route.rst``
+     - 3f8898a on the route of 1b701fb
+     - rob_release, ECO
+     - -21.4
+     - -288.9
+     - +1.9 at FF, +1.8 at SS
+     - n/a
+     - 0
+     - 9 cells resized, then the ECO's 139
+   * - Bank, 0.2 um routing halo round the tag SRAM (experiment, not kept)
+     - ``bank_route.rst``
+     - 1b701fb plus obstructions
+     - rob_bank, detailed route
+     - n/r
+     - n/r
+     - n/r
+     - n/a
+     - 389 after 11 iterations (174 without), stopped
+     - obstructions added after global route
 
 n/r: not run at this stage. The bank's global route reaches zero overflow only with reduced layer adjustments, and
 detailed route did not converge (12,816, 7,728 and 8,453 violations in its first three iterations, stopped), so the

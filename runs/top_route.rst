@@ -394,7 +394,7 @@ hardened partition's power at one node in its middle, and reads the same 5.37%, 
 ``tool:`` row stays.
 
 Merge gates at their pins, spread crossbar edge, channel mouths and west feeds (this revision)
------------------------------------------------------------------------------------------------
+----------------------------------------------------------------------------------------------
 
 The detailed-route violations of ef705f3 were sorted by place from ``reports/route.drc.rpt``
 (7,466 parsed markers): 3,842 at the east channel's mouth into the read-return channel
@@ -500,7 +500,7 @@ once the wires were extracted. They would be an ECO's first work; this flow's to
 threshold voltages only.
 
 Engine port 0 and 1 pins clear of the keep-out's height (experiment, not in the flow)
-------------------------------------------------------------------------------------------
+-------------------------------------------------------------------------------------
 
 A copy of ``floorplan_rob.tcl`` in a build folder of its own placed the west-edge pins at a
 pitch of 0.192 um (three M6 tracks) instead of 0.256 um, skipping y 45 to 75 um, the keep-out's
@@ -516,7 +516,7 @@ the east banks as well, and a placement halo round the keep-out, to leave its ed
 wires, was not tried.
 
 Keep-out halo and larger repair margins at global route (partitions of 0559e3c, not kept)
-------------------------------------------------------------------------------------------
+-----------------------------------------------------------------------------------------
 
 Where the violations of aa553fc lie: of the 4,228 that the route stage reported, about 2,870
 lie within 10 um of the keep-out: 891 at its north-west corner (x 80 to 90 um, y 70 to 80 um,
@@ -568,3 +568,91 @@ HB4 cells on the port net (``hold6532``, ``hold8492``) and one after the port bu
 global route's repair off the port nets is not enough: the cause is the skid registers' late
 clock, and the fix belongs in the tree (the gated branches within the tree, for example a clock
 gate for each leaf cluster) ahead of any hold repair.
+
+Route and whole sign-off on the keep-out halo (make signoff at 1b701fb)
+-----------------------------------------------------------------------
+
+On a new build machine, ``make -j3 signoff SIGNOFF_RECORD=--record`` rebuilt every level from an
+empty build folder at 1b701fb. The partitions came out as at 0559e3c (the same layout
+pictures byte for byte, the same sign-off figures). The top was built from its floorplan on
+them, with the keep-out halo of 4eb34b9 and repair margins of 0 and 5 ps, and routed for the
+first time with the halo:
+
+============================================== =====================================
+Stage (flow's reports; SS setup, FF hold)      Figures
+============================================== =====================================
+Clock tree                                     setup +0.6 ps, hold -5.1 ps at SS and
+                                               +0.5 ps at FF; 200 clock cells, 1,399
+                                               hold cells
+Global route, before / after repair            setup +10.6 / -136.5 ps (TNS -1,341.6),
+                                               hold at FF -71.6 / -0.3 ps; 2,151 hold
+                                               cells; overflow 620, none after repair
+Detailed route, twelve iterations on 14        24,709, 11,436, 11,568, 6,056, 5,071,
+threads (about an hour)                        4,755, 4,272, 4,163, 3,694, 3,573,
+                                               3,135 and 2,771 violations
+Detailed route, extracted                      setup -142.3 ps, hold -16.6 ps at FF
+ECO, 551 Vt swaps                              setup -38.3 ps (TNS -48.5), hold -0.8 ps
+                                               at SS and -12.7 ps at FF
+============================================== =====================================
+
+The whole sign-off run (``signoff run signoff/rob.toml --record``, about 62 minutes; DRC, the
+last check, ended at 3,696 s) reads SIGNOFF OPEN, with every miss in ``signoff/pending``:
+
+* setup -37.5 ps at SS on 4 endpoints, ``eng0_valid`` into the head clock gate of port 0's
+  skid buffer, as at aa553fc (-42.2 ps);
+* hold -0.8 ps at SS and -12.7 ps at FF (19 endpoints): the scan inputs of port 0's skid
+  registers, launched by the buffer's ungated registers and captured behind its clock gates;
+* port-register skew 83.1 ps at SS (port 0's skid registers at 514.6 ps against the mean of
+  431.5 ps), 64.0 ps at FF; 83 clock pins over 60 ps of slew at TT;
+* 1,449 pins over the slew limit at SS, 60 at TT, 23 at FF; one hold cell over its capacitance
+  limit (23.5 fF against 23.0 fF);
+* 2,824 route violations by sign-off's count (4,289 at aa553fc), 419 deck markers on 13 rules,
+  76 shorts, and 14 wire shapes in the keep-out (``make signoff-checks``); the halo kept the
+  cells out but not every wire;
+* IR 5.37% at the banks' one-node loads, the ``tool:`` row, and 0.60% at the top's own cells
+  (``make ir-cells``).
+
+Equivalence, RTL, structure, crossings, placement, grid, macros, constraints, the bench,
+coverage and mutants pass. Gate-level simulation fails on the release partition's free-slot
+check, as before (``gatesim_reset.rst``). The latest register of this top is again behind a
+skid buffer's clock gate, which is what the split below addresses.
+
+Clock gates split by their registers' location (experiment, in the flow from 9350715)
+-------------------------------------------------------------------------------------
+
+Each of the top's twelve clock gates (the head and skid gates of the four engine ports' skid
+buffers, and the payload gate of each of the crossbar's four bank outputs) drives 281 to 285
+registers spread over up to 80 um of the crossbar region, and the tree builder hung three
+buffer levels below each. The clock tree stage now clones each gate so that each copy drives
+one group of at most 20 nearby registers from the group's centre (``split_clock_gates.tcl``,
+capped k-means on the registers' locations): 168 copies, 15 groups a gate. The copies share the
+gate's clock, enable and test enable, so the logic is unchanged; sign-off's ``equiv`` proves
+clock gates as enables and names cloned gates among what it handles. The tree builder then
+built two buffers' depth below each copy instead of three levels below each gate.
+
+Both runs below start from the same placed top of the ``make -j3 signoff`` run at 1b701fb (the
+partitions' views of that run); the experiment ran the clock tree and global route stages in a
+build folder of its own with the dev scripts, on 4 threads as the flow does.
+
+============================================== ====================== ======================
+Figure (flow's reports; SS setup, FF hold)     1b701fb (make signoff) Clock gates split
+============================================== ====================== ======================
+Clock tree: setup / hold at SS / hold at FF    +0.6 / -5.1 / +0.5 ps  -1.1 / +4.4 / +3.7 ps
+Clock tree: clock cells / hold cells           200 / 1,399            622 / 1,336
+Global route, before repair: setup / hold FF   +10.6 / -71.6 ps       -60.8 / -13.8 ps
+Global route, after repair: setup (TNS)        -136.5 ps (-1,341.6)   -22.5 ps (-22.7)
+Global route, after repair: hold at SS / FF    -2.0 / -0.3 ps         -11.9 / +2.2 ps
+Hold cells after global route                  2,151                  1,544
+Top registers at FF: mean / latest             242.7 / 303.7 ps       238.9 / 259.5 ps
+Top registers at SS: mean / latest             413.7 / 488.8 ps       408.2 / 444.9 ps
+Overflow, first route / after repair           620 / 0                548 / 0
+============================================== ====================== ======================
+
+The skid registers no longer trail the tree: the latest top register at FF comes 21 ps after
+the mean, against 61 ps. The enable paths into the gates, the worst of sign-off at aa553fc
+(-42.2 ps), are off the worst list at global route. The worst setup path left is
+``eng0_slot[0]`` into ``out_select[1]`` of port 0's skid buffer (-22.5 ps, one endpoint): its
+port buffer, a BUFx2, drives 35.9 fF with a 242 ps slew, and the register is an ungated one
+clocked 81 ps before the register that the port budget counts from. Before repair the split
+read -60.8 ps, since each gate's enable now drives 15 copies up to 80 um apart until the
+repair buffers it. Hold at SS misses by 11.9 ps after repair (TNS -78.3 ps).

@@ -6,7 +6,7 @@ set timing_procs_only 1
 source [file join [file dirname [info script]] flat_timing.tcl]
 
 set defaults {bank build/signoff/rob_bank release build/signoff/rob_release top build/signoff/rob
-    out build/checks/clock corners {slow fast} limit 30 extra ""}
+    out build/checks/clock corners {slow typical fast} limit 30 extra ""}
 set level_inputs {rob_bank bank rob_release release}
 
 # Arrival of the active clock edge at a clock pin, midway between early and late as /opt/signoff/sdc.tcl takes it,

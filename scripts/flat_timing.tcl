@@ -401,7 +401,7 @@ if {[info exists ::timing_procs_only]} {
 }
 
 set defaults {bank build/signoff/rob_bank release build/signoff/rob_release top build/signoff/rob
-    out build/checks/flat_timing modes {func shift} corners {slow fast}}
+    out build/checks/flat_timing modes {func shift} corners {slow typical fast}}
 
 # One mode and corner
 

@@ -440,6 +440,16 @@ taps and macros) with the utilization over the core.
      - 548 first route, none after repair
      - n/r
      - 168 gate copies, 1,544 hold cells
+   * - Top, clock gates split, detailed route on 10 threads (experiment)
+     - ``top_route.rst``
+     - 9350715 on the placed top of 1b701fb
+     - rob, detailed route
+     - -53.2
+     - -303.7
+     - -3.6 at FF, -31.3 at SS
+     - 548 first route, none after repair
+     - 3,142 after 12 iterations
+     - 2,771 without the split on 14 threads
    * - Release partition, ECO sizing ahead of the full reroute (experiment)
      - ``release_route.rst``
      - 3f8898a on the route of 1b701fb

@@ -656,3 +656,12 @@ port buffer, a BUFx2, drives 35.9 fF with a 242 ps slew, and the register is an 
 clocked 81 ps before the register that the port budget counts from. Before repair the split
 read -60.8 ps, since each gate's enable now drives 15 copies up to 80 um apart until the
 repair buffers it. Hold at SS misses by 11.9 ps after repair (TNS -78.3 ps).
+
+The same experiment's global route database was then routed in detail on 10 threads, twelve
+iterations as in the flow (the flow routes on 14, so the counts are not the flow's): 27,729,
+12,938, 13,278, 7,551, 5,889, 5,331, 5,056, 4,893, 4,488, 4,196, 3,782 and 3,142 violations,
+against 2,771 after the twelfth in the flow's run without the split. On the extracted route,
+before any ECO: setup -53.2 ps (TNS -303.7 ps) against -142.3 ps (TNS -2,155.1 ps), hold
+-31.3 ps at SS and -3.6 ps at FF against -13.3 and -16.6 ps, latest top register at SS 470.1 ps
+against 514.6 ps (mean 426.5 against 431.5 ps). Hold at SS is worse by 18 ps and needs reading
+before the next route. No ECO or sign-off was run on it.

@@ -76,7 +76,8 @@ Open (issue 3 is open):
   mean of 431.5 ps at SS). From 9350715 the clock tree stage splits each of the top's twelve clock gates by its
   registers' location, at most 20 a copy. On the same placed top, in a build folder of its own, that took the global
   route stage from -136.5 to -22.5 ps of setup, the hold cells from 2,151 to 1,544 and the latest register at FF from
-  61 to 21 ps after the mean. The top has not been routed or signed off with it yet.
+  61 to 21 ps after the mean. Routed in detail in the same folder (10 threads), it read -53.2 ps of setup against
+  -142.3 ps and 3,142 violations against 2,771, with hold at SS 18 ps worse; it has had no ECO or sign-off.
 - The top's sign-off run reads 5.37% of static drop at the banks against 1.5%. That figure is a fault of the check,
   which loads each partition's power at one node in its middle (`signoff/pending`, a `tool:` row, tried again at
   1b701fb with the same result). The top's own cells read at most 0.60% in the same run (`make ir-cells`).

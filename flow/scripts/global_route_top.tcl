@@ -16,6 +16,72 @@ set_global_routing_layer_adjustment M2 0.10
 set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4-M7 0.0
 
+# A region adjustment over a routing cell that has no track left on the layer, such as M2 to
+# M5 over a partition, underflows in the router (GRT-0114): the cell then counted 65,535 tracks,
+# and in the flow up to 1b701fb the router's M2 to M4 resources came out 30 times their true
+# size, from the channels between the partitions (runs/top_route.rst): a routing cell beside a
+# partition's pin edge has no capacity on the edge into the partition. Each area is cut into
+# pieces along the edges of the boxes given, each grown by one routing cell (0.6 um), and the
+# pieces inside one are left out. With that, the router reports no underflow.
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend partition_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc adjust_outside { area boxes layers adjustment } {
+  lassign $area left bottom right top
+  set grown {}
+  foreach box $boxes {
+    lassign $box box_left box_bottom box_right box_top
+    lappend grown [list [expr { $box_left - [um 0.6] }] [expr { $box_bottom - [um 0.6] }] \
+      [expr { $box_right + [um 0.6] }] [expr { $box_top + [um 0.6] }]]
+  }
+  set boxes $grown
+  set xs [list $left $right]
+  set ys [list $bottom $top]
+  foreach box $boxes {
+    lassign $box box_left box_bottom box_right box_top
+    foreach x [list $box_left $box_right] {
+      if { $x > $left && $x < $right } {
+        lappend xs $x
+      }
+    }
+    foreach y [list $box_bottom $box_top] {
+      if { $y > $bottom && $y < $top } {
+        lappend ys $y
+      }
+    }
+  }
+  set xs [lsort -integer -unique $xs]
+  set ys [lsort -integer -unique $ys]
+  set pieces 0
+  for { set i 0 } { $i < [llength $xs] - 1 } { incr i } {
+    for { set j 0 } { $j < [llength $ys] - 1 } { incr j } {
+      set piece [list [lindex $xs $i] [lindex $ys $j] [lindex $xs [expr { $i + 1 }]] [lindex $ys [expr { $j + 1 }]]]
+      set centre_x [expr { ([lindex $piece 0] + [lindex $piece 2]) / 2 }]
+      set centre_y [expr { ([lindex $piece 1] + [lindex $piece 3]) / 2 }]
+      set covered 0
+      foreach box $boxes {
+        lassign $box box_left box_bottom box_right box_top
+        if { $centre_x > $box_left && $centre_x < $box_right && $centre_y > $box_bottom && $centre_y < $box_top } {
+          set covered 1
+        }
+      }
+      if { $covered } {
+        continue
+      }
+      foreach layer $layers {
+        set_global_routing_region_adjustment [lmap value $piece { ord::dbu_to_microns $value }] \
+          -layer $layer -adjustment $adjustment
+      }
+      incr pieces
+    }
+  }
+  return $pieces
+}
+
 # The west channel's mouth into the crossbar region and the east channel's mouth into the
 # read-return channel carry every wire between a bank row and the crossbar or the release
 # partition, and the detailed route of ef705f3 left 1,730 and 3,842 of its 8,882 violations
@@ -32,11 +98,32 @@ set mouths [list \
   [list [expr { [$east_bank xMax] - [um 10] }] [expr { [$south_west_bank yMax] - [um 15] }] \
     [$release_box xMin] [expr { [$west_bank yMin] + [um 15] }]]]
 foreach mouth $mouths {
-  set area [lmap value $mouth { ord::dbu_to_microns $value }]
-  foreach layer {M2 M3 M4} {
-    set_global_routing_region_adjustment $area -layer $layer -adjustment 0.4
-  }
-  puts "mouth at $area: M2 to M4 at 60% of their tracks"
+  set pieces [adjust_outside $mouth $partition_boxes {M2 M3 M4} 0.4]
+  puts "mouth at [lmap value $mouth { ord::dbu_to_microns $value }]: M2 to M4 at 60% of their tracks in $pieces pieces"
+}
+
+# The keep-out stands 0.1 um east of bank 2, so between the bank's M1 to M5 obstruction, which
+# ends at the bank's core, and the keep-out lies a slot 1.18 um wide. The detailed route of
+# 1b701fb left 107 violations in that slot and about 700 at the keep-out's north-west corner,
+# where the slot's wires and the M7 wires over the bank's east edge come down to the crossbar
+# region, and 355 at its north-east corner (runs/top_route.rst). The slot is closed to M2 to
+# M5 by an obstruction, which the detailed router obeys too, and the global router counts half
+# the tracks within 4 um of the two north corners.
+source $::env(ROB_ROOT)/flow/scripts/sizes.tcl
+set keepout_top [expr { $keepout_y + $keepout_size }]
+set slot_west [expr { [ord::dbu_to_microns [$south_west_bank xMax]] - $core_margin }]
+foreach layer {M2 M3 M4 M5} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [um $slot_west] \
+    [um [expr { $keepout_y - 2 }]] [um $keepout_x] [um [expr { $keepout_top + 2 }]]
+}
+puts "slot from x $slot_west to $keepout_x um closed on M2 to M5"
+set keepout_box [list [um $keepout_x] [um $keepout_y] [um [expr { $keepout_x + $keepout_size }]] [um $keepout_top]]
+foreach corner_x [list $keepout_x [expr { $keepout_x + $keepout_size }]] {
+  set corner [list [um [expr { $corner_x - 4 }]] [um [expr { $keepout_top - 4 }]] \
+    [um [expr { $corner_x + 4 }]] [um [expr { $keepout_top + 4 }]]]
+  set pieces [adjust_outside $corner [concat $partition_boxes [list $keepout_box]] {M2 M3 M4 M5} 0.5]
+  incr pieces [adjust_outside $corner [list $keepout_box] {M6 M7} 0.5]
+  puts "keep-out corner at x $corner_x um: M2 to M7 at 50% of their tracks within 4 um, $pieces pieces"
 }
 
 # The west banks' clock pins lie in the plain west channel, so the clock tree stage's

@@ -108,7 +108,8 @@ foreach mouth $mouths {
 # where the slot's wires and the M7 wires over the bank's east edge come down to the crossbar
 # region, and 355 at its north-east corner (runs/top_route.rst). The slot is closed to M2 to
 # M5 by an obstruction, which the detailed router obeys too, and the global router counts half
-# the tracks within 4 um of the two north corners.
+# the M2 to M5 tracks within 4 um of the two north corners. The same on M6 and M7 doubled the
+# router's M7 resources, without an underflow warning, so those layers are left as they are.
 source $::env(ROB_ROOT)/flow/scripts/sizes.tcl
 set keepout_top [expr { $keepout_y + $keepout_size }]
 set slot_west [expr { [ord::dbu_to_microns [$south_west_bank xMax]] - $core_margin }]
@@ -122,8 +123,7 @@ foreach corner_x [list $keepout_x [expr { $keepout_x + $keepout_size }]] {
   set corner [list [um [expr { $corner_x - 4 }]] [um [expr { $keepout_top - 4 }]] \
     [um [expr { $corner_x + 4 }]] [um [expr { $keepout_top + 4 }]]]
   set pieces [adjust_outside $corner [concat $partition_boxes [list $keepout_box]] {M2 M3 M4 M5} 0.5]
-  incr pieces [adjust_outside $corner [list $keepout_box] {M6 M7} 0.5]
-  puts "keep-out corner at x $corner_x um: M2 to M7 at 50% of their tracks within 4 um, $pieces pieces"
+  puts "keep-out corner at x $corner_x um: M2 to M5 at 50% of their tracks within 4 um, $pieces pieces"
 }
 
 # The west banks' clock pins lie in the plain west channel, so the clock tree stage's

@@ -23,6 +23,70 @@ puts "before the ECO: $before"
 
 source $::env(ROB_ROOT)/flow/scripts/vt_swap.tcl
 
+# Hold repair by threshold voltage, the other way: cells on the data paths that miss hold at
+# either corner move one step slower (SL to L to R), where the cell's output keeps at least
+# 20 ps of setup slack at SS. The split clock gates' route read hold -12.4 ps at SS on engine
+# port 0's inputs, whose whole data path is one LVT port buffer (runs/top_route.rst), and a
+# delay cell there would need new wires, which this stage does not route.
+set hold_target 1.0
+set hold_setup_margin 20.0
+set hold_swaps 0
+proc worst_hold_ps {} {
+  return [expr { min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast]) }]
+}
+for { set pass 0 } { $pass < 4 && [worst_hold_ps] < $hold_target } { incr pass } {
+  # The output pins of the failing paths are collected first: reading a pin's setup slack
+  # updates the timing, which frees the path ends that find_timing_paths returned
+  set pins [dict create]
+  foreach corner {slow fast} {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+                        -endpoint_path_count 1 -slack_max $hold_target] {
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if { [get_property $pin direction] == "output" } {
+          dict set pins [get_full_name $pin] 1
+        }
+      }
+    }
+  }
+  set candidates [dict create]
+  foreach pin_name [dict keys $pins] {
+    set pin [get_pins $pin_name]
+    set cell [get_cells -quiet -of_objects $pin]
+    if { $cell == "" } {
+      continue
+    }
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    if { [regexp {^(clkbuf|clkload|delaybuf|clkbuf_feed)} $name]
+         || [regexp {^(ICG|S?DFF|SDF|DHL|DLL)} $master] } {
+      continue
+    }
+    if { ![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> base flavour] } {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if { $setup == "INF" || $setup * 1e12 < $hold_setup_margin } {
+      continue
+    }
+    dict set candidates $name [expr { $flavour == "SL" ? "${base}L" : "${base}R" }]
+  }
+  set count 0
+  dict for {name target} $candidates {
+    if { [get_lib_cells -quiet */$target] != "" } {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$target] 0]
+      incr count
+    }
+  }
+  incr hold_swaps $count
+  puts [format "hold pass %d: %d swaps, hold %.1f ps at SS and %.1f ps at FF, setup %.1f ps at SS" \
+    $pass $count [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast] \
+    [sta::worst_slack -max -corner slow]]
+  if { $count == 0 } {
+    break
+  }
+}
+
 # The route's DRC report stands, since no wire changed
 file mkdir $work/reports
 set prefix $work/reports/eco
@@ -34,5 +98,6 @@ source $::env(ROB_ROOT)/flow/scripts/stage_report.tcl
 set summary [open $prefix.summary.txt a]
 puts $summary "before_eco $before"
 puts $summary "vt_swaps $swaps"
+puts $summary "vt_swaps_hold $hold_swaps"
 puts $summary "drc_violations $violations"
 close $summary

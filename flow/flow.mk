@@ -226,6 +226,7 @@ $(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/groute,$(ROB_BUILD)/$(1)/6_cts.odb $(
 
 $(ROB_BUILD)/$(1)/7_groute.odb: $(ROB_BUILD)/$(1)/stamps/groute
 	$(call run_stage,$(1),$(GROUTE_SCRIPT_$(1)),7_groute)
+	python3 $(ROB_ROOT)/scripts/check_groute.py $(ROB_BUILD)/$(1)/logs/7_groute.log || { rm -f $$@; exit 1; }
 
 groute-$(1): $(ROB_BUILD)/$(1)/7_groute.odb
 

@@ -75,6 +75,15 @@ floorplan_targets() {
     make --no-print-directory layout-check-bad
 }
 
+# The global route log check passes a clean log and fails one with the router's capacity underflow
+groute_log_check() {
+    python3 scripts/check_groute.py tests/cases/groute_clean.log || return 1
+    if python3 scripts/check_groute.py tests/cases/groute_underflow.log; then
+        echo "check_groute.py passed the log with underflow"
+        return 1
+    fi
+}
+
 # Sources, and the flow of the main partition, side by side
 start rob.quick quick rob
 start rob_bank.quick quick rob_bank
@@ -94,8 +103,9 @@ start rob.early early rob "$build/rob/1_synth.v"
 start floorplan.targets floorplan_targets
 start xcheck make --no-print-directory xcheck xcheck-bad
 start ir.cells make --no-print-directory ir-cells-bad
+start groute.log groute_log_check
 
-for name in rob_bank.early rob_release.early rob.early floorplan.targets xcheck ir.cells; do
+for name in rob_bank.early rob_release.early rob.early floorplan.targets xcheck ir.cells groute.log; do
     finish "$name"
 done
 

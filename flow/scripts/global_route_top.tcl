@@ -17,9 +17,9 @@ set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4-M7 0.0
 
 # A region adjustment over a routing cell that has no track left on the layer, such as M2 to
-# M5 over a partition, underflows in the router (GRT-0114): the cell then counted 65,535 tracks,
-# and in the flow up to 1b701fb the router's M2 to M4 resources came out 30 times their true
-# size, from the channels between the partitions (runs/top_route.rst): a routing cell beside a
+# M5 over a partition, underflows in the router (GRT-0114): the cell then counts 65,535 tracks.
+# In the flow from aa553fc to 1b701fb the router's M2 to M4 resources came out up to 29 times
+# their true size, from the channel mouths' areas (runs/top_route.rst): a routing cell beside a
 # partition's pin edge has no capacity on the edge into the partition. Each area is cut into
 # pieces along the edges of the boxes given, each grown by one routing cell (0.6 um), and the
 # pieces inside one are left out. With that, the router reports no underflow.

@@ -23,6 +23,33 @@ puts "before the ECO: $before"
 
 source $::env(ROB_ROOT)/flow/scripts/vt_swap.tcl
 
+# Clock gates whose enable misses setup move one step faster too (R to L to SL), which
+# vt_swap.tcl leaves out with the rest of the clock network. On the split gates' route the
+# worst paths were engine valids into the skid buffers' gate copies, with every data cell SLVT
+# already; the gate's enable setup at SS is about 87 ps in RVT and 60 ps in SLVT at the slews
+# there (runs/top_route.rst). A faster gate also brings its registers' clock a few ps earlier.
+set gate_swaps 0
+for { set pass 0 } { $pass < 2 && [sta::worst_slack -max -corner slow] < 0 } { incr pass } {
+  set gates [dict create]
+  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max 0] {
+    set end_pin [get_property [lindex [get_property $path_end points] end] pin]
+    set cell [get_cells -quiet -of_objects $end_pin]
+    if { $cell != "" && [regexp {^(ICG\w+_ASAP7_75t_)(R|L)$} [get_property $cell ref_name] -> base flavour] } {
+      dict set gates [get_full_name $cell] [expr { $flavour == "R" ? "${base}L" : "${base}SL" }]
+    }
+  }
+  dict for {name target} $gates {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$target] 0]
+  }
+  incr gate_swaps [dict size $gates]
+  puts [format "clock gate pass %d: %d swaps, setup %.1f ps at SS, hold %.1f ps at FF" $pass \
+    [dict size $gates] [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+  if { [dict size $gates] == 0 } {
+    break
+  }
+}
+
 # Hold repair by threshold voltage, the other way: cells on the data paths that miss hold at
 # either corner move one step slower (SL to L to R), where the cell's output keeps at least
 # 20 ps of setup slack at SS. The split clock gates' route read hold -12.4 ps at SS on engine
@@ -98,6 +125,7 @@ source $::env(ROB_ROOT)/flow/scripts/stage_report.tcl
 set summary [open $prefix.summary.txt a]
 puts $summary "before_eco $before"
 puts $summary "vt_swaps $swaps"
+puts $summary "vt_swaps_gates $gate_swaps"
 puts $summary "vt_swaps_hold $hold_swaps"
 puts $summary "drc_violations $violations"
 close $summary

@@ -102,29 +102,11 @@ foreach mouth $mouths {
   puts "mouth at [lmap value $mouth { ord::dbu_to_microns $value }]: M2 to M4 at 60% of their tracks in $pieces pieces"
 }
 
-# The keep-out stands 0.1 um east of bank 2, so between the bank's M1 to M5 obstruction, which
-# ends at the bank's core, and the keep-out lies a slot 1.18 um wide. The detailed route of
-# 1b701fb left 107 violations in that slot and about 700 at the keep-out's north-west corner,
-# where the slot's wires and the M7 wires over the bank's east edge come down to the crossbar
-# region, and 355 at its north-east corner (runs/top_route.rst). The slot is closed to M2 to
-# M5 by an obstruction, which the detailed router obeys too, and the global router counts half
-# the M2 to M5 tracks within 4 um of the two north corners. The same on M6 and M7 doubled the
-# router's M7 resources, without an underflow warning, so those layers are left as they are.
-source $::env(ROB_ROOT)/flow/scripts/sizes.tcl
-set keepout_top [expr { $keepout_y + $keepout_size }]
-set slot_west [expr { [ord::dbu_to_microns [$south_west_bank xMax]] - $core_margin }]
-foreach layer {M2 M3 M4 M5} {
-  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [um $slot_west] \
-    [um [expr { $keepout_y - 2 }]] [um $keepout_x] [um [expr { $keepout_top + 2 }]]
-}
-puts "slot from x $slot_west to $keepout_x um closed on M2 to M5"
-set keepout_box [list [um $keepout_x] [um $keepout_y] [um [expr { $keepout_x + $keepout_size }]] [um $keepout_top]]
-foreach corner_x [list $keepout_x [expr { $keepout_x + $keepout_size }]] {
-  set corner [list [um [expr { $corner_x - 4 }]] [um [expr { $keepout_top - 4 }]] \
-    [um [expr { $corner_x + 4 }]] [um [expr { $keepout_top + 4 }]]]
-  set pieces [adjust_outside $corner [concat $partition_boxes [list $keepout_box]] {M2 M3 M4 M5} 0.5]
-  puts "keep-out corner at x $corner_x um: M2 to M5 at 50% of their tracks within 4 um, $pieces pieces"
-}
+# Not done here: closing the 1.18 um slot between bank 2 and the keep-out to M2 to M5 and
+# halving the M2 to M5 tracks round the keep-out's north corners. In the flow's run at a70c712
+# the detailed route then started at 33,859 violations and ended at 4,459, with 1,006 of them
+# at the keep-out's north-west corner; on the same clock tree database, the route from the
+# mouths alone read 29,191, 14,688 and 14,654 in its first three iterations (runs/top_route.rst).
 
 # The west banks' clock pins lie in the plain west channel, so the clock tree stage's
 # legalization took their feeds to the nearest rows, in the west port buffer column, about

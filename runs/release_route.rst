@@ -239,5 +239,24 @@ The route came out clean (0 violations after nine iterations). The new route giv
 the link SRAM's read data (240 ps from its clock to ``rdata_out``). The SRAM's read clock
 cannot come earlier to help it: on the same database the read address misses setup by
 0.06 ps, and the write data and mask by 2.0 and 3.3 ps. The fix for the read path remains the
-RTL change that the freeze excludes. The sizing is in the flow from 3f8898a; the partition has
-not been rebuilt with it, so the figures above come from the experiment only.
+RTL change that the freeze excludes. The sizing is in the flow from 3f8898a; the figures above
+come from the experiment, and the next section from the flow's own run with it.
+
+Rebuilt with the sizing (flow of 3f8898a, run of 2026-12-24)
+------------------------------------------------------------
+
+The flow rebuilt the partition from its clock tree stage with the sizing in its ECO (the
+clock tree, global route and detailed route came out byte for byte as before, so only the
+ECO, the final stage and the views changed). The ECO's own report repeats the experiment:
+setup -21.4 ps (TNS -288.9 ps), hold +1.8 ps at SS and +1.9 ps at FF, 1,013 Vt swaps, 139
+cells added, every signal net routed again, 0 route violations. The whole sign-off run
+(``signoff run signoff/rob_release.toml --record``) reads SIGNOFF OPEN, on slack and
+electrical:
+
+* setup -21.4 ps at SS in func, from the link SRAM's read data to ``lookup_complete_q[7]``,
+  75 of 14,562 endpoints, -315.1 ps in all (-23.7 ps, 132 endpoints before); hold +1.8 ps;
+* two pins over the slew limit at SS, ``_63199_/A`` at 0.335 ns and ``_55635_/A`` at
+  0.331 ns against 0.32 ns (one pin before).
+
+So the sizing took the miss from 132 to 75 endpoints and its total from -674.2 to -315.1 ps,
+but not the worst path, which stays on the SRAM's read data.

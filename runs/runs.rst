@@ -470,6 +470,46 @@ taps and macros) with the utilization over the core.
      - n/a
      - 389 after 11 iterations (174 without), stopped
      - obstructions added after global route
+   * - Release partition rebuilt with the ECO's sizing, whole sign-off run
+     - ``release_route.rst``
+     - a70c712 (release flow of 3f8898a)
+     - rob_release, sign-off
+     - -21.4
+     - -315.1
+     - +1.8
+     - n/a
+     - 0
+     - 75 endpoints miss (132 before); 2 slew pins
+   * - Top, clock gates split, global route without underflow, slot and corners closed, Vt ECO with gate and hold passes, whole sign-off run
+     - ``top_route.rst``, ``signoff_checks.rst``
+     - a70c712
+     - rob, sign-off
+     - -24.1
+     - -84.0
+     - -3.1 at FF, -1.3 at TT, +2.7 at SS
+     - 1,164 first route, none after repair
+     - 4,526 router violations, 695 deck markers, 140 shorts
+     - port skew 61.4 ps; flat timing -33.0 ps; top and checks 3 h 37 min
+   * - Top, repairing ECO (``eco.tcl``) on the split-gate route (experiment, stopped)
+     - ``top_route.rst``
+     - f20d203 on the route of the split experiment
+     - rob, ECO
+     - n/r
+     - n/r
+     - n/r
+     - n/a
+     - 41,938 after the first iteration (27,729 for the route itself)
+     - 560 slew buffers, 215 resizes, 33 hold buffers
+   * - Top global route variants on the clock tree of a70c712, one thread, detailed route on four, three iterations (experiment)
+     - ``top_route.rst``
+     - a70c712 with the stage's areas changed
+     - rob, detailed route
+     - n/r
+     - n/r
+     - n/r
+     - 337 (none), 993 (stage of 1b701fb), 520 (mouths only)
+     - 17,784, 15,169 and 14,654 after the third iteration
+     - mouths alone in the flow from the landing commit
 
 n/r: not run at this stage. The bank's global route reaches zero overflow only with reduced layer adjustments, and
 detailed route did not converge (12,816, 7,728 and 8,453 violations in its first three iterations, stopped), so the

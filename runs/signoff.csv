@@ -3,19 +3,19 @@ rob,bench_bank_writes_per_cycle,1
 rob,bench_head_latency_cycles,14
 rob,bench_lone_domain_headers_per_cycle,0.5
 rob,bench_multi_domain_headers_per_cycle,1
-rob,cell_area_um2,2829.06
+rob,cell_area_um2,2935.95
 rob,core_area_um2,57012.9
 rob,die_area_um2,57012.9
 rob,excepted_endpoints,4
 rob,exceptions,4
-rob,hold_slack_ns,-0.012697
+rob,hold_slack_ns,-0.003095
 rob,max_delays_ns,0.909
 rob,period_ns,0.909
-rob,power_mw,240.106
-rob,setup_slack_ns,-0.037467
+rob,power_mw,241.91
+rob,setup_slack_ns,-0.024057
 rob,synth_cells,11766
-rob,timed_endpoints,18396
-rob,wire_length_um,636712
+rob,timed_endpoints,18732
+rob,wire_length_um,642215
 rob_bank,bench_bank_writes_per_cycle,1
 rob_bank,bench_head_latency_cycles,14
 rob_bank,bench_lone_domain_headers_per_cycle,0.5
@@ -36,15 +36,15 @@ rob_release,bench_bank_writes_per_cycle,1
 rob_release,bench_head_latency_cycles,14
 rob_release,bench_lone_domain_headers_per_cycle,0.5
 rob_release,bench_multi_domain_headers_per_cycle,1
-rob_release,cell_area_um2,6804.22
+rob_release,cell_area_um2,6804.5
 rob_release,core_area_um2,13325
 rob_release,die_area_um2,13895.3
 rob_release,excepted_endpoints,0
 rob_release,exceptions,2
-rob_release,hold_slack_ns,0.0011
+rob_release,hold_slack_ns,0.001783
 rob_release,period_ns,0.909
-rob_release,power_mw,25.9614
-rob_release,setup_slack_ns,-0.023666
+rob_release,power_mw,25.9615
+rob_release,setup_slack_ns,-0.02141
 rob_release,synth_cells,42224
 rob_release,timed_endpoints,29914
-rob_release,wire_length_um,416642
+rob_release,wire_length_um,416629

@@ -276,4 +276,23 @@ module rob_release
     .inj_double           (inj_double)
   );
 
+`ifndef SYNTHESIS
+  // Simulation only: set by an uncorrectable link error and cleared by reset. After such an
+  // error a list may free a slot twice until the next reset (doc/interface.rst, configuration
+  // registers), so the tokens' free-slot check stands down. The flag is set on the error's own
+  // cycle, ahead of any free that follows from it.
+  logic link_broken;
+  logic link_broken_q = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n_q) begin
+      link_broken_q <= 1'b0;
+    end else if (link_uncorrectable) begin
+      link_broken_q <= 1'b1;
+    end
+  end
+
+  assign link_broken = link_broken_q || link_uncorrectable;
+`endif
+
 endmodule

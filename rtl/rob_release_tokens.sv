@@ -184,9 +184,18 @@ module rob_release_tokens
     end
   end
 
+  // A freed slot is not already free, unless an uncorrectable link error has broken a list
+  // since reset: the interface then lets a slot be freed twice until the next reset
+  // (doc/interface.rst, configuration registers). rob_release holds that flag for simulation.
+  // Synthesis ignores assertions, and it reads the check as it stood at the RTL freeze, so that
+  // the synthesized netlist stays byte for byte the frozen one.
   always_ff @(posedge clk) begin
     if (reset_n && checks_on) begin
+`ifdef SYNTHESIS
       assert (!(free_valid && free_now[free_slot]));
+`else
+      assert (!(free_valid && free_now[free_slot]) || rob_release.link_broken);
+`endif
     end
   end
 

@@ -21,6 +21,64 @@ set before [format "setup %.1f ps at SS, hold %.1f ps at FF" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 puts "before the ECO: $before"
 
+# Partition clock feeds slowed on the extracted wires, ahead of the data swaps. The top's tree
+# grows after the global route stage has balanced the partition pins (the top registers' mean
+# went from 402.6 to 421.6 ps at SS between global route and detailed route at a70c712), while
+# the feeds hardly change, so the partitions' registers came early: the release partition's
+# by 42 ps at that run's sign-off, and the clock report read -52.5 ps between the top and
+# bank 0 (runs/top_route.rst). Each feed's own buffers, from the partition's pin back to the
+# shared trunk, move to a slower Vt (SL to L to R), nearest the pin first, until the
+# partition's registers are within 5 ps of the top's mean or the feed holds no faster buffer.
+# A Vt swap keeps the cell's layout, so no wire changes. A late partition is only reported.
+set block [ord::get_db_block]
+source $::env(ROB_ROOT)/flow/scripts/clock_arrivals.tcl
+set insertion [partition_insertions]
+set feed_target 5.0
+set feed_swaps 0
+proc partition_early { name partition insertion } {
+  return [expr { [flop_mean] - [pin_arrival $name/core_clk] - [dict get $insertion $partition] }]
+}
+foreach inst [$block getInsts] {
+  set partition [[$inst getMaster] getName]
+  if { $partition ni {rob_bank rob_release} } {
+    continue
+  }
+  set name [$inst getName]
+  # The feed chain: single-fanout buffers driving the clock pin, up to the shared trunk
+  set chain {}
+  set net [[$inst findITerm core_clk] getNet]
+  while { $net != "NULL" } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || [llength [$net getITerms]] != 2 } {
+      break
+    }
+    set cell [$driver getInst]
+    if { ![string match BUF* [[$cell getMaster] getName]] || [string match clkbuf_feed_trunk* [$cell getName]] } {
+      break
+    }
+    lappend chain [$cell getName]
+    set net [[$cell findITerm A] getNet]
+  }
+  set early [partition_early $name $partition $insertion]
+  set count 0
+  foreach cell_name $chain {
+    while { $early > $feed_target } {
+      set master [get_property [get_cells $cell_name] ref_name]
+      if { ![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> base flavour] } {
+        break
+      }
+      replace_cell [get_cells $cell_name] [lindex [get_lib_cells */${base}[expr { $flavour == "SL" ? "L" : "R" }]] 0]
+      incr count
+      set early [partition_early $name $partition $insertion]
+    }
+  }
+  incr feed_swaps $count
+  puts [format "%s registers %.1f ps from the top's mean after %d feed swaps (%d buffers in its feed)" \
+    $name [expr { -$early }] $count [llength $chain]]
+}
+puts [format "feed swaps %d: setup %.1f ps at SS, hold %.1f ps at FF" $feed_swaps \
+  [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+
 source $::env(ROB_ROOT)/flow/scripts/vt_swap.tcl
 
 # Clock gates whose enable misses setup move one step faster too (R to L to SL), which
@@ -124,6 +182,7 @@ write_db $work/9_eco.odb
 source $::env(ROB_ROOT)/flow/scripts/stage_report.tcl
 set summary [open $prefix.summary.txt a]
 puts $summary "before_eco $before"
+puts $summary "vt_swaps_feeds $feed_swaps"
 puts $summary "vt_swaps $swaps"
 puts $summary "vt_swaps_gates $gate_swaps"
 puts $summary "vt_swaps_hold $hold_swaps"

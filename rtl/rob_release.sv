@@ -276,13 +276,12 @@ module rob_release
     .inj_double           (inj_double)
   );
 
-`ifndef SYNTHESIS
-  // Simulation only: set by an uncorrectable link error and cleared by reset. After such an
-  // error a list may free a slot twice until the next reset (doc/interface.rst, configuration
-  // registers), so the tokens' free-slot check stands down. The flag is set on the error's own
-  // cycle, ahead of any free that follows from it.
+  // Set by an uncorrectable link error and cleared by reset, for the tokens' free-slot check
+  // in simulation: after such an error a list may free a slot twice until the next reset
+  // (doc/interface.rst, configuration registers). The flag drives no logic, so synthesis
+  // removes it. It is set on the error's own cycle, ahead of any free that follows from it.
   logic link_broken;
-  logic link_broken_q = 1'b0;
+  logic link_broken_q;
 
   always_ff @(posedge core_clk) begin
     if (!reset_n_q) begin
@@ -293,6 +292,5 @@ module rob_release
   end
 
   assign link_broken = link_broken_q || link_uncorrectable;
-`endif
 
 endmodule

@@ -214,3 +214,34 @@ strip along the north edge, where the global route's guides still ran. The run w
 and the change not kept. What we would try next: the same halo from the floorplan, so that
 the global route sees it, or the tag SRAM placed so that its edges fall midway between the
 routing tracks.
+
+Obstructions along the tag SRAM's M4 strips (experiment, a70c712, not kept)
+---------------------------------------------------------------------------
+
+The macro's LEF obstructs M4 from x 0.1 to 8.26 um only, while its M4 supply pins run from
+0.048 to 8.312 um, so the router sees 0.1 um of free M4 along each long edge, half of it
+metal. Obstructions were added to the clock tree stage's database, so that the global route
+sees them too, and the bank was routed again from global route (global route and detailed
+route on 4 threads, 30 iterations; the flow's detailed route runs on 8), each variant in a
+build folder of its own:
+
+* variant 1: M4 over the east strip (x 49.78 to 49.88 um, the edge without pins), and M2 to
+  M4 in a band of 0.072 um above the north edge, where the rows leave 1.2 um free;
+* variant 2: variant 1 and M4 over the west strip from the supply pins' start (x 41.568 to
+  41.62 um), which leaves the pins' own 24 nm and the 24 nm after them free.
+
+============ ================================================================= ==========
+Run          Violations after iterations 5, 10, 15, 20 and 30                   Final
+============ ================================================================= ==========
+flow         243, 174, 119, 32, 14                                              14
+variant 1    401, 198, 127, 44; 35 after 27 (stopped in the 28th)               stopped
+variant 2    293, 178, 86, 37, 13                                               13
+============ ================================================================= ==========
+
+Variant 2 leaves 13: M4 wires from the east that still end over the macro's east strip and
+touch its supply pins (x 49.57 to 49.88 um, y 21.5 and 21.9 um), wires against the new
+obstructions at the north-west corner, and one M4 wire beside a west pin that comes within
+spacing of VDD. The obstructions move the violations rather than remove them, so they are not
+in the flow. What we would try next: the tag SRAM placed so that its long edges fall midway
+between M4 tracks, or its supply pins cut back to the obstruction in the routing copy of its
+LEF, as the top does for the bank abstract.

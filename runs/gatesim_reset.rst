@@ -69,3 +69,29 @@ from the frozen one, so it would take a new release partition and top. The misse
 ``signoff/pending`` with this cause. We did not find out why the release partition's own
 gate-level runs pass. Its registers start from other values, so the two completion bits may
 simply start at 0 there.
+
+The free-slot check after a link error (eb990e6, 1ee5f84)
+---------------------------------------------------------
+
+The check in ``rob_release_tokens.sv`` now stands down from an uncorrectable link error until
+the next reset, as the interface allows (``doc/interface.rst``, configuration registers). The
+flag is a register in ``rob_release.sv``, set on the error's own cycle and cleared by reset; it
+drives no logic, so synthesis removes it, and the tokens' check reads it by an upward
+reference. Synthesis reads the check's own line as it stood at the freeze (an ```ifdef
+SYNTHESIS`` round the assertion alone). At eb990e6 the flag itself sat under ```ifndef
+SYNTHESIS``, and the release partition's sign-off failed ``design`` on it
+(``rtl/tool_switches``: a switch round code that is not an assertion); 1ee5f84 takes that
+switch out.
+
+Two other forms of the change were synthesized first, in build folders of their own, and each
+gave another release netlist: the check moved into ``rob_release.sv`` (42,871 cells against
+42,225), and the tokens' check block under ```ifndef SYNTHESIS`` (42,594). Synthesis drops the
+assertion in every form, so the netlist follows the rest of what it reads even where no logic
+changes. With the forms of eb990e6 and 1ee5f84, ``make synth-rob_release`` in a build folder
+of its own wrote a netlist byte for byte the frozen one (sha256 ``0ead6bb0...``, as did a
+control synthesis at e34b62b), and so did the flow's own synthesis at 1ee5f84.
+
+Sign-off's ``gatesim`` (``signoff run --only gatesim``, each in a folder of its own, at
+6d3ea1c) on the netlists of a70c712 passed every run: 24 of 24 at ``rob_bank`` (20 before) and
+24 of 24 at ``rob`` (17 before). Both gatesim rows are gone from ``signoff/pending``, and the
+whole sign-off runs at 1ee5f84 pass ``gatesim`` and ``design`` at every level.

@@ -510,6 +510,46 @@ taps and macros) with the utilization over the core.
      - 337 (none), 993 (stage of 1b701fb), 520 (mouths only)
      - 17,784, 15,169 and 14,654 after the third iteration
      - mouths alone in the flow from the landing commit
+   * - Bank, obstructions over the tag SRAM's M4 strips from the clock tree stage (experiment, not kept)
+     - ``bank_route.rst``
+     - a70c712 with obstructions added
+     - rob_bank, detailed route
+     - n/r
+     - n/r
+     - n/r
+     - none after repair
+     - 13 (west strip too) and 35 (stopped) against 14
+     - global and detailed route on four threads
+   * - Top ECO with partition feeds slowed by Vt, on the route of a70c712 (experiment)
+     - ``top_route.rst``
+     - 6d3ea1c on the route of a70c712
+     - rob, ECO
+     - -21.5
+     - -64.2
+     - -3.1 at FF
+     - n/a
+     - 4,459 (no wire changed)
+     - release feed 42 ps early to 0.2 ps with 3 swaps; in the flow
+   * - Partitions' whole sign-off again for the free-slot check
+     - ``gatesim_reset.rst``
+     - 1ee5f84 (databases of a70c712)
+     - rob_bank and rob_release, sign-off
+     - +5.1 and -21.4
+     - 0 and -315.1
+     - +2.4 and +1.8
+     - n/a
+     - 14 and 0
+     - gatesim and design pass; bank open on routing and LVS
+   * - Top, mouths only, partition feeds slowed by Vt, whole sign-off
+     - ``top_route.rst``, ``signoff_checks.rst``
+     - 1ee5f84 (global route of 8ef4207, ECO of 6d3ea1c)
+     - rob, sign-off
+     - -27.8
+     - -196.3
+     - -13.5 at FF, -4.7 at TT, +0.6 at SS
+     - 520 first route, none after repair
+     - 4,105 router violations, 585 deck markers, 120 shorts
+     - port skew 93.6 ps; flat timing -35.8 ps; IR 0.71%, gatesim passes
 
 n/r: not run at this stage. The bank's global route reaches zero overflow only with reduced layer adjustments, and
 detailed route did not converge (12,816, 7,728 and 8,453 violations in its first three iterations, stopped), so the

@@ -161,3 +161,50 @@ of static drop.
 Before them, on the top of 235ebc7 (2026-12-22): 20 PASS and 6 MISS, flat timing func slow
 setup -226.4 ps (186 endpoints, -72.3 ps on the boundary crossings) and func fast hold
 -88.7 ps (539 endpoints).
+
+Checks on the top of 1ee5f84 (partitions of a70c712)
+----------------------------------------------------
+
+``make signoff-checks`` after the top's whole sign-off run at 1ee5f84; the summary as written
+(``build/checks/summary.txt``):
+
+::
+
+    check         level        figure                                                        verdict
+    utilization   rob_bank     56.4% (target 53, at most 54)                                 MISS
+    slvt          rob_bank     8.0% of 12,836 cells (at most 35)                             PASS
+    pins          rob_bank     0 of 769 ports misplaced                                      PASS
+    layers        rob_bank     highest M5 (at most M5)                                       PASS
+    srams         rob_bank     7 SRAMs, 3 facing pairs                                       PASS
+    chains        rob_bank     3 chains, 957 to 958 flip-flops                               PASS
+    utilization   rob_release  53.7% (target 50, at most 51)                                 MISS
+    revision-b    rob_release  58.8% (at most 56)                                            MISS
+    slvt          rob_release  16.7% of 48,668 cells (at most 35)                            PASS
+    pins          rob_release  0 of 914 ports misplaced                                      PASS
+    layers        rob_release  highest M6 (at most M6)                                       PASS
+    srams         rob_release  1 SRAM                                                        PASS
+    chains        rob_release  8 chains, 900 to 901 flip-flops                               PASS
+    slvt          rob          23.6% of 17,227 cells (at most 35)                            PASS
+    channels      rob          widest 11.95 um (at most 12)                                  PASS
+    keep-out      rob          0 cells, 10 shapes in (85.49, 48.00, 109.49, 72.00)           MISS
+    pins          rob          0 of 1546 ports misplaced                                     PASS
+    layers        rob          highest M7 (at most M7)                                       PASS
+    partitions    rob          5 partitions                                                  PASS
+    chains        rob          24 chains, 861 to 862 flip-flops                              PASS
+    scan-shift    rob_bank     3 chains, 2048 cycles, 8 s                                    PASS
+    scan-shift    rob_release  8 chains, 1934 cycles, 46 s                                   PASS
+    scan-shift    rob          24 chains, 2048 cycles, 212 s                                 PASS
+    xcheck        rob          0 unknown samples in 234 cycles                               PASS
+    flat-timing   all          func slow setup -35.8 ps at 94 endpoints, and 4 more          MISS
+    clock-report  all          top to u_bank0 at slow, -90.0 ps between reset_n_pipe$_DF...  MISS
+    ir-cells      all          ir-cells: worst cell drop VDD 0.71%, VSS 0.65% (at most 1...  PASS
+    
+    Not passed:
+      rob_bank utilization: utilization 56.4% is above the ceiling of 54.0% in revision A
+      rob_release utilization: utilization 53.7% is above the ceiling of 51.0% in revision A
+      rob_release revision-b: revision B would fill the narrowed core to 58.8%, above 56%
+      rob keep-out: 10 shapes lie in the keep-out, for example wire of _00462_ on M4/M5, wire of _01162_ on M4/M5, wire of _01199_ on M4/M5, wire of _01749_ on M2/M3
+      flat-timing all: func slow setup -35.8 ps at 94 endpoints, and 4 more (log /work/main/build/checks/logs/flat-timing.log)
+      clock-report all: top to u_bank0 at slow, -90.0 ps between reset_n_pipe$_DFF_P_/CLK and u_bank0/reset_n_q$_DFF_P_/CLK, and 39 more (log /work/main/build/checks/logs/clock-report.log)
+    
+    27 checks: 21 PASS, 6 MISS, 0 ERROR

@@ -68,10 +68,42 @@ place_macro -macro_name [lindex $data_srams 3] -orientation R0 \
   -location [list [expr { $core_right - $sram_width }] $north_y]
 
 # Inner (south) row: the tag SRAM near the middle faces the west data SRAM. The east one
-# faces the tag SRAM's back across the read group's channel. The tag SRAM sits 4 um east of
-# the middle, because the write group's traffic to the east half passes its north-west
-# corner, and with 7.7 um there the detailed route did not converge.
-set tag_x [expr { round((($core_left + $core_right - $sram_width) / 2 + 4.0) / $track) * $track }]
+# faces the tag SRAM's back across the read group's channel. The tag SRAM sits east of the
+# middle, because the write group's traffic to the east half passes its north-west corner,
+# and with 7.7 um there the detailed route did not converge. Nets along its long edges drop
+# from M5 to M4 beside it, so neither edge may stand next to a pair of M5 straps (pdn.tcl):
+# at 4 um east of the middle, a pair stood 0.04 um from the east edge, and the detailed
+# route left its last violations there, with vias dropped into the macro's M4. Of the
+# positions on the track grid from 2.5 to 6.5 um east of the middle, the tag SRAM takes the
+# one whose edges lie farthest from the straps' metal.
+proc strap_clearance { edge } {
+  global core_left strap_offset strap_pitch strap_width strap_spacing
+  set width [dict get $strap_width M5]
+  set pair [expr { 2 * $width + [dict get $strap_spacing M5] }]
+  set phase [expr { fmod($edge - ($core_left + $strap_offset - $width / 2), $strap_pitch) }]
+  if { $phase < 0 } {
+    set phase [expr { $phase + $strap_pitch }]
+  }
+  # Distance to the nearer side of the nearest pair, zero on the metal
+  if { $phase <= $pair } {
+    return 0.0
+  }
+  return [expr { min($phase - $pair, $strap_pitch - $phase) }]
+}
+set middle_x [expr { ($core_left + $core_right - $sram_width) / 2 }]
+set tag_x ""
+set best -1.0
+for { set step [expr { int(ceil(($middle_x + 2.5) / $track)) }] } \
+  { $step * $track <= $middle_x + 6.5 } { incr step } {
+  set x [expr { $step * $track }]
+  set clearance [expr { min([strap_clearance $x], [strap_clearance [expr { $x + $sram_width }]]) }]
+  if { $clearance > $best + 1e-6 } {
+    set best $clearance
+    set tag_x $x
+  }
+}
+puts [format "tag SRAM at x %.3f um, %.3f um east of the middle, edges %.3f um from the M5 straps" \
+  $tag_x [expr { $tag_x - $middle_x }] $best]
 place_macro -macro_name [lindex $data_srams 4] -orientation MY \
   -location [list $core_left $south_y]
 place_macro -macro_name $tag_sram -orientation R0 \

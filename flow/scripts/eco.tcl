@@ -59,6 +59,49 @@ if { $reroute_all } {
 }
 global_route -start_incremental
 repair_design -slew_margin 5
+# repair_design leaves some nets over the slew limit. At the bank (flow of 2e2dbc5) it skipped
+# four nets that a scan flip-flop's QN drives both to the next SI of its chain, beside it, and to
+# a gate 37 um away, at up to 0.353 ns against 0.32 ns, and sign-off failed them. Each net still
+# over the limit on the route stage's wires gets a buffer beside its driver for its loads more
+# than 10 um away.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slew_nets [dict create]
+foreach line [split $slew_report "\n"] {
+  if { [regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name] } {
+    set pin [get_pins -quiet $pin_name]
+    if { $pin != "" } {
+      set net [get_nets -quiet -of_objects $pin]
+      if { $net != "" } {
+        dict set slew_nets [get_full_name $net] $net
+      }
+    }
+  }
+}
+set slew_buffers 0
+dict for {net_name net} $slew_nets {
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if { [llength $driver] != 1 } {
+    continue
+  }
+  set driver_xy [[sta::sta_to_db_pin $driver] getAvgXY]
+  set far {}
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    set load_xy [[sta::sta_to_db_pin $load] getAvgXY]
+    set distance [expr { abs([lindex $load_xy 1] - [lindex $driver_xy 1]) + abs([lindex $load_xy 2] - [lindex $driver_xy 2]) }]
+    if { $distance > [um 10] } {
+      lappend far $load
+    }
+  }
+  if { $far == {} } {
+    continue
+  }
+  insert_buffer -net $net_name -load_pins $far -buffer_cell BUFx4f_ASAP7_75t_R \
+    -location [list [ord::dbu_to_microns [lindex $driver_xy 1]] [ord::dbu_to_microns [lindex $driver_xy 2]]] \
+    -buffer_name eco_slew_[incr slew_buffers]
+}
+puts "nets over the slew limit after repair_design: [dict size $slew_nets], buffered at their driver: $slew_buffers"
 set hold_before [worst_hold]
 if { $hold_before < $hold_margin } {
   repair_timing -hold -hold_margin $hold_margin

@@ -245,3 +245,59 @@ spacing of VDD. The obstructions move the violations rather than remove them, so
 in the flow. What we would try next: the tag SRAM placed so that its long edges fall midway
 between M4 tracks, or its supply pins cut back to the obstruction in the routing copy of its
 LEF, as the top does for the bank abstract.
+
+Tag SRAM clear of the M5 straps (flow of 2e2dbc5 and b067656)
+-------------------------------------------------------------
+
+The route of a70c712 shows where the last violations came from. The core grid's M5 strap
+pairs stand every 5.4 um, and with the tag SRAM at x 41.52 um one pair covered x 49.92 to
+50.23 um, 0.04 um from the macro's east edge (49.88 um). Nets that run north and south along
+that edge could not use M5 there, so the router ran them on the M5 tracks over the macro and
+dropped them to M4 with vias inside the macro's M4 obstruction (``net4439``: M5 at x 49.596 um
+down to y 33.036 um, then M4 east through the macro's VDD pin). On the west edge, nets from the
+pins ran north on M5 over the macro's edge (x 41.53 to 41.77 um) and jogged on M4 into the
+0.1 um strip before its obstruction. Every one of the 14 violations was of these two kinds.
+M4 tracks cannot help: the pins sit on the 48 nm M4 grid, so the macro moves only by whole
+tracks, and one track along each long edge is lost at any position.
+
+The floorplan now places the tag SRAM, among the positions on the track grid from 2.5 to
+6.5 um east of the middle, where both long edges lie farthest from the straps' metal: x 43.20
+um, 5.69 um east of the middle, 1.32 um from a pair on either side (before: 2.09 um west,
+0.04 um east). The pin regions follow the macro, so 206 of the bank's 771 pins moved. A
+second position, west of the middle at x 40.512 um (1.05 um clear), was routed in a build
+folder of its own on 7 threads: 5,738, 2,023, 2,013, 939, 734 and 618 violations after six
+iterations, against 228 for the flow's run at the same point, so it was stopped.
+
+============================== ==================== ====================
+Figure                         a70c712 (x 41.52 um) 2e2dbc5 (x 43.20 um)
+============================== ==================== ====================
+Global route                   no overflow          no overflow; setup +0.8 ps,
+                                                    hold +5.0 ps at FF
+Channels beside the tag SRAM   32.1 and 24.1 um     33.8 and 22.4 um, 48% and
+(R6)                                                52% of their M3 and M5 tracks
+Detailed route, violations     5,587, 1,820 ... 14  5,969, 2,151, 1,922, 522, 355,
+after iterations 1, 2 ... end  after 30             ... 137 after 10, none after 23
+                                                    (19 min on 8 threads)
+ECO                            +5.1 ps, +2.4 ps at  +6.0 ps, +2.2 ps at FF, 71 Vt
+                               FF, 14 violations    swaps, 15 cells, no violations
+============================== ==================== ====================
+
+The whole sign-off run on that database (``signoff run signoff/rob_bank.toml --record``,
+571c915) passed routing and LVS for the first time, with nothing left under their pending
+rows, and failed electrical: 8 pins over the slew limit at SS, up to 0.3525 ns against
+0.32 ns. They lie on four nets that a scan flip-flop's QN (``init_handle_q[13]``, ``[19]``,
+``[20]`` and one more) drives both to the next SI of its chain beside it and to an inverter
+37 um east, round the tag SRAM. The flow's own timing of the route reads the same 0.3525 ns.
+The ECO's ``repair_design -slew_margin 5`` reported 18 slew violations and 12 buffers in 18
+nets, yet left these four nets as they were; run again alone on the route stage's wires, it
+left exactly these eight pins over the limit. From b067656 the ECO gives every net
+still over the limit after ``repair_design`` a buffer beside its driver for its loads beyond
+10 um. On the same route, in a build folder of its own, it buffered the four nets, and the
+worst slew read 0.313 ns, setup +5.3 ps, hold +2.2 ps at FF, with no route violations.
+
+The flow's ECO with that step (b067656) buffered the same four nets (19 cells added, 37 nets
+routed again, no violations; setup +5.3 ps at SS and hold +2.2 ps at FF by its report). The
+whole sign-off run (``signoff run signoff/rob_bank.toml --record``, b067656) reads
+**SIGNOFF PASS rob_bank**: 27 items pass, among them routing, LVS, DRC, electrical, slack
+(setup +5.3 ps, hold +2.2 ps), IR, equivalence, gate-level simulation (24 of 24), mutants
+and coverage. It is the first level that signs off.

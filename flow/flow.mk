@@ -186,8 +186,9 @@ GROUTE_SCRIPT_rob := global_route_top
 ECO_ITERATIONS := 20
 
 # Detailed route stops after this many iterations. At the bank the last dozen violations at the
-# tag SRAM's corners stood from about the 30th of 64 iterations on, and the run took hours: the
-# bank stops at 30 and sign-off judges what is left.
+# tag SRAM's edges stood from about the 30th of 64 iterations on, and the run took hours, so the
+# bank stops at 30. With the tag SRAM clear of the M5 straps (2e2dbc5) it came out clean after
+# 23 iterations (runs/bank_route.rst).
 ROUTE_ITERATIONS_rob_bank := 30
 
 # The top's detailed route does not converge yet. With the channels between the bank rows

@@ -67,11 +67,6 @@ Open (issue 3 is open):
   sizing) from the link SRAM's read data, with every cell on the worst path SLVT already, and two pins are over the
   slew limit by up to 15 ps. The read clock cannot come earlier, since the read address has 0.06 ps to spare. A change
   to the link write buffer or the lookup, which the freeze excludes, remains the fix (`runs/release_route.rst`).
-- The bank's detailed route leaves 14 violations at the tag SRAM's edges, one of them a short that LVS reports. A
-  routing halo of 0.2 um added after global route made it worse (389 against 174 after eleven iterations) and was not
-  kept (`runs/bank_route.rst`). The macro's LEF leaves 0.1 um of M4 free along both its edges, and the violations
-  lie in those strips. Obstructions over the strips from the clock tree stage left 13 and 35 in an experiment at
-  a70c712, so they are not in the flow.
 - The top does not route clean: twelve iterations leave 4,105 violations by sign-off's count (4,526 at a70c712,
   2,824 at 1b701fb), 585 deck markers and 120 shorts, and 10 wire shapes lie in the keep-out. 817 of the router's
   4,062 lie within 10 um of the keep-out's north-west corner and about 1,100 along its north edge, where the crossbar's
@@ -113,7 +108,7 @@ gone. `scripts/ir_cells.py` (`make ir-cells`) still reads the top's own cells.
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs (`.ci/run`): `signoff --only lock,design,bench,mutants` at every level, the bank flow through global placement, `signoff --early` at every level, `scripts/check_floorplan.py` and the four-state check and the IR cell check, each with its bad cases |
+| `make test` | What CI runs (`.ci/run`): `signoff --only lock,design,bench,coverage,mutants` at every level, the bank flow through global placement, `signoff --early` at every level, `scripts/check_floorplan.py` and the four-state check and the IR cell check, each with its bad cases |
 | `make place` | Every level through placement; stages rerun only when their inputs' content changes |
 | `make model` | The Murphi ordering models (outside CI) |
 | `make signoff-quick` | `signoff --only lock,design,bench` at every level |

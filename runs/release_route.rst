@@ -260,3 +260,24 @@ electrical:
 
 So the sizing took the miss from 132 to 75 endpoints and its total from -674.2 to -315.1 ps,
 but not the worst path, which stays on the SRAM's read data.
+
+ECO with buffers for the nets left over the slew limit (flow of b067656, run of 2026-12-24)
+-------------------------------------------------------------------------------------------
+
+The shared ECO now gives every net that ``repair_design`` leaves over the slew limit a buffer
+beside its driver for its loads beyond 10 um (``runs/bank_route.rst``). At the release
+partition ``repair_design`` reported 35 slew violations and put 48 buffers in 35 nets, and
+three nets were still over the limit on the route stage's wires; each got its buffer. The
+rest of the ECO ran as before: 9 cells sized, 1,013 Vt swaps, 142 cells added, every signal
+net routed again, clean after seven iterations (18,911, 3,731, 2,841, 67, 5, 5, 0). Its report
+reads setup -21.2 ps (TNS -255.8 ps), hold +2.4 ps at SS and +1.0 ps at FF.
+
+The whole sign-off run (``signoff run signoff/rob_release.toml --record``) reads SIGNOFF OPEN
+on slack and electrical:
+
+* setup -21.2 ps at SS in func, the link SRAM's read data to ``lookup_complete_q[7]`` as
+  before, 51 of 14,562 endpoints, -274.2 ps in all (75 endpoints, -315.1 ps at a70c712);
+  hold +1.0 ps;
+* one pin over the slew limit at SS, ``_55635_/A`` at 0.330 ns against 0.32 ns. The flow's
+  extraction reads it under the limit, so the new buffers do not reach it; the ECO's 5% slew
+  margin is 3 to 5% short of sign-off's extraction there.

@@ -550,6 +550,46 @@ taps and macros) with the utilization over the core.
      - 520 first route, none after repair
      - 4,105 router violations, 585 deck markers, 120 shorts
      - port skew 93.6 ps; flat timing -35.8 ps; IR 0.71%, gatesim passes
+   * - Bank, tag SRAM clear of the M5 straps (x 43.20 um)
+     - ``bank_route.rst``
+     - 2e2dbc5
+     - rob_bank, detailed route and ECO
+     - +6.0
+     - 0
+     - +2.2 at FF
+     - none
+     - 0 after 23 iterations (14 before)
+     - whole sign-off then failed electrical only: 8 pins up to 0.3525 ns on four nets repair_design skipped
+   * - Bank, tag SRAM at x 40.512 um, west of the middle (experiment, not kept)
+     - ``bank_route.rst``
+     - 2e2dbc5 with the position set
+     - rob_bank, detailed route
+     - n/r
+     - n/r
+     - n/r
+     - none
+     - 618 after six iterations (228 for x 43.20 um), stopped
+     - 7 threads
+   * - Bank with the ECO's buffers for nets left over the slew limit, whole sign-off
+     - ``bank_route.rst``
+     - b067656
+     - rob_bank, sign-off
+     - +5.3
+     - 0
+     - +2.2
+     - none
+     - 0
+     - **SIGNOFF PASS rob_bank**; worst slew 0.313 ns
+   * - Release with the ECO's buffers for nets left over the slew limit, whole sign-off
+     - ``release_route.rst``
+     - b067656
+     - rob_release, sign-off
+     - -21.2
+     - -274.2
+     - +1.0
+     - n/a
+     - 0
+     - SIGNOFF OPEN: slack (51 endpoints), electrical (1 pin, 0.330 ns)
 
 n/r: not run at this stage. The bank's global route reaches zero overflow only with reduced layer adjustments, and
 detailed route did not converge (12,816, 7,728 and 8,453 violations in its first three iterations, stopped), so the

@@ -216,12 +216,7 @@ foreach inst [$block getInsts] {
 # legalization must carry them up to half a bank's height to the nearest channel. The routes of
 # the changed nets take two congestion iterations: with the default 50, the router spent over
 # half an hour on the small overflow that the first route left.
-# It repairs to 20% inside the slew and capacitance limits. At 6d3ea1c, with no margin, sign-off
-# read 1,422 pins over the slew limit at SS, up to 0.58 ns against 0.32 ns, on nets of 57 to
-# 75 um that a single flip-flop or inverter drives (runs/top_route.rst): the detailed route's
-# detours and via stacks load them well beyond the global route's estimate, and the top's ECO
-# adds no cells.
-repair_design -slew_margin 20 -cap_margin 20
+repair_design
 global_route -start_incremental
 # Inserted only once every offset is read, since an arrival is not updated after an insertion.
 # insert_buffer stops here in the legalizer (a floating-point fault in pointOffMacro after the

@@ -60,8 +60,8 @@ Findings
        after the global router's adjustment (129% demand).
      - Serious
      - Two SRAM rows in each bank, with pin channels at least 10 um wide (12 um after the first routes).
-     - Bank global route, SRAM channel track report: 49 to 60% of the M3 and M5 tracks at the channel mouths
-       (``runs/bank_slot_route.rst``, ``runs/bank_route.rst``)
+     - Bank global route, SRAM channel track report: 48 to 73% of the M3 and M5 tracks at the channel mouths, and
+       a clean detailed route at 2e2dbc5 (``runs/bank_slot_route.rst``, ``runs/bank_route.rst``)
    * - R7
      - A credit taken at edge 1 carries the next write at edge 5. The loop is four cycles, not three, and depths 2 and
        3 give 0.5 and 0.75 writes per cycle.

@@ -476,8 +476,11 @@ after the macros' halos for the SRAM inputs' hold buffers.
 Each bank therefore has two SRAM rows. Four data SRAMs stand along its outer edge as two facing pairs, and three macros
 stand along its inner edge with the tag SRAM near the middle. This keeps the mask fanout within about 40 um. The logic
 lies between the two rows. Every net between the write group and the east half of the bank passes the tag SRAM's
-north-west corner, so the tag SRAM sits 4 um east of the middle, which leaves 11.7 um between that corner and the
-outer row's second macro. With the tag SRAM in the middle, detailed route did not converge there. The bank is
+north-west corner, so the tag SRAM sits east of the middle. With the tag SRAM in the middle, detailed route did not
+converge there. Nets along its long edges drop from M5 to M4 beside it, so neither edge may stand next to a pair of M5
+straps: it takes the position on the track grid, 2.5 to 6.5 um east of the middle, whose edges lie farthest from the
+straps, 5.7 um east of the middle and 1.3 um from a pair on either side, which leaves 13.4 um between its north-west
+corner and the outer row's second macro. The bank is
 built once, with its inner edge to the south in R0, and the south banks are placed MX so that all four inner edges face the channel between the north and south banks.
 
 The bank's 769 pins are on its inner edge beside the inner row, the write group in the western part and the read group

@@ -590,6 +590,16 @@ taps and macros) with the utilization over the core.
      - n/a
      - 0
      - SIGNOFF OPEN: slack (51 endpoints), electrical (1 pin, 0.330 ns)
+   * - Top on the bank of 2e2dbc5, placement stopped at 25% overflow, global route with a 20% slew margin (stopped in detailed route)
+     - ``top_route.rst``
+     - ac1a765 (margin of 571c915, taken out at the landing commit)
+     - rob, detailed route
+     - -34.6 at global route
+     - -113.1 at global route
+     - -0.3 at SS, -1.0 at FF at global route
+     - 820 first route (520 at 1ee5f84), none after repair
+     - 38,762, 23,780, 25,097, 18,255 and 16,492 after five iterations (29,191 ... 7,538 at 1ee5f84), 13,912 after eight
+     - 2,427 slew buffers at global route; stopped
 
 n/r: not run at this stage. The bank's global route reaches zero overflow only with reduced layer adjustments, and
 detailed route did not converge (12,816, 7,728 and 8,453 violations in its first three iterations, stopped), so the

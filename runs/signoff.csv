@@ -36,15 +36,15 @@ rob_release,bench_bank_writes_per_cycle,1
 rob_release,bench_head_latency_cycles,14
 rob_release,bench_lone_domain_headers_per_cycle,0.5
 rob_release,bench_multi_domain_headers_per_cycle,1
-rob_release,cell_area_um2,6804.5
+rob_release,cell_area_um2,6804.85
 rob_release,core_area_um2,13325
 rob_release,die_area_um2,13895.3
 rob_release,excepted_endpoints,0
 rob_release,exceptions,2
-rob_release,hold_slack_ns,0.001783
+rob_release,hold_slack_ns,0.001018
 rob_release,period_ns,0.909
-rob_release,power_mw,25.9615
-rob_release,setup_slack_ns,-0.02141
+rob_release,power_mw,25.965
+rob_release,setup_slack_ns,-0.021248
 rob_release,synth_cells,42224
 rob_release,timed_endpoints,29914
-rob_release,wire_length_um,416629
+rob_release,wire_length_um,416648

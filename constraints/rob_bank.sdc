@@ -45,7 +45,10 @@ if {$mode eq "func"} {
 
 # Boundary
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
-set_load 5 [all_outputs]
+
+# An output drives 60 to 80 um of top wire (about 0.17 fF/um) with no repeater over the
+# banks, so the port drivers are sized for 15 fF.
+set_load 15 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $clock]

@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before any design work started. E
 concrete failing case, and the plan was fixed before the RTL was written. R1 to R16 come from the review of the plan.
 S1 to S4 come from the second review of the plan, which worked through the release loop and the reset rules in the
 same way. The fixes are part of Manganite-ROB design specification, and the outcomes seen at the ports are stated in
-Manganite-ROB interface. A later change to the architecture is reviewed the same way and added here.
+Manganite-ROB interface. T1 to T5 come from a review of the first full pass to GDS, read from the run records, the layout pictures and the pending list, with no flow run for it. A later change to the architecture is reviewed the same way and added here.
 
 Findings
 --------
@@ -154,6 +154,45 @@ Findings
        DROPPED has counted their writes, and the block drops an old write only until its slot is dispatched again.
        The slot-life model found that a write still waiting in a skid buffer or bank queue counts as not drained.
      - ``test=reset``, ``model/slot_life.m``
+   * - T1
+     - The first resize left the crossbar region 38 um wide. The keep-out took its west 24 um, 840 nets crossed its
+       height through the 14 um east of it (105% of the tracks there), and 209 more went round its west side, where
+       the gap was 0.1 um. Global placement stopped at 24.5% overflow in every run, and twelve detailed-route
+       iterations left 4,105 violations, most at the keep-out's north corners.
+     - Serious
+     - The crossbar region is sized by a cut-line budget (``scripts/cut_budget.tcl``), and the die follows from it.
+       The top places no cell over a partition or in a plain channel, and the crossbar and skid buffers are held north
+       of the keep-out by a region that the scan swap keeps.
+     - Global placement at 10% overflow without a fall-back, a first global route without overflow, a detailed route
+       to zero violations, sign-off ``routing``, ``drc`` and ``lvs`` at the top
+   * - T2
+     - Both partitions miss their utilization on the final database: the bank reads 56.5% against 53% and the
+       release partition 53.7% against 50% (58.8% over revision B's core). The bank gains 3.5 points after placement,
+       mostly 1,434 hold buffers, 1,145 of them on scan inputs between flip-flops on different clock leaves, and 346
+       dummy clock loads.
+     - Serious
+     - The chains are stitched again after the clock tree so that neighbours share a leaf, the tree is built without
+       dummy loads, and each core is sized from its final area at its target.
+     - ``scripts/check_final.py --steps layout`` on the final databases of both revisions
+   * - T3
+     - The release partition misses setup by 21.2 ps at 51 endpoints, from the link SRAM's read data into the lookup
+       register, with every cell on the path SLVT and no room to move the read clock.
+     - Serious
+     - An RTL change to the lookup, with the sign-off report as its reason, made before revision A signs off.
+     - Sign-off ``slack`` at the release partition, the bench, mutants and coverage, ``model/release_loop.m``
+   * - T4
+     - The top's registers sit at about 457 ps at SS, port-register skew reaches 93.6 ps, flat timing misses setup by
+       35.8 ps, and the reset pipeline's boundary into bank 0 misses by 90 ps in the clock report.
+     - Serious
+     - Shallower partition trees, one balanced trunk to the partition pins with the feeds balanced again on the
+       routed tree, and the reset pipeline timed and placed as data.
+     - Sign-off ``clocks`` and ``slack`` at the top, ``make flat-timing``, the clock report
+   * - T5
+     - 1,422 pins over the slew limit at SS, on 57 to 75 um top nets that one flip-flop or inverter drives over a
+       partition, where no cell can stand.
+     - Serious
+     - Repeater sites where the long nets cross, drivers sized for the wire, and repair on a route without overflow.
+     - Sign-off ``electrical`` at the top at SS, TT and FF
 
 Found sound
 -----------

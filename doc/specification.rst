@@ -408,60 +408,99 @@ channel between the release partition and the east bank column holds the OR of t
 Sizing
 ~~~~~~
 
-The die is sized from the banks. With bank width ``a`` and height ``h`` in um, the die height and width are::
+The die's height comes from the banks and its width from the traffic that crosses the crossbar region. The first
+resize took the crossbar region as whatever the banks and the release partition left over. With the bank at about
+half of its first estimate the region came out 38 um wide, the keep-out took its west 24 um, and the nets that pass
+the keep-out's height had 14 um east of it. The top's global placement then stopped at 24.5% overflow in every run,
+and its detailed route never converged (runs/top_route.rst). The region is therefore sized by a cut-line budget,
+and the die follows from it.
 
-    H = max(2h + 12, 2a + 28)
+Cut-line budget. ``scripts/cut_budget.tcl`` counts, for each cut line, the top's nets that have pins on both sides
+of the line within its extent, and the tracks that cross the line on each of the top's routing layers. A track is
+left out where its wire would touch a supply strap, where it lies over a partition that owns the layer (M1 to M5
+over a bank, M1 to M6 over the release partition) or in the keep-out. The global router's adjustments, 10% on M2
+and 15% on M3, are then taken off. The cuts are the keep-out's height on each side of it within the crossbar
+region, each channel mouth, the edges of both bank columns, M6 and M7 over each bank column, and the release
+partition's west edge. A cut should be used at no more than about 60%. On the top's final database of the first
+resize (1ee5f84) the worst cuts read as follows.
+
+=============================================== ========= ====== ======= =====
+Cut                                             Length    Nets   Tracks  Use
+=============================================== ========= ====== ======= =====
+Keep-out height, west of the keep-out           0.1 um    209    6       n/a
+Keep-out height, east of the keep-out           14.2 um   840    798     105%
+West channel mouth, channel alone               11.9 um   887    677     131%
+West channel mouth, with M6 over the half banks 103.4 um  1,818  1,972   92%
+West bank column's east edge                    194.9 um  2,035  3,192   64%
+East bank column's east edge                    194.9 um  1,711  3,132   55%
+M6 over the west bank column                    194.9 um  1,248  3,132   40%
+M7 over the west bank column, south half        83.4 um   226    1,152   20%
+=============================================== ========= ====== ======= =====
+
+The crossbar region offers about 56 tracks per um across the keep-out's height (M3, M5 and M7 after straps and
+adjustments). At 60% the 840 nets east of the keep-out need 25 um, and the 209 nets that went round it on the west
+need 6 um. The region is therefore about 24 um wider than the keep-out and its two gaps at the least, and the
+plan gives it 10 um west and 33 um east of the keep-out. The channel mouths do not depend on the region's width.
+The banks' pins enter a 12 um channel that cannot carry them alone, so they leave it on M6 over the bank rows on
+either side, and the bank column's edge as a whole is the cut that counts there. It stays near 60% because the
+bank's pins and engine ports 0 and 1 both cross it.
+
+Outline. Each partition's core holds its final area at its utilization target, 53% for the banks and 50% for the
+release partition (R5). The bank's final area at b067656 is 4,101 um2, which gives a core of 7,738 um2, and the
+release partition's is 7,156 um2, which gives 14,312 um2. With bank height ``h``, bank width ``a`` and release
+width ``r`` in um, and 1.08 um between each core and its outline::
+
+    H = 2h + 12
     W = 1.5 H
+    a = 7738 / (h - 2.16) + 2.16
+    r = 14312 / (H - 2.16) + 2.16
 
-The first term stacks two banks with a 12 um channel between them. The second comes from the keep-out, which is
-24 um wide and centered at ``W/3``, so the west bank column must stop at ``W/3 - 14`` to keep 2 um clear of it. With
-``W = 1.5 H`` that gives ``a <= H/2 - 14``. The two terms are equal when ``h = a + 8``, which is the squarest bank and
-the smallest die for a given bank area.
+The west bank column starts 2.016 um in from the west edge and must stop 10 um short of the keep-out, whose west
+edge is at ``W/3 - 12``. The east bank column ends one 12 um channel short of the release partition, which stands
+2.16 um in from the east edge. The table gives the gaps beside the keep-out for a few bank heights.
 
-For example, the first cut takes 8,100 um2 per bank. Solving ``a (a + 8) = 8100`` gives a = 86 and h = 94, so
-H = 200 um and W = 300 um. The release partition's width is its area over H, 7,600 um2 over 200 um, which is 38 um.
-The crossbar region takes what is left, ``300 - 2 * 86 - 12 - 38 = 78`` um.
+====== =========== ====== ====== =============== =============== ============
+h (um) Die (um)    a (um) r (um) West gap (um)   East gap (um)   Area (um2)
+====== =========== ====== ====== =============== =============== ============
+96     306 x 204   84.6   73.1   3.4             20.2            62,424
+98     312 x 208   82.9   71.7   7.1             27.3            64,896
+100    318 x 212   81.2   70.4   10.7            34.2            67,416
+102    324 x 216   79.7   69.1   14.3            41.1            69,984
+====== =========== ====== ====== =============== =============== ============
 
-=================================== ============== ========================
-Region                              x (um)         y (um)
-=================================== ============== ========================
-Bank 0 (R0), bank 2 (MX)            0 to 86        106 to 200, 0 to 94
-Crossbar region, with the keep-out  86 to 164      0 to 200
-Keep-out                            88 to 112      48 to 72
-Bank 1 (R0), bank 3 (MX)            164 to 250     106 to 200, 0 to 94
-Read return channel                 250 to 262     0 to 200
-Release partition                   262 to 300     0 to 200
-=================================== ============== ========================
+A bank height of 100 um is the smallest that meets both gaps, and the die stays under the 70,000 um2 goal. On the
+track grid (``flow/scripts/sizes.tcl``) the regions are as follows.
 
-These sizes are the first cut. The outlines are resized with the same formulas from the placed areas of each level
-(R5), and the run record of the floorplan sizing derives every number. With a bank of 3,849 um2 at 53% and a release
-partition of 6,645 um2 at 50%, the regions are as follows.
+=================================== ==================== ===========================
+Region                              x (um)               y (um)
+=================================== ==================== ===========================
+Engine port buffer column           0 to 2.016           0 to 212.22
+Bank 0 (R0), bank 2 (MX)            2.016 to 83.232      112.05 to 212.22, 0 to 100.17
+Crossbar region, with the keep-out  83.232 to 152.496    0 to 212.22
+Keep-out                            94.128 to 118.128    48 to 72
+Bank 1 (R0), bank 3 (MX)            152.496 to 233.712   112.05 to 212.22, 0 to 100.17
+Read return channel                 233.712 to 245.592   0 to 212.22
+Release partition                   245.592 to 316.224   0 to 212.22
+Port buffer column                  316.224 to 318.384   0 to 212.22
+=================================== ==================== ===========================
 
-=================================== ================== ========================
-Region                              x (um)             y (um)
-=================================== ================== ========================
-Engine port buffer column           0 to 2.016         0 to 194.94
-Bank 0 (R0), bank 2 (MX)            2.016 to 85.392    103.41 to 194.94, 0 to 91.53
-Crossbar region, with the keep-out  85.392 to 123.696  0 to 194.94
-Keep-out                            85.49 to 109.49    48 to 72
-Bank 1 (R0), bank 3 (MX)            123.696 to 207.072 103.41 to 194.94, 0 to 91.53
-Read return channel                 207.072 to 219.024 0 to 194.94
-Release partition                   219.024 to 290.304 0 to 194.94
-Port buffer column                  290.304 to 292.464 0 to 194.94
-=================================== ================== ========================
-
-The bank came out at about half its planned size and the release partition at about twice, so the crossbar region is
-40 um wide instead of 78 um, and engine ports 2 and 3 use the whole south edge of the crossbar region.
+The die is 318.384 by 212.22 um, 67,567 um2. The crossbar region is 69.3 um wide, 10.9 um of it west and 34.4 um
+east of the keep-out. The release partition's width is a whole multiple of twelve sites (70.632 um), so that
+revision B's strip of one twelfth stays on the site grid.
 
 The keep-out for the cluster's thermal and process monitor is 24 by 24 um, centered at W/3 and 60 um up from the south
-edge. It holds no cells, and no routing or power on any layer from M1 to M7. Because it stops the west bank column at
-W/3 - 14, the crossbar region is wider than the crossbar alone needs. That room carries the south ports' buses, which
-pass east of the keep-out, and the crossbar's 1,136 input wires and its four 282-bit bank buses. The channels between
-the north and south banks are plain channels 12 um wide: they have no rows, so they hold only the banks' pins and the
-wires between them and the crossbar region. With the top's cells among those pins the top's detailed route did not
-converge (runs/top_route.rst). Top wires that pass over a bank can be repeated only in the crossbar region, the
-read-return channel and the two port buffer columns, since the top places no cells inside a partition. The west bank
-column ends 0.1 um short of the keep-out, so the crossbar region passes the keep-out on its east side only.
+edge. It holds no cells, and no routing or power on any layer from M1 to M7. The crossbar region passes it on both
+sides. The south ports' buses go north east of it, and the crossbar's 1,136 input wires and its four 282-bit bank
+buses run at the height of the channel between the bank rows, north of it. The channels between the north and south
+banks are plain channels 12 um wide. They have no rows, so they hold only the banks' pins and the wires between them
+and the crossbar region. With the top's cells among those pins the top's detailed route did not converge
+(runs/top_route.rst).
+
+The top places no cell over a partition or in a plain channel. Their rows are removed and placement blockages cover
+them, so that global placement converges to its normal 10% overflow. The crossbar's registers and each port's skid
+buffer stand north of the keep-out, where their loads are, and engine ports 2 and 3 cross the keep-out's height
+once, as port wires. Top wires that pass over a bank can be repeated only in the crossbar region, the read-return
+channel and the two port buffer columns, since the top places no cells inside a partition.
 
 Bank arrangement
 ~~~~~~~~~~~~~~~~
@@ -505,9 +544,9 @@ Dispatch, slot tokens, egress  East       Along the release partition, whose pin
 
 Ports 0 and 1 bring 570 pins to the west edge. At one pin per four M6 tracks they span about 166 um and lie over
 banks 0 and 2 on either side of the channel. Each pin's buffer stands in the port buffer column at the pin's height,
-which takes about one buffer a row, and drives its wire east over the bank to the crossbar region. Ports 2 and 3 bring the same 570 pins to the 52 um of south edge
-between the keep-out and bank 3. One layer at one pin per two tracks gives only 541 places on M5 there, so these
-pins are spread over M3 and M5. The release partition has its bank interfaces on its west edge, facing the read return
+which takes about one buffer a row, and drives its wire east over the bank to the crossbar region. Ports 2 and 3 bring the same 570 pins to the 28.4 um of south edge
+between the clock, reset and scan pins east of the keep-out and bank 3. At one pin per two tracks M3 gives about 390
+places there and M5 about 260 after its straps, so these pins are spread over both layers and use about 88% of them. The release partition has its bank interfaces on its west edge, facing the read return
 channel.
 
 Power grid

@@ -102,3 +102,10 @@ min = 1.0
 [[goal]]
 figure = "bench_head_latency_cycles"
 max = 20
+
+# Outline at the specification's utilization: partitions at 53% and 50% on their final databases,
+# plain channels of 12 um, and a crossbar region wide enough for the wires that pass the keep-out,
+# at 3:2. Revision B's narrower die is held to the same bound.
+[[goal]]
+figure = "die_area_um2"
+max = 70000

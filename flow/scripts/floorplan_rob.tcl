@@ -169,10 +169,7 @@ proc clear_rows { block box } {
 }
 clear_rows $block $keepout
 
-# The keep-out's three open sides keep 2.16 um (eight rows) free of cells. The wires that go
-# round it turn at its corners, and with cells packed up to its edges the top's last route
-# left 2,870 of its 4,228 violations within 10 um of them (runs/top_route.rst).
-set keepout_halo 2.16
+# Halo round the keep-out, which clears the strip between it and the west banks at its height
 clear_rows $block [list [um [expr { $west_column + $bank_width }]] [um [expr { $keepout_y - $keepout_halo }]] \
   [um [expr { $keepout_x + $keepout_size + $keepout_halo }]] [um [expr { $keepout_y + $keepout_size + $keepout_halo }]]]
 
@@ -182,6 +179,19 @@ clear_rows $block [list [um [expr { $west_column + $bank_width }]] [um [expr { $
 # (runs/top_route.rst). The crossbar region keeps its rows at that height.
 foreach x [list $west_column $east_bank_x] {
   clear_rows $block [list [um $x] [um $bank_height] [um [expr { $x + $bank_width }]] [um $north_bank_y]]
+}
+
+# The top places no cell over a partition or in a plain channel. Their rows are gone already,
+# and the blockages keep the placer's density there at full, so that global placement does not
+# pull cells over them.
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+foreach x [list $west_column $east_bank_x] {
+  odb::dbBlockage_create $block [um $x] [um $bank_height] [um [expr { $x + $bank_width }]] [um $north_bank_y]
 }
 
 # East ports at the release partition's pins, in the same order and at the same offsets
@@ -207,11 +217,9 @@ set west_span [expr { [llength $west_pins] * $west_pitch / (1 - 0.672 / $strap_p
 set west_start [expr { 0.016 + $west_pitch * round(($die_height - $west_span) / 2 / $west_pitch) }]
 place_pins_in_order $west_pins left M6 $west_start $west_pitch [strap_intervals M6 0 $die_height]
 
-# Engine ports 2 and 3 on the south edge under the crossbar region, with clock, reset and
-# scan at its west end. The region is only about 45 um wide, because the release partition
-# came out near twice its planned width, so the ports take all of it rather than only the
-# part east of the keep-out.
-set crossbar_west [expr { $west_column + $bank_width + 1 }]
+# Engine ports 2 and 3 on the south edge under the crossbar region, east of the keep-out,
+# where their buses pass it, with clock, reset and scan at the west end
+set crossbar_west [expr { $keepout_x + $keepout_size + 1 }]
 set crossbar_east [expr { $east_bank_x - 1 }]
 set_io_pin_constraint -pin_names [get_ports {core_clk rst_n scan_*}] \
   -region bottom:$crossbar_west-[expr { $crossbar_west + 4 }]

@@ -12,6 +12,9 @@ SCRIPTS := $(ROB_ROOT)/flow/scripts
 LEVELS := rob_bank rob_release rob
 PARTITIONS := rob_bank rob_release
 
+# Layout pictures name the flow's commit
+FLOW_COMMIT := $(or $(shell git -C $(ROB_ROOT) rev-parse --short HEAD 2>/dev/null),unknown)
+
 # Constraints per level
 SDC_rob_bank ?= $(ROB_ROOT)/constraints/rob_bank.sdc
 SDC_rob_release ?= $(ROB_ROOT)/constraints/rob_release.sdc
@@ -137,7 +140,7 @@ $(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/place,$(ROB_BUILD)/$(1)/gpl.odb $(SDC
 $(ROB_BUILD)/$(1)/5_place.odb: $(ROB_BUILD)/$(1)/stamps/place
 	$(call run_stage,$(1),place,5_2_place)
 	cd $(ROB_BUILD)/$(1) && FLOW_HOME=$(FLOW_HOME) ROB_BUILD=$(ROB_BUILD) $(KLAYOUT) -zz \
-	  -rd layout=$(ROB_BUILD)/$(1)/5_place.def -rd level=$(1) \
+	  -rd layout=$(ROB_BUILD)/$(1)/5_place.def -rd level=$(1) -rd run="flow at $(FLOW_COMMIT)" \
 	  -rd image=$(ROB_ROOT)/runs/$(1)_place.png -r $(SCRIPTS)/image.py
 
 place-$(1): $(ROB_BUILD)/$(1)/5_place.odb
@@ -265,7 +268,7 @@ $(ROB_BUILD)/$(1)/final.gds: $(ROB_BUILD)/$(1)/stamps/gds
 	  -rd tech_file=klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > logs/gds.log 2>&1 \
 	  || { tail -20 logs/gds.log; exit 1; }
 	cd $(ROB_BUILD)/$(1) && FLOW_HOME=$(FLOW_HOME) ROB_BUILD=$(ROB_BUILD) $(KLAYOUT) -zz -rd layout=final.def \
-	  -rd level=$(1) -rd image=$(ROB_ROOT)/runs/$(1)_route.png -r $(SCRIPTS)/image.py
+	  -rd level=$(1) -rd run="flow at $(FLOW_COMMIT)" -rd image=$(ROB_ROOT)/runs/$(1)_route.png -r $(SCRIPTS)/image.py
 
 final-$(1): $(ROB_BUILD)/$(1)/final.gds
 

@@ -277,5 +277,15 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
 
+# Congestion map of the top's first global route. It is a rule of its own rather than part of the
+# stage, so that a change to the picture does not redo the stage.
+$(ROB_ROOT)/runs/rob_congestion.png: $(ROB_BUILD)/rob/7_groute.odb $(SCRIPTS)/congestion_image.py
+	cd $(ROB_BUILD)/rob && FLOW_HOME=$(FLOW_HOME) ROB_BUILD=$(ROB_BUILD) $(KLAYOUT) -zz \
+	  -rd layout=$(ROB_BUILD)/rob/5_place.def -rd report=$(ROB_BUILD)/rob/reports/groute.congestion.rpt \
+	  -rd summary=$(ROB_BUILD)/rob/reports/groute.summary.txt -rd run="flow at $(FLOW_COMMIT)" \
+	  -rd image=$@ -r $(SCRIPTS)/congestion_image.py
+
+groute-rob route-rob final-rob: $(ROB_ROOT)/runs/rob_congestion.png
+
 # Every level to GDS, partitions first
 final: $(addprefix final-,$(LEVELS))

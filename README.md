@@ -98,7 +98,7 @@ Open:
 
 The project needs these installed tools: `signoff` (the sign-off command, which is the only judge of sign-off and whose
 SIGNOFF PASS alone counts), OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys (`read_slang`), Verilator 5,
-Icarus Verilog, KLayout for the layout pictures, and Debian's `rumur` for `make model`.
+Icarus Verilog, KLayout for the layout pictures and the congestion map, and Debian's `rumur` for `make model`.
 
 Where the command itself cannot judge the design, the item stays open in `signoff/pending` with a reason that starts
 with `tool:`, and the project's smallest own check stands in. No item is open so at 1ee5f84: the top's static drop,
@@ -115,6 +115,7 @@ gone. `scripts/ir_cells.py` (`make ir-cells`) still reads the top's own cells.
 | `make signoff-quick` | `signoff --only lock,design,bench` at every level |
 | `make scan-shift` | Shift patterns through every scan chain of the placed netlists (Icarus) |
 | `make xcheck` | Four-state RTL simulation: no control output unknown after reset |
+| `make groute-rob` | The top through its global route, with the map of the first route's overflowing routing cells in `runs/rob_congestion.png` |
 | `make final` | Every level to GDS and hand-off views, partitions first |
 | `make signoff` | Every level to GDS and its whole sign-off run as soon as its GDS exists (with `-j3`, the partitions' runs overlap the top's flow), then the project's own checks (`make signoff-checks`); `SIGNOFF_RECORD=--record` adds the figures to `runs/signoff.csv` |
 | `make signoff-checks` | Utilization, channels, keep-out, pin sides, SLVT share, scan shift on the final netlists, the four-state check, flat timing, the clock report and the drop at the top's own cells, in one table (`build/checks/summary.txt`) |

@@ -7,7 +7,7 @@ CHECK_REVISION ?= A
 CASES := $(CHECKS_ROOT)/tests/cases
 
 .PHONY: scan-shift scan-shift-final xcheck layout-check ir-cells signoff-checks
-.PHONY: scan-shift-bad scan-shift-final-bad xcheck-bad layout-check-bad ir-cells-bad
+.PHONY: scan-shift-bad scan-shift-final-bad xcheck-bad layout-check-bad ir-cells-bad congestion-image-bad
 
 scan-shift:
 	python3 $(CHECKS_ROOT)/scripts/scan_shift.py --build $(CHECK_BUILD) --jobs $(CHECK_JOBS)
@@ -47,6 +47,16 @@ scan-shift-final-bad:
 ir-cells-bad:
 	status=0; python3 $(CHECKS_ROOT)/scripts/ir_cells.py --ir $(CASES)/ir_cells_hot_cell || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "ir_cells.py gave status $$status on the bad case, not a miss"; exit 1; fi
+
+# The congestion map stops on a report entry that it cannot read. The report is read ahead of
+# the layout, so the case needs no build.
+congestion-image-bad:
+	status=0; output=$$(FLOW_HOME=$(FLOW_HOME) ROB_BUILD=$(CHECK_BUILD) $(KLAYOUT) -zz -rd layout=none -rd summary=none \
+	  -rd report=$(CASES)/groute_congestion_no_box.rpt -rd run=none -rd image=none \
+	  -r $(CHECKS_ROOT)/flow/scripts/congestion_image.py 2>&1) || status=$$?; \
+	echo "$$output"; \
+	if [ $$status -eq 0 ] || ! grep -q 'no overflow or box in the entry' <<< "$$output"; then \
+	  echo "congestion_image.py did not stop on the entry without a box"; exit 1; fi
 
 xcheck-bad:
 	if python3 $(CHECKS_ROOT)/scripts/xcheck.py --case $(CASES)/xcheck_reset_held_high.sv; then \

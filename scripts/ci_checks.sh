@@ -104,8 +104,9 @@ start floorplan.targets floorplan_targets
 start xcheck make --no-print-directory xcheck xcheck-bad
 start ir.cells make --no-print-directory ir-cells-bad
 start groute.log groute_log_check
+start congestion.image make --no-print-directory congestion-image-bad
 
-for name in rob_bank.early rob_release.early rob.early floorplan.targets xcheck ir.cells groute.log; do
+for name in rob_bank.early rob_release.early rob.early floorplan.targets xcheck ir.cells groute.log congestion.image; do
     finish "$name"
 done
 

@@ -38,6 +38,11 @@ else:
         raise RuntimeError(f"{report} is missing and {summary} does not give zero overflow")
     source = summary
 
+# The reader puts a dummy cell in for a macro without its LEF, so a missing view stops the picture here
+missing = [lef for lef in lefs if not os.path.exists(lef)]
+if missing:
+    raise RuntimeError(f"no LEF: {' '.join(missing)}")
+
 view = pya.LayoutView()
 view.load_layout(layout, options, True)
 design = view.active_cellview().layout()

@@ -19,6 +19,11 @@ config.special_routing_suffix = ".SUPPLY"
 config.special_routing_datatype = 10
 config.instance_property_name = "NAME"
 
+# The reader puts a dummy cell in for a macro without its LEF, so a missing view stops the picture here
+missing = [lef for lef in lefs if not os.path.exists(lef)]
+if missing:
+    raise RuntimeError(f"no LEF: {' '.join(missing)}")
+
 view = pya.LayoutView()
 view.load_layout(layout, options, True)
 design = view.active_cellview().layout()

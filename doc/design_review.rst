@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before any design work started. E
 concrete failing case, and the plan was fixed before the RTL was written. R1 to R16 come from the review of the plan.
 S1 to S4 come from the second review of the plan, which worked through the release loop and the reset rules in the
 same way. The fixes are part of Manganite-ROB design specification, and the outcomes seen at the ports are stated in
-Manganite-ROB interface. T1 to T5 come from a review of the first full pass to GDS, read from the run records, the layout pictures and the pending list, with no flow run for it. A later change to the architecture is reviewed the same way and added here.
+Manganite-ROB interface. T1 to T5 come from a review of the first full pass to GDS, read from the run records, the layout pictures and the pending list, with no flow run for it. V1 to V9 come from a review of the new floorplan, its sizing and its first global placement, made before its first full run. A later change to the architecture is reviewed the same way and added here.
 
 Findings
 --------
@@ -161,8 +161,8 @@ Findings
        iterations left 4,105 violations, most at the keep-out's north corners.
      - Serious
      - The crossbar region is sized by a cut-line budget (``scripts/cut_budget.tcl``), and the die follows from it.
-       The top places no cell over a partition or in a plain channel, and the crossbar and skid buffers are held north
-       of the keep-out by a region that the scan swap keeps.
+       The top places no cell over a partition or in a plain channel, and the skid buffer and crossbar cells that
+       global placement leaves south of the keep-out move north of it, since the placer's group regions diverge.
      - Global placement at 10% overflow without a fall-back, a first global route without overflow, a detailed route
        to zero violations, sign-off ``routing``, ``drc`` and ``lvs`` at the top
    * - T2
@@ -193,6 +193,70 @@ Findings
      - Serious
      - Repeater sites where the long nets cross, drivers sized for the wire, and repair on a route without overflow.
      - Sign-off ``electrical`` at the top at SS, TT and FF
+   * - V1
+     - On the new floorplan's first global placement the west channel's mouth carries 1,209 nets on its own 688
+       tracks (176%) and 91% with M6 over the half banks beside it, and the east channel's west mouth 1,119 (163%).
+       The crossbar region's width does not change these cuts. The first global route, still with the mouths' region
+       adjustments, overflowed 1,169 times, 522 of the reported cells at the west mouth, and 581 times without them.
+     - Serious
+     - The read return's merge is split so that one word instead of two from the west banks crosses the east side,
+       engine ports 0 and 1 keep their M6 wires 10 um clear of the channel's height, and the router counts half of
+       M2's tracks, so that its first pass spreads the banks' wires over M6 instead of M2 in the channel.
+     - ``scripts/cut_budget.tcl`` on the placed top, the first global route's overflow
+   * - V2
+     - A blockage over the crossbar region from 8.1 um up to the keep-out's north halo would leave a rowless area
+       34.5 um wide, wider than a plain channel, with no room for repeaters on 66 um of port wire, and the skid buffer
+       cells moved into a 12 um band over it would fill that band beyond 100%.
+     - Serious
+     - No such blockage. The rows south of the keep-out stay for port buffers and repeaters, and the moved cells go
+       to a 24 um band north of the keep-out's halo.
+     - The placement report's density and displacement, ``scripts/check_floorplan.py``
+   * - V3
+     - Top nets of 81 um cross each bank column with no repeater site: about 768 read-return nets from the west
+       banks, about 150 request, initialization and injection nets, and the 570 wires of engine ports 0 and 1.
+     - Serious
+     - The merge split halves the read-return wires that cross the east banks. The rest stays open until sign-off
+       ``electrical`` shows which nets fail at the top, and a repeater island in a channel would change the plain
+       channel rule.
+     - Sign-off ``electrical`` at SS, TT and FF
+   * - V4
+     - The top's tree waits for the slowest partition: the release partition's pin comes at 197.6 ps and its
+       registers about 233 ps later, so six root delay buffers took the top's registers from 323 to 430 ps at SS. The
+       west banks' feeds were legalized 38 um from their pins.
+     - Serious
+     - Shallower partition trees, and feeds kept at their pins (``global_route_top.tcl`` moves the west feeds).
+     - Sign-off ``clocks`` and ``slack`` at the top, the clock report
+   * - V5
+     - Revision B's strip of one twelfth of 70.416 um is 5.868 um, off the site grid, and ``sizes.tcl`` derives the
+       keep-out and the south pins from the die's width, so both would move in revision B.
+     - Moderate
+     - The release partition is a whole multiple of twelve sites wide (70.632 um). Revision B takes revision A's
+       keep-out and west and south pins from revision A's database.
+     - The pin comparison of revision B against revision A, ``scripts/check_floorplan.py --revision B``
+   * - V6
+     - The cut-line budget left out nets whose pins lie north and south of the keep-out within its own width (92 on
+       the new placement) and counted the release partition's own tracks at its west edge.
+     - Moderate
+     - A cut across the whole region at the keep-out's height, and the release edge's cut moved 1 um west of it.
+     - ``scripts/cut_budget.tcl``
+   * - V7
+     - The bank's new outline (81.216 by 100.17 um) voids its sign-off pass, and the tag SRAM's edges stand 1.05 um
+       from the M5 straps against 1.32 um before.
+     - Minor
+     - The bank is rebuilt and signed off again.
+     - Sign-off at ``rob_bank``
+   * - V8
+     - Each core's margin is thin: the bank is sized to 52.9% against a ceiling of 54%, and the clock tree and
+       release lookup changes will move both areas.
+     - Minor
+     - The cores are sized again from the final areas once those changes land.
+     - ``scripts/check_final.py --steps layout``
+   * - V9
+     - The specification gave the south ports 33.5 um of edge where they get 28.4 um, and the keep-out has four open
+       sides now.
+     - Minor
+     - Text corrected.
+     - Reading of the specification
 
 Found sound
 -----------

@@ -207,15 +207,20 @@ foreach port $east_pins {
     -force_to_die_boundary
 }
 
-# Engine ports 0 and 1 on M6 on the west edge around mid-height, four tracks apart and clear
-# of the M6 straps, so that the west column's rows, 1 um wide inside the macros' halo, take
-# about one of their buffers each. They lie over the west banks, which place_pins counts as
+# Engine ports 0 and 1 on M6 on the west edge, four tracks apart and clear of the M6 straps, so
+# that the west column's rows, 1 um wide inside the macros' halo, take about one of their
+# buffers each. Port 0 lies over bank 2 and port 1 over bank 0, each at least 10 um from the
+# channel's height. The banks' pins leave the west channel on M6 over the bank rows next to it,
+# and with the ports around mid-height a quarter of those tracks carried port wires
+# (scripts/cut_budget.tcl). The pins lie over the west banks, which place_pins counts as
 # blocked, so they are placed one by one.
-set west_pins [concat [ordered_ports eng0_*] [ordered_ports eng1_*]]
 set west_pitch 0.256
-set west_span [expr { [llength $west_pins] * $west_pitch / (1 - 0.672 / $strap_pitch) }]
-set west_start [expr { 0.016 + $west_pitch * round(($die_height - $west_span) / 2 / $west_pitch) }]
-place_pins_in_order $west_pins left M6 $west_start $west_pitch [strap_intervals M6 0 $die_height]
+set west_blocked [strap_intervals M6 0 $die_height]
+set port_span [expr { [llength [ordered_ports eng0_*]] * $west_pitch / (1 - 0.672 / $strap_pitch) }]
+set port0_start [expr { 0.016 + $west_pitch * floor(($bank_height - 10 - $port_span) / $west_pitch) }]
+set port1_start [expr { 0.016 + $west_pitch * ceil(($north_bank_y + 10) / $west_pitch) }]
+place_pins_in_order [ordered_ports eng0_*] left M6 $port0_start $west_pitch $west_blocked
+place_pins_in_order [ordered_ports eng1_*] left M6 $port1_start $west_pitch $west_blocked
 
 # Engine ports 2 and 3 on the south edge under the crossbar region, east of the keep-out,
 # where their buses pass it, with clock, reset and scan at the west end

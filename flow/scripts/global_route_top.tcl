@@ -11,8 +11,11 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # M6 and M7 are the only layers over the banks, and M7 the only one over the release
-# partition, and no cell pin lies on them
-set_global_routing_layer_adjustment M2 0.10
+# partition, and no cell pin lies on them. M2 counts half its tracks. At 10% the router's
+# two-dimensional pass put the banks' wires through the channels' M2, and its layer assignment
+# then could not: the first route of the new floorplan overflowed 581 times, on M4 and M6 at the
+# channel mouths, against 169 at 50% (runs/top_route.rst).
+set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4-M7 0.0
 

@@ -161,8 +161,9 @@ Findings
        iterations left 4,105 violations, most at the keep-out's north corners.
      - Serious
      - The crossbar region is sized by a cut-line budget (``scripts/cut_budget.tcl``), and the die follows from it.
-       The top places no cell over a partition or in a plain channel, and the skid buffer and crossbar cells that
-       global placement leaves south of the keep-out move north of it, since the placer's group regions diverge.
+       The top places no cell over a partition or in a plain channel. The crossbar's capture registers stand north
+       of the keep-out at the channel mouths. The skid buffers of ports 2 and 3 stay beside their pins, since moving
+       them north congested the band over the keep-out (V2), and the placer's group regions diverge.
      - Global placement at 10% overflow without a fall-back, a first global route without overflow, a detailed route
        to zero violations, sign-off ``routing``, ``drc`` and ``lvs`` at the top
    * - T2
@@ -208,8 +209,10 @@ Findings
        34.5 um wide, wider than a plain channel, with no room for repeaters on 66 um of port wire, and the skid buffer
        cells moved into a 12 um band over it would fill that band beyond 100%.
      - Serious
-     - No such blockage. The rows south of the keep-out stay for port buffers and repeaters, and the moved cells go
-       to a 24 um band north of the keep-out's halo.
+     - No such blockage, and no move. The rows south of the keep-out stay for port buffers and repeaters. Moving the
+       skid buffer cells that global placement leaves south of the keep-out into a 24 um band north of it took the
+       first global route from 102 to 1,179 overflows, 654 of the reported ones vertical over that band, so they
+       stay where the placer puts them, and each port bit crosses the keep-out's height once either way.
      - The placement report's density and displacement, ``scripts/check_floorplan.py``
    * - V3
      - Top nets of 81 um cross each bank column with no repeater site: about 768 read-return nets from the west

@@ -497,9 +497,11 @@ and the crossbar region. With the top's cells among those pins the top's detaile
 (runs/top_route.rst).
 
 The top places no cell over a partition or in a plain channel. Their rows are removed and placement blockages cover
-them, so that global placement converges to its normal 10% overflow. The crossbar's registers and each port's skid
-buffer stand north of the keep-out, where their loads are, and engine ports 2 and 3 cross the keep-out's height
-once, as port wires. Top wires that pass over a bank can be repeated only in the crossbar region, the read-return
+them, so that global placement converges to its normal 10% overflow. The crossbar's capture registers stand north
+of the keep-out at the channel mouths, where their loads are. The skid buffers of ports 2 and 3 stand beside their
+pins, south of the keep-out, and each port bit crosses the keep-out's height once on the skid buffer's output. With
+those cells moved north of the keep-out, the first global route overflowed over the band they filled
+(runs/top_route.rst). Top wires that pass over a bank can be repeated only in the crossbar region, the read-return
 channel and the two port buffer columns, since the top places no cells inside a partition.
 
 Bank arrangement
@@ -533,8 +535,8 @@ Pins
 ============================== ========== ===========================================================
 Interface                      Edge       Placement
 ============================== ========== ===========================================================
-Engine ports 0 and 1           West       Around mid-height on M6, reaching the crossbar over banks 0
-                                          and 2 on M6
+Engine ports 0 and 1           West       On M6, port 0 over bank 2 and port 1 over bank 0, each at
+                                          least 10 um from the channel's height
 Engine ports 2 and 3           South      Under the crossbar region, east of the keep-out
 Dispatch, slot tokens, egress  East       Along the release partition, whose pins are at the same
                                           heights
@@ -542,9 +544,11 @@ Dispatch, slot tokens, egress  East       Along the release partition, whose pin
 ``rst_n`` and scan ports       South      Below the crossbar region, beside ``core_clk``
 ============================== ========== ===========================================================
 
-Ports 0 and 1 bring 570 pins to the west edge. At one pin per four M6 tracks they span about 166 um and lie over
-banks 0 and 2 on either side of the channel. Each pin's buffer stands in the port buffer column at the pin's height,
-which takes about one buffer a row, and drives its wire east over the bank to the crossbar region. Ports 2 and 3 bring the same 570 pins to the 28.4 um of south edge
+Ports 0 and 1 bring 570 pins to the west edge, one pin per four M6 tracks, port 0 below the west channel and
+port 1 above it, each 10 um clear of the channel's height. The banks' pins leave the west channel on M6 over the
+bank rows next to it, so those tracks are kept for them. Each port pin's buffer stands in the port buffer column at
+the pin's height, which takes about one buffer a row, and drives its wire east over the bank to the crossbar region.
+Ports 2 and 3 bring the same 570 pins to the 28.4 um of south edge
 between the clock, reset and scan pins east of the keep-out and bank 3. At one pin per two tracks M3 gives about 390
 places there and M5 about 260 after its straps, so these pins are spread over both layers and use about 88% of them. The release partition has its bank interfaces on its west edge, facing the read return
 channel.

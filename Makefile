@@ -67,6 +67,7 @@ model: | $(BUILD)
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/timing.mk
+include flow/handoff.mk
 
 # Continuous integration
 test ci: | $(BUILD)

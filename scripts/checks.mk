@@ -7,7 +7,7 @@ CHECK_REVISION ?= A
 CASES := $(CHECKS_ROOT)/tests/cases
 
 .PHONY: scan-shift scan-shift-final xcheck layout-check ir-cells signoff-checks
-.PHONY: scan-shift-bad scan-shift-final-bad xcheck-bad layout-check-bad ir-cells-bad congestion-image-bad
+.PHONY: scan-shift-bad scan-shift-final-bad xcheck-bad layout-check-bad ir-cells-bad congestion-image-bad check-pins-cases
 
 scan-shift:
 	python3 $(CHECKS_ROOT)/scripts/scan_shift.py --build $(CHECK_BUILD) --jobs $(CHECK_JOBS)
@@ -77,3 +77,21 @@ layout-check-bad:
 	$(call layout_case,keep-out,layout_top_keepout_wiring.def)
 	$(call layout_case,pins,floorplan_bank_bad.json)
 	$(call layout_case,layers,floorplan_bank_bad.json)
+
+# Revision B's pin check passes the good revision B, as a table and as a DEF. It must fail the
+# moved pins with a miss (status 1) on exactly the planted pins, and a table it cannot read with
+# status 2.
+check-pins-cases:
+	python3 $(CHECKS_ROOT)/scripts/check_pins.py $(CASES)/pins_top_A.csv $(CASES)/pins_top_B.csv
+	python3 $(CHECKS_ROOT)/scripts/check_pins.py $(CASES)/pins_top_A.csv $(CASES)/pins_top_B.def
+	status=0; output=$$(python3 $(CHECKS_ROOT)/scripts/check_pins.py $(CASES)/pins_top_A.csv \
+	  $(CASES)/pins_top_B_moved.csv 2>&1) || status=$$?; \
+	echo "$$output"; \
+	if [ $$status -ne 1 ]; then echo "check_pins.py gave status $$status on the moved pins, not a miss"; exit 1; fi; \
+	for row in '^eng2_valid +south +x y ' '^egr_valid +east +order from south ' '^tok_ready +east +order from south '; do \
+	  grep -Eq "$$row" <<< "$$output" || { echo "check_pins.py did not list $$row"; exit 1; }; \
+	done; \
+	grep -q '^FAIL rob: 4 pin differences$$' <<< "$$output" || { echo "check_pins.py listed more than the planted pins"; exit 1; }
+	status=0; python3 $(CHECKS_ROOT)/scripts/check_pins.py $(CASES)/pins_top_A.csv $(CASES)/pins_top_B_unreadable.csv \
+	  || status=$$?; \
+	if [ $$status -ne 2 ]; then echo "check_pins.py gave status $$status on the unreadable table, not 2"; exit 1; fi

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Checks of every landing: sign-off of the sources with coverage and mutants, the bank flow through global placement,
-# early constraint checks at every level and the floorplan targets.
+# early constraint checks at every level, the floorplan targets and revision B's pin check.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -105,8 +105,9 @@ start xcheck make --no-print-directory xcheck xcheck-bad
 start ir.cells make --no-print-directory ir-cells-bad
 start groute.log groute_log_check
 start congestion.image make --no-print-directory congestion-image-bad
+start pins.check make --no-print-directory check-pins-cases
 
-for name in rob_bank.early rob_release.early rob.early floorplan.targets xcheck ir.cells groute.log congestion.image; do
+for name in rob_bank.early rob_release.early rob.early floorplan.targets xcheck ir.cells groute.log congestion.image pins.check; do
     finish "$name"
 done
 

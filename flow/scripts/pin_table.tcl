@@ -29,18 +29,19 @@ foreach bterm [$block getBTerms] {
   }
   set box [lindex $boxes 0]
 
-  # Pins are forced to the die boundary, so each touches exactly one edge
+  # Pins are forced to the die boundary. One that touches no edge or two is listed as such
+  # for the pin check to report.
   set edges {}
   if { [$box xMin] == [$die xMin] } { lappend edges west }
-  if { [$box xMax] == [$die xMax] } { lappend edges east }
   if { [$box yMin] == [$die yMin] } { lappend edges south }
+  if { [$box xMax] == [$die xMax] } { lappend edges east }
   if { [$box yMax] == [$die yMax] } { lappend edges north }
-  if { [llength $edges] != 1 } {
-    utl::error FLW 61 "pin [$bterm getName] touches [llength $edges] die edges"
+  if { $edges == {} } {
+    set edges none
   }
 
   lappend rows [join [list [$bterm getName] [string tolower [$bterm getIoType]] [[$box getTechLayer] getName] \
-    [lindex $edges 0] [um [expr { ([$box xMin] + [$box xMax]) / 2.0 }]] [um [expr { ([$box yMin] + [$box yMax]) / 2.0 }]] \
+    [join $edges +] [um [expr { ([$box xMin] + [$box xMax]) / 2.0 }]] [um [expr { ([$box yMin] + [$box yMax]) / 2.0 }]] \
     "[um [$box getDX]]x[um [$box getDY]]"] ,]
 }
 puts $table [join [lsort -dictionary $rows] "\n"]

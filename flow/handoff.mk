@@ -1,7 +1,10 @@
 # Hand-off views of every level from its final database, under build/handoff/REVISION/LEVEL
 
+# REVISION selects the folder. Revision B's databases can come from a build folder of their
+# own (ROB_BUILD) while HANDOFF_ROOT keeps both revisions side by side for check-pins.
 REVISION ?= A
-HANDOFF := $(ROB_BUILD)/handoff/$(REVISION)
+HANDOFF_ROOT ?= $(ROB_BUILD)/handoff
+HANDOFF := $(HANDOFF_ROOT)/$(REVISION)
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
@@ -107,6 +110,6 @@ $(foreach level,$(LEVELS),$(eval $(call level_handoff,$(level))))
 # Revision B's pins against revision A's, at the levels whose floorplan revision B changes
 check-pins:
 	status=0; for level in rob_release rob; do \
-	  python3 $(ROB_ROOT)/scripts/check_pins.py $(ROB_BUILD)/handoff/A/$$level/$${level}_pins.csv \
-	    $(ROB_BUILD)/handoff/B/$$level/$${level}_pins.csv || status=1; \
+	  python3 $(ROB_ROOT)/scripts/check_pins.py $(HANDOFF_ROOT)/A/$$level/$${level}_pins.csv \
+	    $(HANDOFF_ROOT)/B/$$level/$${level}_pins.csv || status=1; \
 	done; exit $$status

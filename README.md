@@ -88,6 +88,10 @@ Open:
   the clock report's worst boundary is -90.0 ps between the top's reset pipeline and bank 0 at SS.
 - Partition utilization after routing misses its targets: bank 56.5% against 53%, release 53.7% against 51%, which
   would give 58.8% in revision B against 56%. Revision B has not been built.
+- The hand-off (`make handoff`) has been run only on copies of the signed-off databases (`runs/handoff.rst`). The
+  top's set there comes from the run at 1ee5f84 on the partitions of a70c712, so it does not agree with the
+  partitions' sets of b067656, and its figures in mode `shift` differ from sign-off's. Revision B has no hand-off yet,
+  so `make check-pins` fails.
 - `make signoff` took 4 h 28 min at 1b701fb, with experiments running beside it, so that figure is an upper bound.
 - The bank's mutant 103 (the control decode's corrected flag on an all-ones syndrome) survives: no flip of one or two
   bits gives that syndrome, and every tag word is rewritten from its corrected value, so no port stimulus reaches it.
@@ -109,7 +113,7 @@ gone. `scripts/ir_cells.py` (`make ir-cells`) still reads the top's own cells.
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs (`.ci/run`): `signoff --only lock,design,bench,coverage,mutants` at every level, the bank flow through global placement, `signoff --early` at every level, `scripts/check_floorplan.py` and the four-state check and the IR cell check, each with its bad cases, and the congestion map's bad report |
+| `make test` | What CI runs (`.ci/run`): `signoff --only lock,design,bench,coverage,mutants` at every level, the bank flow through global placement, `signoff --early` at every level, `scripts/check_floorplan.py` and the four-state check and the IR cell check, each with its bad cases, the congestion map's bad report and the pin check's cases (`make check-pins-cases`) |
 | `make place` | Every level through placement; stages rerun only when their inputs' content changes |
 | `make model` | The Murphi ordering models (outside CI) |
 | `make signoff-quick` | `signoff --only lock,design,bench` at every level |
@@ -117,12 +121,45 @@ gone. `scripts/ir_cells.py` (`make ir-cells`) still reads the top's own cells.
 | `make xcheck` | Four-state RTL simulation: no control output unknown after reset |
 | `make groute-rob` | The top through its global route, with the map of the first route's overflowing routing cells in `runs/rob_congestion.png` |
 | `make final` | Every level to GDS and hand-off views, partitions first |
+| `make handoff` | Every level's hand-off set from its final database into `build/handoff/A/LEVEL/` (`handoff-LEVEL` for one level, `REVISION=B` for revision B), after `final-LEVEL` |
+| `make check-pins` | Revision B's pins against revision A's at the release partition and the top, from the hand-off pin tables |
 | `make signoff` | Every level to GDS and its whole sign-off run as soon as its GDS exists (with `-j3`, the partitions' runs overlap the top's flow), then the project's own checks (`make signoff-checks`); `SIGNOFF_RECORD=--record` adds the figures to `runs/signoff.csv` |
 | `make signoff-checks` | Utilization, channels, keep-out, pin sides, SLVT share, scan shift on the final netlists, the four-state check, flat timing, the clock report and the drop at the top's own cells, in one table (`build/checks/summary.txt`) |
 | `make ir-cells` | Worst static drop at the top's own cells, read from the top's sign-off IR run, against 1.5% |
 | `make flat-timing` | Flat timing across the hierarchy from every level's sign-off output, every mode and corner |
 
 `build/` holds everything that is built. It may be a link to a folder elsewhere.
+
+## Hand-off
+
+Each level is handed off as a hard macro. The chip carries eight copies of the top, so the top gets a LEF abstract and
+Liberty of its own as well, written the same way as the partitions'. `make handoff` writes each level's set from its
+final database into `build/handoff/REVISION/LEVEL/`. It changes no file of the flow, so no stage reruns because of it.
+
+| File | Contents |
+|---|---|
+| `LEVEL.gds` | The final GDS, with the partitions' merged in at the top. The SRAM cells are empty, since the kit has no layout for them. |
+| `LEVEL.lef` | Abstract, written with the SS model |
+| `LEVEL_SS.lib`, `LEVEL_TT.lib`, `LEVEL_FF.lib` | Timing model in mode `func`, one OpenROAD session a corner (`flow/scripts/views.tcl`), from a copy of the SDC without `set_driving_cell` |
+| `LEVEL.v` | Gate-level netlist |
+| `LEVEL_SS.spef`, `LEVEL_TT.spef`, `LEVEL_FF.spef` | Parasitics. The kit has one set of extraction rules, so the three files hold the same extraction. |
+| `LEVEL_func.sdc`, `LEVEL_shift.sdc` | The level's constraints in each mode as read on the final database at SS with propagated clocks, from `write_sdc` |
+| `LEVEL_pins.csv` | Signal pins with name, direction, layer, edge, centre (x, y) and size in um, and the die in the comment line above |
+| `timing/MODE_CORNER.rpt` | OpenSTA on the netlist, parasitics and SDC above (the partitions' hand-off Liberty at the top): worst and total slack, failing endpoints, slew and capacitance violations and the three worst paths of each group |
+| `manifest.txt` | The sha256 of every file above, with the commit and any local changes of the tree that wrote them |
+
+The partitions hand off the views that the top's stages read (`views-LEVEL`), so the top is timed against exactly
+these. The top's views are written in `build/handoff/REVISION/work/rob/`, one folder a corner, because every session of
+`views.tcl` writes its `abstract.sdc` beside the database. The logs are kept there too. Note that the hand-off SDC
+fixes the port budgets' reference pin (`at_mean_arrival`) to the register that is nearest the mean at SS, and the
+reports at TT and FF use it too.
+
+`REVISION` (default A) selects the folder. Revision B's databases may come from a build folder of their own
+(`ROB_BUILD`), with `HANDOFF_ROOT` pointing both revisions at one `handoff/` folder. `make check-pins` then compares
+the release partition's and the top's pin tables with `scripts/check_pins.py`, which also reads DEFs. West, south and
+north pins must keep their direction, layer, shape and coordinates exactly. East pins must keep the same direction,
+layer and shape, their offset from the east edge, their height and their order along the edge. No pin may appear or
+vanish. The script prints each difference in a table and exits with 1, or with 2 when it cannot read a table or DEF.
 
 ## Layout
 

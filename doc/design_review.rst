@@ -201,9 +201,9 @@ Findings
        adjustments, overflowed 1,169 times, 522 of the reported cells at the west mouth, and 581 times without them.
      - Serious
      - The read return's merge is split so that one word instead of two from the west banks crosses the east side,
-       engine ports 0 and 1 keep their M6 wires 10 um clear of the channel's height, and the router counts half of
-       M2's tracks, so that its first pass spreads the banks' wires over M6 instead of M2 in the channel.
-     - ``scripts/cut_budget.tcl`` on the placed top, the first global route's overflow
+       engine ports 0 and 1 keep their M6 wires 10 um clear of the channel's height, and the first route gets 30
+       rounds to remove overflow instead of 10. It then has none, with no region adjustment.
+     - ``scripts/cut_budget.tcl`` on the placed top, ``scripts/check_groute.py`` on the first global route
    * - V2
      - A blockage over the crossbar region from 8.1 um up to the keep-out's north halo would leave a rowless area
        34.5 um wide, wider than a plain channel, with no room for repeaters on 66 um of port wire, and the skid buffer

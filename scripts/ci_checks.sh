@@ -75,11 +75,16 @@ floorplan_targets() {
     make --no-print-directory layout-check-bad
 }
 
-# The global route log check passes a clean log and fails one with the router's capacity underflow
+# The global route log check passes a clean log and fails one with the router's capacity
+# underflow and one whose first route overflows
 groute_log_check() {
     python3 scripts/check_groute.py tests/cases/groute_clean.log || return 1
     if python3 scripts/check_groute.py tests/cases/groute_underflow.log; then
         echo "check_groute.py passed the log with underflow"
+        return 1
+    fi
+    if python3 scripts/check_groute.py tests/cases/groute_overflow.log; then
+        echo "check_groute.py passed the log with overflow"
         return 1
     fi
 }

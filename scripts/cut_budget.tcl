@@ -17,7 +17,7 @@ proc microns { value } { return [expr { $value / double([ord::microns_to_dbu 1.0
 
 # Routing layers of the top, with the global router's adjustments (setup.tcl, global_route_top.tcl)
 set layers {M2 M3 M4 M5 M6 M7}
-set adjustment [dict create M2 0.50 M3 0.15 M4 0.0 M5 0.0 M6 0.0 M7 0.0]
+set adjustment [dict create M2 0.10 M3 0.15 M4 0.0 M5 0.0 M6 0.0 M7 0.0]
 
 # Partitions and the layers they own
 set banks {}

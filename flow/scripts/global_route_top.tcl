@@ -11,11 +11,8 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # M6 and M7 are the only layers over the banks, and M7 the only one over the release
-# partition, and no cell pin lies on them. M2 counts half its tracks. At 10% the router's
-# two-dimensional pass put the banks' wires through the channels' M2, and its layer assignment
-# then could not: the first route of the new floorplan overflowed 581 times, on M4 and M6 at the
-# channel mouths, against 169 at 50% (runs/top_route.rst).
-set_global_routing_layer_adjustment M2 0.50
+# partition, and no cell pin lies on them
+set_global_routing_layer_adjustment M2 0.10
 set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4-M7 0.0
 
@@ -36,11 +33,13 @@ foreach inst [$block getInsts] {
 }
 detailed_placement -max_displacement {100 60}
 
-# Any overflow left is kept and reported, and detailed routing and sign-off judge it
+# The first route gets 30 rounds to remove overflow. With 10 it left 102 overflows at the west
+# channel's mouth, and with 30 none (runs/top_route.rst). Overflow left is kept and reported,
+# and scripts/check_groute.py fails the stage on it.
 file mkdir $work/reports
 set prefix $work/reports/groute
 file delete -force {*}[glob -nocomplain $prefix.congestion*.rpt]
-global_route -congestion_report_file $prefix.congestion.rpt -congestion_iterations 10 \
+global_route -congestion_report_file $prefix.congestion.rpt -congestion_iterations 30 \
   -allow_congestion -verbose
 
 # Every piece of the banks' M5 obstruction must lie in one cell of the router's grid, or M6

@@ -600,6 +600,16 @@ taps and macros) with the utilization over the core.
      - 820 first route (520 at 1ee5f84), none after repair
      - 38,762, 23,780, 25,097, 18,255 and 16,492 after five iterations (29,191 ... 7,538 at 1ee5f84), 13,912 after eight
      - 2,427 slew buffers at global route; stopped
+   * - Top on the new floorplan (318.384 x 212.22 um), floorplan-stage partition abstracts, first global route only
+     - ``top_route.rst``
+     - 04ca63a to 15df3de (experiments)
+     - rob, global route
+     - -37.1 at the clock tree stage
+     - -481.9 at the clock tree stage
+     - -2.0 at SS, +1.0 at FF at the clock tree stage
+     - global placement at 10% at iteration 368; first route 1,169 with the mouths' adjustments, 102 after 10 rounds and 0 after 30 with the split merge
+     - n/r
+     - 1,257 um2 of skid buffers and crossbar; run to the first route only
 
 n/r: not run at this stage. The bank's global route reaches zero overflow only with reduced layer adjustments, and
 detailed route did not converge (12,816, 7,728 and 8,453 violations in its first three iterations, stopped), so the

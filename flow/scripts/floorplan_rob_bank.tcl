@@ -74,8 +74,11 @@ place_macro -macro_name [lindex $data_srams 3] -orientation R0 \
 # from M5 to M4 beside it, so neither edge may stand next to a pair of M5 straps (pdn.tcl):
 # at 4 um east of the middle, a pair stood 0.04 um from the east edge, and the detailed
 # route left its last violations there, with vias dropped into the macro's M4. Of the
-# positions on the track grid from 2.5 to 6.5 um east of the middle, the tag SRAM takes the
-# one whose edges lie farthest from the straps' metal.
+# positions on the track grid from 2.5 to 7 um east of the middle, the tag SRAM takes the
+# one whose edges lie farthest from the straps' metal. In the 81 um bank the best position up to
+# 6.5 um kept its edges 1.05 um from the straps, and the route left 7 violations on M4 at the
+# macro's west edge after 30 iterations; 6.8 um east gives 1.32 um, as in the 83 um bank that
+# routed clean (runs/bank_route.rst).
 proc strap_clearance { edge } {
   global core_left strap_offset strap_pitch strap_width strap_spacing
   set width [dict get $strap_width M5]
@@ -94,7 +97,7 @@ set middle_x [expr { ($core_left + $core_right - $sram_width) / 2 }]
 set tag_x ""
 set best -1.0
 for { set step [expr { int(ceil(($middle_x + 2.5) / $track)) }] } \
-  { $step * $track <= $middle_x + 6.5 } { incr step } {
+  { $step * $track <= $middle_x + 7.0 } { incr step } {
   set x [expr { $step * $track }]
   set clearance [expr { min([strap_clearance $x], [strap_clearance [expr { $x + $sram_width }]]) }]
   if { $clearance > $best + 1e-6 } {

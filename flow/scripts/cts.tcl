@@ -59,6 +59,11 @@ clock_tree_synthesis -sink_clustering_enable {*}$cluster_args -repair_clock_nets
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
+# Each chain is stitched again with its flip-flops grouped by clock leaf. The placement's
+# stitch follows location only, and most of its links joined flip-flops on different leaves,
+# where a QN driving the next SI directly misses hold by the skew between the leaves.
+source $::env(ROB_ROOT)/flow/scripts/scan_restitch.tcl
+
 proc driver_of { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {

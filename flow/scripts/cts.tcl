@@ -47,15 +47,21 @@ if { $level == "rob" } {
 # until the SDC is read again.
 delete_clock [get_clocks scan_clk]
 
+# The partitions' trees are built without the dummy loads that the tree builder hangs on light
+# leaves. They were 343 cells at the bank (0.6 points of utilization) and 811 at the release
+# partition, and without them the flip-flops' clock arrivals at SS spread by 45.3 ps against
+# 45.0 ps at the bank and by 46.5 ps against 45.9 ps at the release partition
+# (runs/bank_cts_scan.rst). The top keeps them until its own tree has been measured without.
+#
 # At the top, the tree's clusters are kept within 20 um: with the default of 50 um one
 # leaf buffer fed four clock gates 66 um apart around the keep-out, and after global route
 # the skid registers of port 0 behind them came 60 ps after the registers' mean
 # (runs/top_route.rst).
-set cluster_args {}
+set tree_args {-dont_use_dummy_load}
 if { $level == "rob" } {
-  set cluster_args {-sink_clustering_max_diameter 20}
+  set tree_args {-sink_clustering_max_diameter 20}
 }
-clock_tree_synthesis -sink_clustering_enable {*}$cluster_args -repair_clock_nets -apply_ndr none \
+clock_tree_synthesis -sink_clustering_enable {*}$tree_args -repair_clock_nets -apply_ndr none \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 

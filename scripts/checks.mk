@@ -6,11 +6,14 @@ CHECK_BUILD ?= $(CHECKS_ROOT)/build
 CHECK_REVISION ?= A
 CASES := $(CHECKS_ROOT)/tests/cases
 
-.PHONY: scan-shift scan-shift-final xcheck layout-check ir-cells signoff-checks
-.PHONY: scan-shift-bad scan-shift-final-bad xcheck-bad layout-check-bad ir-cells-bad
+.PHONY: scan-shift scan-shift-cts scan-shift-final xcheck layout-check ir-cells signoff-checks
+.PHONY: scan-shift-bad scan-shift-cts-bad scan-shift-final-bad xcheck-bad layout-check-bad ir-cells-bad
 
 scan-shift:
 	python3 $(CHECKS_ROOT)/scripts/scan_shift.py --build $(CHECK_BUILD) --jobs $(CHECK_JOBS)
+
+scan-shift-cts:
+	python3 $(CHECKS_ROOT)/scripts/scan_shift.py --stage cts --build $(CHECK_BUILD) --jobs $(CHECK_JOBS)
 
 scan-shift-final:
 	python3 $(CHECKS_ROOT)/scripts/scan_shift.py --stage final --build $(CHECK_BUILD) --jobs $(CHECK_JOBS)
@@ -33,16 +36,26 @@ layout-check:
 signoff-checks:
 	python3 $(CHECKS_ROOT)/scripts/check_final.py --build $(CHECK_BUILD) --revision $(CHECK_REVISION)
 
-# Each check must fail on its bad case
-scan-shift-bad:
-	status=0; python3 $(CHECKS_ROOT)/scripts/scan_shift.py --build $(CHECK_BUILD) --case $(CASES)/scan_shift_swapped_links.txt \
+# Each check must fail on its bad cases. The scan shift check has two: links exchanged in the
+# netlist, and positions exchanged in the chain list only, which shifts with the listed length.
+# $(call scan_case,stage,case file)
+define scan_case
+	status=0; python3 $(CHECKS_ROOT)/scripts/scan_shift.py --stage $(1) --build $(CHECK_BUILD) --case $(CASES)/$(2) \
 	  || status=$$?; \
-	if [ $$status -ne 1 ]; then echo "scan_shift.py gave status $$status on the bad case, not a miss"; exit 1; fi
+	if [ $$status -ne 1 ]; then echo "scan_shift.py gave status $$status on $(2), not a miss"; exit 1; fi
+endef
+
+scan-shift-bad:
+	$(call scan_case,place,scan_shift_swapped_links.txt)
+	$(call scan_case,place,scan_shift_listed_order.txt)
+
+scan-shift-cts-bad:
+	$(call scan_case,cts,scan_shift_swapped_links.txt)
+	$(call scan_case,cts,scan_shift_listed_order.txt)
 
 scan-shift-final-bad:
-	status=0; python3 $(CHECKS_ROOT)/scripts/scan_shift.py --stage final --build $(CHECK_BUILD) \
-	  --case $(CASES)/scan_shift_swapped_links.txt || status=$$?; \
-	if [ $$status -ne 1 ]; then echo "scan_shift.py gave status $$status on the bad case, not a miss"; exit 1; fi
+	$(call scan_case,final,scan_shift_swapped_links.txt)
+	$(call scan_case,final,scan_shift_listed_order.txt)
 
 ir-cells-bad:
 	status=0; python3 $(CHECKS_ROOT)/scripts/ir_cells.py --ir $(CASES)/ir_cells_hot_cell || status=$$?; \

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift simulation of the placed or final netlists against the chain lists written at stitching."""
+"""Scan shift simulation of the placed, clock tree or final netlists against the chain lists written at stitching."""
 
 import argparse
 import os
@@ -27,6 +27,8 @@ OWN_MODELS = {"ICGx1_ASAP7_75t_R": ROOT / "models" / "ICGx1_ASAP7_75t_R.v"}
 SRAM_MODEL = ROOT / "models" / "fakeregfile_128x64.sv"
 CLOCK_TO_Q = "0.02"
 TAIL = 64
+PROBES = 32
+DATABASES = {"place": "5_place.odb", "cts": "6_cts.odb", "final": "final.odb"}
 
 
 class CheckError(Exception):
@@ -51,7 +53,7 @@ def write_netlist(level, build, work, stage):
     if stage == "final" and final.is_file():
         shutil.copyfile(final, netlist)
     else:
-        database = build / level / ("final.odb" if stage == "final" else "5_place.odb")
+        database = build / level / DATABASES[stage]
         if not database.is_file():
             raise CheckError(f"{level}: no {stage} database {database}")
         script = work / f"{level}_netlist.tcl"
@@ -60,6 +62,18 @@ def write_netlist(level, build, work, stage):
     if not netlist.is_file() or not re.search(rf"^module {level} ", netlist.read_text(), re.M):
         raise CheckError(f"{level}: no module {level} in {netlist}")
     return netlist
+
+
+def chain_list(build, level, stage):
+    """The clock tree stage stitches the chains again and keeps the placement's order apart, which a
+    later placement run makes stale."""
+    folder = build / level
+    placed = folder / "scan_chains_place.txt"
+    database = folder / DATABASES["place"]
+    if stage == "place" and placed.is_file() and database.is_file() \
+            and placed.stat().st_mtime >= database.stat().st_mtime:
+        return placed
+    return folder / "scan_chains.txt"
 
 
 def read_chains(path):
@@ -87,7 +101,16 @@ def read_chains(path):
 
 
 def apply_case(netlist, chains, case):
-    """Exchange the scan inputs of two flip-flops of one chain."""
+    """Exchange the scan inputs of two flip-flops of one chain in the netlist, or their positions in the list."""
+    if "order" in case:
+        chain, first, second = case["order"]
+        flops = chains[chain]["flops"]
+        for position in (first, second):
+            if not 1 <= position <= len(flops):
+                raise CheckError(f"case: chain {chain} has no position {position}")
+        flops[first - 1], flops[second - 1] = flops[second - 1], flops[first - 1]
+        print(f"case: positions {first} and {second} of chain {chain} exchanged in the chain list")
+        return
     chain, first, second = case["swap"]
     flops = chains[chain]["flops"]
     text = netlist.read_text()
@@ -115,12 +138,12 @@ def read_case(path):
             continue
         if words[0] == "level" and len(words) == 2:
             case["level"] = words[1]
-        elif words[0] == "swap" and len(words) == 4:
-            case["swap"] = tuple(int(word) for word in words[1:])
+        elif words[0] in ("swap", "order") and len(words) == 4:
+            case[words[0]] = tuple(int(word) for word in words[1:])
         else:
             raise CheckError(f"{path}: cannot read '{line}'")
-    if "level" not in case or "swap" not in case:
-        raise CheckError(f"{path}: needs a level and a swap line")
+    if "level" not in case or ("swap" in case) == ("order" in case):
+        raise CheckError(f"{path}: needs a level and either a swap or an order line")
     return case
 
 
@@ -183,15 +206,18 @@ def write_cells(netlists, path):
 
 
 def make_pattern(chains, count):
-    """Walking 1, alternating bits and a pseudo-random tail of each chain's own."""
+    """Walking 1, alternating bits and a pseudo-random tail of each chain's own, long enough to fill the longest
+    chain. The flip-flops are sampled on PROBES trace lines from the first line at which the tail fills every chain,
+    and that line is returned as well."""
     longest = max(chain["length"] for chain in chains.values())
     streams = {}
     for number in chains:
         generator = random.Random(number + 1)
         walking = [1] + [0] * (longest + 1)
         alternating = [(bit + number) % 2 for bit in range(TAIL)]
-        scattered = [generator.randint(0, 1) for _ in range(TAIL)]
+        scattered = [generator.randint(0, 1) for _ in range(longest + TAIL)]
         streams[number] = walking + alternating + scattered
+    first_probe = len(walking) + len(alternating) + longest
     length = len(next(iter(streams.values())))
     cycles = length + longest + 2
     rows = []
@@ -200,12 +226,28 @@ def make_pattern(chains, count):
         for number, stream in streams.items():
             bits[count - 1 - number] = str(stream[cycle]) if cycle < length else "0"
         rows.append("".join(bits))
-    return streams, rows
+    return streams, rows, first_probe
 
 
-def judge(chains, streams, trace, count):
-    """Each scan_out must show its scan_in after exactly the chain length, inverted by the parity."""
+def write_probes(chains, path):
+    """Testbench lines that write the QN of every listed flip-flop, in list order."""
+    lines = []
+    for number in sorted(chains):
+        for name in chains[number]["flops"]:
+            plain = name.replace("\\", "")
+            lines.append(f'$fwrite(probe, "%b", u_dut.\\{plain} .QN);')
+    path.write_text("\n".join(lines) + "\n")
+
+
+def judge(chains, streams, trace, count, rows, probes, first_probe):
+    """Each scan_out must show its scan_in after exactly the chain length, inverted by the parity, and each listed
+    flip-flop the bit that entered its position's number of edges before, inverted that many times."""
     lines = trace.read_text().split()
+    samples = probes.read_text().splitlines()
+    listed = sum(len(chain["flops"]) for chain in chains.values())
+    if len(samples) != PROBES or any(len(sample) != listed for sample in samples):
+        raise CheckError(f"the simulation wrote no full probe sample of {listed} flip-flops to {probes}")
+    offset = 0
     results = []
     for number in sorted(chains):
         chain = chains[number]
@@ -227,7 +269,18 @@ def judge(chains, streams, trace, count):
                         break
                 if seen:
                     break
-        results.append((number, chain, passed, seen, column.count("x") + column.count("z")))
+
+        # trace line t holds at position p the bit applied at cycle t - p + 1
+        misplaced = []
+        for position, name in enumerate(chain["flops"], 1):
+            held = "".join(sample[offset + position - 1] for sample in samples)
+            entered = "".join(str(int(rows[first_probe + k - position + 1][count - 1 - number]) ^ position % 2)
+                              for k in range(PROBES))
+            if held != entered:
+                misplaced.append((position, name))
+        offset += len(chain["flops"])
+        results.append((number, chain, passed and not misplaced, seen, column.count("x") + column.count("z"),
+                        misplaced))
     return results
 
 
@@ -238,11 +291,11 @@ def check_level(level, build, work, case, stage):
         shutil.rmtree(level_work)
     level_work.mkdir(parents=True)
 
-    chains = read_chains(build / level / "scan_chains.txt")
+    chains = read_chains(chain_list(build, level, stage))
     for number, chain in chains.items():
         if chain["through"]:
             partition = "rob_bank" if chain["through"].startswith("u_bank") else "rob_release"
-            inner = read_chains(build / partition / "scan_chains.txt").get(chain["inner"])
+            inner = read_chains(chain_list(build, partition, stage)).get(chain["inner"])
             if inner is None:
                 raise CheckError(f"{level}: chain {number} runs through {partition} chain {chain['inner']}, "
                                  f"which its chain list lacks")
@@ -262,27 +315,31 @@ def check_level(level, build, work, case, stage):
         apply_case(top, chains, case)
 
     cells = write_cells(netlists, level_work / "cells.v")
-    streams, rows = make_pattern(chains, count)
+    streams, rows, first_probe = make_pattern(chains, count)
     pattern = level_work / "pattern.mem"
     pattern.write_text("\n".join(rows) + "\n")
+    write_probes(chains, level_work / "scan_probes.svh")
     image = level_work / "scan_shift.vvp"
-    run(["iverilog", "-g2012", "-o", str(image), f"-DSCAN_DUT={level}", f"-DSCAN_CHAINS={count}",
+    run(["iverilog", "-g2012", "-o", str(image), f"-DSCAN_DUT={level}", f"-DSCAN_CHAINS={count}", f"-I{level_work}",
          str(cells), str(OWN_MODELS["ICGx1_ASAP7_75t_R"]), str(SRAM_MODEL), *map(str, netlists),
          str(ROOT / "tests" / "scan" / "scan_shift_tb.sv")], level_work / "compile.log")
     trace = level_work / "trace.txt"
-    run(["vvp", "-n", str(image), f"+pattern={pattern}", f"+trace={trace}", f"+cycles={len(rows)}"],
-        level_work / "simulate.log")
+    probes = level_work / "probes.txt"
+    run(["vvp", "-n", str(image), f"+pattern={pattern}", f"+trace={trace}", f"+cycles={len(rows)}",
+         f"+probe={probes}", f"+probe_from={first_probe}", f"+probes={PROBES}"], level_work / "simulate.log")
     if not trace.is_file() or len(trace.read_text().split()) != len(rows) - 1:
         raise CheckError(f"{level}: the simulation wrote no full trace to {trace}")
-    return judge(chains, streams, trace, count), time.time() - started, len(rows)
+    if not probes.is_file():
+        raise CheckError(f"{level}: the simulation wrote no probe samples to {probes}")
+    return judge(chains, streams, trace, count, rows, probes, first_probe), time.time() - started, len(rows)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("levels", nargs="*", metavar="level", help="rob_bank, rob_release or rob (default all)")
     parser.add_argument("--build", default=str(ROOT / "build"), help="the flow's build folder")
-    parser.add_argument("--stage", choices=["place", "final"], default="place",
-                        help="placed databases, or the final netlists (written from final.odb where absent)")
+    parser.add_argument("--stage", choices=list(DATABASES), default="place",
+                        help="placed or clock tree databases, or the final netlists (written from final.odb where absent)")
     parser.add_argument("--out", default=str(ROOT / "build" / "checks" / "scan_shift"))
     parser.add_argument("--case", help="bad case that must make the check fail")
     parser.add_argument("--jobs", type=int, default=2)
@@ -290,8 +347,8 @@ def main():
 
     build = Path(arguments.build)
     work = Path(arguments.out)
-    if arguments.stage == "final":
-        work = work / "final"
+    if arguments.stage != "place":
+        work = work / arguments.stage
     case = None
     levels = arguments.levels or LEVELS
     for level in levels:
@@ -329,12 +386,16 @@ def main():
         wrong = f"{len(bad)} of {len(results)} chains wrong" if bad else f"{len(results)} chains"
         report.append(f"{level}: {'MISS' if bad else 'PASS'}, {wrong}, {cycles} cycles, {seconds:.0f} s")
         report.append(f"  {'chain':>5} {'length':>6} {'inverting':>9} {'through':<14} result")
-        for number, chain, passed, seen, unknown in results:
+        for number, chain, passed, seen, unknown, misplaced in results:
             through = f"{chain['through']}" if chain["through"] else "-"
             if passed:
                 verdict = "pass"
             elif seen:
                 verdict = f"MISS, pattern seen after {seen[0]} edges with parity {seen[1]}"
+            elif misplaced:
+                position, name = misplaced[0]
+                verdict = (f"MISS, {len(misplaced)} listed flip-flops hold other positions' bits "
+                           f"(first at position {position}, {name})")
             else:
                 verdict = f"MISS, pattern not found ({unknown} unknown samples)"
             report.append(f"  {number:>5} {chain['length']:>6} {chain['parity']:>9} {through:<14} {verdict}")

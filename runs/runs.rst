@@ -600,6 +600,46 @@ taps and macros) with the utilization over the core.
      - 820 first route (520 at 1ee5f84), none after repair
      - 38,762, 23,780, 25,097, 18,255 and 16,492 after five iterations (29,191 ... 7,538 at 1ee5f84), 13,912 after eight
      - 2,427 slew buffers at global route; stopped
+   * - Bank clock tree, chains as stitched at placement (reference for the re-stitch)
+     - ``bank_cts_scan.rst``
+     - a81bea8
+     - rob_bank, cts
+     - +5.2
+     - 0
+     - +1.7 at FF
+     - n/r
+     - n/r
+     - 4,087, 56.3%; 1,523 hold buffers, 343 dummy loads
+   * - Bank clock tree, chains stitched again by clock leaf, no dummy loads
+     - ``bank_cts_scan.rst``
+     - 68ddb86
+     - rob_bank, cts
+     - +9.6
+     - 0
+     - +3.3 at FF
+     - n/r
+     - n/r
+     - 3,975, 54.8%; 576 hold buffers
+   * - Release clock tree, chains as stitched at placement (reference for the re-stitch)
+     - ``bank_cts_scan.rst``
+     - a81bea8
+     - rob_release, cts
+     - -2.6
+     - -2.6
+     - +2.3 at FF
+     - n/r
+     - n/r
+     - 7,119, 53.4%; 2,593 hold buffers, 811 dummy loads
+   * - Release clock tree, chains stitched again by clock leaf, no dummy loads
+     - ``bank_cts_scan.rst``
+     - 68ddb86
+     - rob_release, cts
+     - -1.2
+     - -5.4
+     - +2.7 at FF
+     - n/r
+     - n/r
+     - 6,913, 51.9%; 1,139 hold buffers
 
 n/r: not run at this stage. The bank's global route reaches zero overflow only with reduced layer adjustments, and
 detailed route did not converge (12,816, 7,728 and 8,453 violations in its first three iterations, stopped), so the

@@ -87,7 +87,11 @@ Open:
 - Flat timing across the hierarchy (`make signoff-checks` at 1ee5f84) misses setup by 35.8 ps at SS (94 endpoints);
   the clock report's worst boundary is -90.0 ps between the top's reset pipeline and bank 0 at SS.
 - Partition utilization after routing misses its targets: bank 56.5% against 53%, release 53.7% against 51%, which
-  would give 58.8% in revision B against 56%. Revision B has not been built.
+  would give 58.8% in revision B against 56%. Revision B has not been built. Since 68ddb86 the clock tree stage
+  stitches the scan chains again by clock leaf and builds the partitions' trees without dummy loads. At the end of
+  that stage the bank went from 56.3% to 54.8% and the release partition from 53.4% to 51.9%, with 576 hold buffers
+  against 1,523 and 1,139 against 2,593 (`runs/bank_cts_scan.rst`). Neither has been routed or signed off with it,
+  and both are still over their ceilings (54% and 51%).
 - `make signoff` took 4 h 28 min at 1b701fb, with experiments running beside it, so that figure is an upper bound.
 - The bank's mutant 103 (the control decode's corrected flag on an all-ones syndrome) survives: no flip of one or two
   bits gives that syndrome, and every tag word is rewritten from its corrected value, so no port stimulus reaches it.
@@ -113,7 +117,7 @@ gone. `scripts/ir_cells.py` (`make ir-cells`) still reads the top's own cells.
 | `make place` | Every level through placement; stages rerun only when their inputs' content changes |
 | `make model` | The Murphi ordering models (outside CI) |
 | `make signoff-quick` | `signoff --only lock,design,bench` at every level |
-| `make scan-shift` | Shift patterns through every scan chain of the placed netlists (Icarus) |
+| `make scan-shift` | Shift patterns through every scan chain of the placed netlists (Icarus), and check that every listed flip-flop holds its position's bit; `make scan-shift-cts` does the same on the clock tree netlists, whose chains are stitched again by clock leaf |
 | `make xcheck` | Four-state RTL simulation: no control output unknown after reset |
 | `make final` | Every level to GDS and hand-off views, partitions first |
 | `make signoff` | Every level to GDS and its whole sign-off run as soon as its GDS exists (with `-j3`, the partitions' runs overlap the top's flow), then the project's own checks (`make signoff-checks`); `SIGNOFF_RECORD=--record` adds the figures to `runs/signoff.csv` |

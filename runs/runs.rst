@@ -610,6 +610,46 @@ taps and macros) with the utilization over the core.
      - global placement at 10% at iteration 368; first route 1,169 with the mouths' adjustments, 102 after 10 rounds and 0 after 30 with the split merge
      - n/r
      - 1,257 um2 of skid buffers and crossbar; run to the first route only
+   * - Bank clock tree, chains as stitched at placement (reference for the re-stitch)
+     - ``bank_cts_scan.rst``
+     - a81bea8
+     - rob_bank, cts
+     - +5.2
+     - 0
+     - +1.7 at FF
+     - n/r
+     - n/r
+     - 4,087, 56.3%; 1,523 hold buffers, 343 dummy loads
+   * - Bank clock tree, chains stitched again by clock leaf, no dummy loads
+     - ``bank_cts_scan.rst``
+     - 68ddb86
+     - rob_bank, cts
+     - +9.6
+     - 0
+     - +3.3 at FF
+     - n/r
+     - n/r
+     - 3,975, 54.8%; 576 hold buffers
+   * - Release clock tree, chains as stitched at placement (reference for the re-stitch)
+     - ``bank_cts_scan.rst``
+     - a81bea8
+     - rob_release, cts
+     - -2.6
+     - -2.6
+     - +2.3 at FF
+     - n/r
+     - n/r
+     - 7,119, 53.4%; 2,593 hold buffers, 811 dummy loads
+   * - Release clock tree, chains stitched again by clock leaf, no dummy loads
+     - ``bank_cts_scan.rst``
+     - 68ddb86
+     - rob_release, cts
+     - -1.2
+     - -5.4
+     - +2.7 at FF
+     - n/r
+     - n/r
+     - 6,913, 51.9%; 1,139 hold buffers
 
 n/r: not run at this stage. The bank's global route reaches zero overflow only with reduced layer adjustments, and
 detailed route did not converge (12,816, 7,728 and 8,453 violations in its first three iterations, stopped), so the

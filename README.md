@@ -87,7 +87,11 @@ Open:
 - Flat timing across the hierarchy (`make signoff-checks` at 1ee5f84) misses setup by 35.8 ps at SS (94 endpoints);
   the clock report's worst boundary is -90.0 ps between the top's reset pipeline and bank 0 at SS.
 - Partition utilization after routing misses its targets: bank 56.5% against 53%, release 53.7% against 51%, which
-  would give 58.8% in revision B against 56%. Revision B has not been built.
+  would give 58.8% in revision B against 56%. Revision B has not been built. Since 68ddb86 the clock tree stage
+  stitches the scan chains again by clock leaf and builds the partitions' trees without dummy loads. At the end of
+  that stage the bank went from 56.3% to 54.8% and the release partition from 53.4% to 51.9%, with 576 hold buffers
+  against 1,523 and 1,139 against 2,593 (`runs/bank_cts_scan.rst`). Neither has been routed or signed off with it,
+  and both are still over their ceilings (54% and 51%).
 - The hand-off (`make handoff`) has been run only on copies of the signed-off databases (`runs/handoff.rst`). The
   top's set there comes from the run at 1ee5f84 on the partitions of a70c712, so it does not agree with the
   partitions' sets of b067656, and its figures in mode `shift` differ from sign-off's. Revision B has no hand-off yet,
@@ -117,7 +121,7 @@ gone. `scripts/ir_cells.py` (`make ir-cells`) still reads the top's own cells.
 | `make place` | Every level through placement; stages rerun only when their inputs' content changes |
 | `make model` | The Murphi ordering models (outside CI) |
 | `make signoff-quick` | `signoff --only lock,design,bench` at every level |
-| `make scan-shift` | Shift patterns through every scan chain of the placed netlists (Icarus) |
+| `make scan-shift` | Shift patterns through every scan chain of the placed netlists (Icarus), and check that every listed flip-flop holds its position's bit; `make scan-shift-cts` does the same on the clock tree netlists, whose chains are stitched again by clock leaf |
 | `make xcheck` | Four-state RTL simulation: no control output unknown after reset |
 | `make groute-rob` | The top through its global route, with the map of the first route's overflowing routing cells in `runs/rob_congestion.png` |
 | `make final` | Every level to GDS and hand-off views, partitions first |

@@ -124,8 +124,10 @@ set_io_pin_constraint -pin_names [get_ports {wr_* init_* inj_*}] \
   -region bottom:[expr { $core_left + $sram_width + 1 }]-[expr { $tag_left - 4 }]
 set_io_pin_constraint -pin_names [get_ports {core_clk rst_n scan_*}] \
   -region bottom:[expr { $tag_left - 4 }]-[expr { $tag_left - 1 }]
+# The read group's 410 pins need 18.7 um, so they start 0.5 um from the tag SRAM's back, which
+# has no pins, and keep 1 um from the east SRAM's pin edge
 set_io_pin_constraint -pin_names [get_ports {rd_* evt_*}] \
-  -region bottom:[expr { $tag_right + 1 }]-[expr { $core_right - $sram_width - 1 }]
+  -region bottom:[expr { $tag_right + 0.5 }]-[expr { $core_right - $sram_width - 1 }]
 place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks \
   {*}[strap_exclusions bottom M5 $core_left $core_right]
 

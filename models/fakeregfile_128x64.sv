@@ -1,3 +1,17 @@
+// Upsets that a testbench writes into the contents of one model instance
+package fakeregfile_upset_pkg;
+
+  // The instance whose path contains upset_scope flips the bits of upset_flips in upset_row on
+  // the next falling edge of its write clock, then clears upset_pending and counts the upset. The
+  // values are set here because gate-level runs fill uninitialised bench variables at random.
+  bit        upset_pending = 0;
+  string     upset_scope = "";
+  int        upset_row = 0;
+  bit [63:0] upset_flips = '0;
+  int        upsets_applied = 0;
+
+endpackage
+
 // Behavioural model of the ASAP7 fakeregfile_128x64 macro, with the pins of its LEF
 module fakeregfile_128x64 (
   input  logic        rclk,
@@ -10,6 +24,8 @@ module fakeregfile_128x64 (
   input  logic [63:0] wdata_in,
   input  logic [63:0] wmask_in
 );
+
+  import fakeregfile_upset_pkg::*;
 
   logic [63:0] memory [128];
 
@@ -37,6 +53,25 @@ module fakeregfile_128x64 (
   always @(posedge wclk) begin
     if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // Testbench upset
+  function automatic bit path_contains(string path, string part);
+    for (int start = 0; start + part.len() <= path.len(); start++) begin
+      if (path.substr(start, start + part.len() - 1) == part) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // The upset lands on the falling edge, so it never meets a write or a read of the same row
+  always @(negedge wclk) begin
+    if (upset_pending && upset_scope.len() > 0 && path_contains($sformatf("%m"), upset_scope)) begin
+      memory[upset_row[6:0]] = memory[upset_row[6:0]] ^ upset_flips;
+      upset_pending = 0;
+      upsets_applied++;
     end
   end
 

@@ -1351,6 +1351,65 @@ module rob_tb;
     drain();
   endtask
 
+  // Columns of the (15,10) code over tag bits 48 to 57, data bit 0 last
+  localparam bit [49:0] CONTROL_COLUMNS = {
+    5'b11100, 5'b11010, 5'b10110, 5'b01110, 5'b11001,
+    5'b10101, 5'b01101, 5'b10011, 5'b01011, 5'b00111
+  };
+
+  function automatic bit [4:0] control_syndrome(bit [63:0] flips);
+    bit [4:0] syndrome = flips[62:58];
+    for (int i = 0; i < 10; i++) begin
+      if (flips[48 + i]) begin
+        syndrome ^= CONTROL_COLUMNS[5*i +: 5];
+      end
+    end
+    return syndrome;
+  endfunction
+
+  // Three flips in the control codeword of a stored tag word, written into the bank's tag SRAM
+  // model after the first of three writes. The injection port flips at most two bits, and no two
+  // flips give the all-ones syndrome. That syndrome has odd weight but names no bit, so the next
+  // two writes must both be counted uncorrectable, never corrected, and dropped.
+  task automatic tag_upset_case(int bank, int bit_a, int bit_b, int bit_c, int domain);
+    int slot;
+    int applied = fakeregfile_upset_pkg::upsets_applied;
+    bit [63:0] flips = '0;
+    rob_record r;
+    rob_write w;
+
+    flips[bit_a] = 1;
+    flips[bit_b] = 1;
+    flips[bit_c] = 1;
+    if (control_syndrome(flips) != 5'b11111 || $countones(flips[62:48]) != 3) begin
+      model.fail($sformatf("bench error: tag bits %0d, %0d and %0d give syndrome %05b", bit_a, bit_b, bit_c,
+                           control_syndrome(flips)));
+    end
+
+    get_slot_in_bank(bank, slot);
+    r = data_record(slot, domain, 3);
+    w = engine_write(r, bank, 0, 16'hFFFF);
+    wait_accepted(w);
+    tick(20);
+
+    // Row of the slot in its bank
+    fakeregfile_upset_pkg::upset_row = slot / PORTS;
+    fakeregfile_upset_pkg::upset_flips = flips;
+    fakeregfile_upset_pkg::upset_scope = $sformatf("u_bank%0d.u_tag_sram", bank);
+    fakeregfile_upset_pkg::upset_pending = 1;
+    tick(3);
+    if (fakeregfile_upset_pkg::upsets_applied != applied + 1) begin
+      model.fail($sformatf("no tag SRAM model of bank %0d took the upset of row %0d", bank, slot / PORTS));
+      fakeregfile_upset_pkg::upset_pending = 0;
+    end
+
+    w = engine_write(r, (bank + 1) % PORTS, 2, 16'hFFFF);
+    w.tag_effect = TAG_UNCORRECTABLE;
+    w = engine_write(r, (bank + 2) % PORTS, 3, 16'hFFFF, 4);
+    w.tag_effect = TAG_UNCORRECTABLE;
+    drain();
+  endtask
+
   // Injections for the sweeps, target 1 (data codeword) or 2 (tag word)
   typedef struct {
     int target;
@@ -1689,6 +1748,22 @@ module rob_tb;
       expect_counter(REG_TAG_UNCORRECTABLE, 1 + 2 + 1 + 2);
     end
     expect_counter(REG_DROPPED, 4);
+
+    // All-ones syndromes in every bank: three domain bits, a data bit with the two check bits that
+    // its column leaves out (twice), and three count bits
+    begin
+      int tag_parity = model.counter[REG_TAG_PARITY];
+      quiet_write(REG_TAG_CORRECTED, 0);
+      tag_upset_case(0, 53, 56, 57, 56);
+      tag_upset_case(1, 48, 61, 62, 57);
+      tag_upset_case(2, 57, 58, 59, 58);
+      tag_upset_case(3, 48, 49, 50, 59);
+      expect_counter(REG_TAG_UNCORRECTABLE, 6 + 4 * 2);
+      expect_counter(REG_TAG_CORRECTED, 0);
+      expect_counter(REG_TAG_PARITY, tag_parity);
+      expect_counter(REG_DROPPED, 4);
+    end
+
     get_slot(slot);
     first = data_record(slot, 51, 1);
     arm_injection(3, 0, 0, 7, 8, 1);

@@ -7,7 +7,7 @@ CHECK_REVISION ?= A
 CASES := $(CHECKS_ROOT)/tests/cases
 
 .PHONY: scan-shift scan-shift-final xcheck layout-check ir-cells signoff-checks
-.PHONY: scan-shift-bad scan-shift-final-bad xcheck-bad layout-check-bad ir-cells-bad
+.PHONY: scan-shift-bad scan-shift-final-bad xcheck-bad layout-check-bad ir-cells-bad bench-upset-bad
 
 scan-shift:
 	python3 $(CHECKS_ROOT)/scripts/scan_shift.py --build $(CHECK_BUILD) --jobs $(CHECK_JOBS)
@@ -51,6 +51,29 @@ ir-cells-bad:
 xcheck-bad:
 	if python3 $(CHECKS_ROOT)/scripts/xcheck.py --case $(CASES)/xcheck_reset_held_high.sv; then \
 	  echo "xcheck.py passed the bad case"; exit 1; fi
+
+# The bench's inject run on a tag decoder that also calls an all-ones syndrome corrected. It must
+# fail on the TAG_CORRECTED read (register 004). The build is long, so CI leaves this case to
+# sign-off's mutant run at rob_bank, whose mutant 103 is the same change.
+BENCH_BAD := $(CHECK_BUILD)/checks/bench_upset_bad
+BENCH_BAD_RTL = $(filter-out %/rob_pkg.sv %/rob_secded_15_10_decode.sv,$(sort $(wildcard $(CHECKS_ROOT)/rtl/*.sv)))
+
+bench-upset-bad:
+	rm -rf $(BENCH_BAD)
+	mkdir -p $(BENCH_BAD)
+	sed -f $(CASES)/tag_decode_corrected_high.sed $(CHECKS_ROOT)/rtl/rob_secded_15_10_decode.sv \
+	  > $(BENCH_BAD)/rob_secded_15_10_decode.sv
+	if cmp -s $(CHECKS_ROOT)/rtl/rob_secded_15_10_decode.sv $(BENCH_BAD)/rob_secded_15_10_decode.sv; then \
+	  echo "tag_decode_corrected_high.sed changed nothing in the decoder"; exit 1; fi
+	cd $(CHECKS_ROOT) && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-UNOPTFLAT --top-module rob_tb --Mdir $(BENCH_BAD)/obj -o bench -j $(CHECK_JOBS) \
+	  -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1 models/fakeregfile_128x64.sv models/ICGx1_ASAP7_75t_R.v rtl/rob_pkg.sv \
+	  $(BENCH_BAD)/rob_secded_15_10_decode.sv $(BENCH_BAD_RTL) tb/rob_model_pkg.sv tb/rob_tb.sv \
+	  > $(BENCH_BAD)/build.log 2>&1
+	cd $(CHECKS_ROOT) && $(BENCH_BAD)/obj/bench +test=inject +period_ns=0.909 > $(BENCH_BAD)/run.log 2>&1 || true
+	if grep -q "^BENCH PASS" $(BENCH_BAD)/run.log; then \
+	  echo "the inject run passed the bad decoder"; exit 1; fi
+	grep "BENCH FAIL .*answer to register 004 reads" $(BENCH_BAD)/run.log
 
 # A layout check passes its bad case only with a miss (status 1), since status 2 means it could not read the case
 define layout_case

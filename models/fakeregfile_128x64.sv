@@ -1,9 +1,11 @@
 // Upsets that a testbench writes into the contents of one model instance
 package fakeregfile_upset_pkg;
 
-  // The instance whose path contains upset_scope flips the bits of upset_flips in upset_row on
-  // the next falling edge of its write clock, then clears upset_pending and counts the upset. The
-  // values are set here because gate-level runs fill uninitialised bench variables at random.
+  // The instance whose path holds the pieces of upset_scope, split at each '*', in that order
+  // flips the bits of upset_flips in upset_row on the next falling edge of its write clock, then
+  // clears upset_pending and counts the upset. A scope like "u_bank0.*tag_sram" also finds the
+  // instance in a netlist, where it may carry a prefix. The values are set here because gate-level
+  // runs fill uninitialised bench variables at random.
   bit        upset_pending = 0;
   string     upset_scope = "";
   int        upset_row = 0;
@@ -57,18 +59,34 @@ module fakeregfile_128x64 (
   end
 
   // Testbench upset
-  function automatic bit path_contains(string path, string part);
-    for (int start = 0; start + part.len() <= path.len(); start++) begin
-      if (path.substr(start, start + part.len() - 1) == part) begin
-        return 1;
+  function automatic bit path_matches(string path, string scope);
+    string piece;
+    int position = 0;
+    int piece_start = 0;
+    int start;
+    for (int index = 0; index <= scope.len(); index++) begin
+      if (index < scope.len() && scope.substr(index, index) != "*") begin
+        continue;
       end
+      if (index > piece_start) begin
+        piece = scope.substr(piece_start, index - 1);
+        start = position;
+        while (start + piece.len() <= path.len() && path.substr(start, start + piece.len() - 1) != piece) begin
+          start++;
+        end
+        if (start + piece.len() > path.len()) begin
+          return 0;
+        end
+        position = start + piece.len();
+      end
+      piece_start = index + 1;
     end
-    return 0;
+    return 1;
   endfunction
 
   // The upset lands on the falling edge, so it never meets a write or a read of the same row
   always @(negedge wclk) begin
-    if (upset_pending && upset_scope.len() > 0 && path_contains($sformatf("%m"), upset_scope)) begin
+    if (upset_pending && upset_scope.len() > 0 && path_matches($sformatf("%m"), upset_scope)) begin
       memory[upset_row[6:0]] = memory[upset_row[6:0]] ^ upset_flips;
       upset_pending = 0;
       upsets_applied++;

@@ -1395,7 +1395,7 @@ module rob_tb;
     // Row of the slot in its bank
     fakeregfile_upset_pkg::upset_row = slot / PORTS;
     fakeregfile_upset_pkg::upset_flips = flips;
-    fakeregfile_upset_pkg::upset_scope = $sformatf("u_bank%0d.u_tag_sram", bank);
+    fakeregfile_upset_pkg::upset_scope = $sformatf("u_bank%0d.*tag_sram", bank);
     fakeregfile_upset_pkg::upset_pending = 1;
     tick(3);
     if (fakeregfile_upset_pkg::upsets_applied != applied + 1) begin

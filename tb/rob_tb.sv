@@ -632,18 +632,21 @@ module rob_tb;
     end
   endtask
 
-  // Wait until every presented transfer is done and every releasable header has left
+  // Wait until every presented transfer is done and every releasable header has left. The limit
+  // is for full egress readiness and stretches as readiness falls, because a random phase can
+  // leave a few hundred headers behind an egress that is ready in 5% of cycles.
   task automatic drain(int limit = 3000);
     int start = cycle;
     int saved = egr_ready_percent;
     if (egr_ready_percent == 0) begin
       egr_ready_percent = 100;
     end
+    limit = limit * 100 / egr_ready_percent;
     while (ports_busy() || model.releasable_headers() > 0 || model.answers.size() > 0) begin
       tick(1);
       if (cycle - start > limit) begin
-        model.fail($sformatf("drain timeout: %0d headers and %0d answers still due, ports busy %b",
-                             model.releasable_headers(), model.answers.size(), ports_busy()));
+        model.fail($sformatf("drain timeout: %0d headers and %0d answers still due, ports busy %b, egress ready %0d%%",
+                             model.releasable_headers(), model.answers.size(), ports_busy(), egr_ready_percent));
         break;
       end
     end

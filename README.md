@@ -41,7 +41,7 @@ DRC, LVS, slack, clocks, electrical, levels) at 1ee5f84, with every miss in `sig
 | Plain channels at the top | at most 12 um | 11.88 um between bank rows, 11.95 um read-return channel; since ef705f3 the channels between the bank rows have no rows, and the check fails any cell in them | `scripts/check_floorplan.py` |
 | Layers | M5 banks, M6 release, M7 top | set in the flow and held by sign-off `routing` | |
 | Static IR drop | 3% per rail, 1.5% per level | sign-off `ir` passes at every level: 0.71% at the top (5.37% at a70c712, where the `tool:` row stood); `make ir-cells` reads at most 0.71% at the top's own cells | b067656 (partitions) and 1ee5f84 (top) |
-| Mutants | 26 of 30, 14 of 20 | pass at every level | sign-off `mutants`, b067656 (partitions) and 1ee5f84 (top) |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 at every level | sign-off `mutants`, 7a41cfd |
 | Coverage | 90% lines and branches | passes at every level (100% lines and branches at the top) | sign-off `coverage`, b067656 (partitions) and 1ee5f84 (top) |
 
 ## Status
@@ -58,6 +58,15 @@ The RTL is frozen at commit f24e68c. Two later changes touch only simulation che
 not change: the crossbar's checks start later, and at 1ee5f84 the release partition's free-slot check stands down
 after an uncorrectable link error, as the interface allows (`runs/gatesim_reset.rst`; the release netlist is byte for
 byte the frozen one). With it, gate-level simulation passes at every level.
+
+The bank's mutant 103 (the control decode's corrected flag on an all-ones syndrome) is caught. No flip of one or two
+bits gives that syndrome, and every tag word is rewritten from its corrected value, so no port stimulus reaches it. The
+inject run therefore writes three flips with syndrome 11111 into a stored tag word in each bank through the SRAM
+model's upset package, and expects both later writes to be counted in TAG_UNCORRECTABLE and dropped, with
+TAG_CORRECTED unchanged. In `signoff --only lock,design,bench,mutants,coverage` at 7a41cfd every level caught 30 of 30
+and 20 of 20 mutants, 103 by `test=inject` at the bank, and bench and coverage passed. Gate-level simulation
+(`signoff --only gatesim`) passed 24 of 24 runs at every level at that commit, on copies of the synthesized and final
+netlists of each level's last build. `make bench-upset-bad` shows the inject run failing on the decoder with that mutation.
 
 The second milestone (every level to GDS and its whole sign-off, then the RTL freeze) is complete at this landing.
 The bank partition signs off (SIGNOFF PASS at b067656): with the tag SRAM placed clear of the M5 strap pairs its
@@ -89,8 +98,8 @@ Open:
 - Partition utilization after routing misses its targets: bank 56.5% against 53%, release 53.7% against 51%, which
   would give 58.8% in revision B against 56%. Revision B has not been built.
 - `make signoff` took 4 h 28 min at 1b701fb, with experiments running beside it, so that figure is an upper bound.
-- The bank's mutant 103 (the control decode's corrected flag on an all-ones syndrome) survives: no flip of one or two
-  bits gives that syndrome, and every tag word is rewritten from its corrected value, so no port stimulus reaches it.
+- Sign-off's `lock` check fails at every level at 7a41cfd, because the locked `signoff/rob.limits.toml` holds a
+  die-area goal (`die_area_um2`, at most 70,000) that the project's copy does not have yet.
 - The slot-life Murphi model is explored to 16 steps only and does not reach slot reuse (R11); `doc/ordering_models.rst`
   says what each model leaves out.
 
@@ -115,6 +124,7 @@ gone. `scripts/ir_cells.py` (`make ir-cells`) still reads the top's own cells.
 | `make signoff-quick` | `signoff --only lock,design,bench` at every level |
 | `make scan-shift` | Shift patterns through every scan chain of the placed netlists (Icarus) |
 | `make xcheck` | Four-state RTL simulation: no control output unknown after reset |
+| `make bench-upset-bad` | The bench's inject run on a copy of the tag decoder edited by `tests/cases/tag_decode_corrected_high.sed`, which must fail on the TAG_CORRECTED read (outside CI) |
 | `make final` | Every level to GDS and hand-off views, partitions first |
 | `make signoff` | Every level to GDS and its whole sign-off run as soon as its GDS exists (with `-j3`, the partitions' runs overlap the top's flow), then the project's own checks (`make signoff-checks`); `SIGNOFF_RECORD=--record` adds the figures to `runs/signoff.csv` |
 | `make signoff-checks` | Utilization, channels, keep-out, pin sides, SLVT share, scan shift on the final netlists, the four-state check, flat timing, the clock report and the drop at the top's own cells, in one table (`build/checks/summary.txt`) |
@@ -128,7 +138,7 @@ gone. `scripts/ir_cells.py` (`make ir-cells`) still reads the top's own cells.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `models/` | the project's model of the SRAM macro |
+| `models/` | the project's model of the SRAM macro, with a package through which the bench writes upsets into its contents |
 | `tb/` | the testbench and the reference model |
 | `model/` | the Murphi ordering models |
 | `constraints/` | one SDC per level, for the flow and the `func` and `shift` modes |

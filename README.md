@@ -66,7 +66,8 @@ model's upset package, and expects both later writes to be counted in TAG_UNCORR
 TAG_CORRECTED unchanged. In `signoff --only lock,design,bench,mutants,coverage` at 7a41cfd every level caught 30 of 30
 and 20 of 20 mutants, 103 by `test=inject` at the bank, and bench and coverage passed. Gate-level simulation
 (`signoff --only gatesim`) passed 24 of 24 runs at every level at that commit, on copies of the synthesized and final
-netlists of each level's last build. `make bench-upset-bad` shows the inject run failing on the decoder with that mutation.
+netlists of each level's last build. `make bench-upset-bad` shows the inject run failing on the decoder with that
+mutation.
 
 The second milestone (every level to GDS and its whole sign-off, then the RTL freeze) is complete at this landing.
 The bank partition signs off (SIGNOFF PASS at b067656): with the tag SRAM placed clear of the M5 strap pairs its

@@ -178,6 +178,6 @@ vanish. The script prints each difference in a table and exits with 1, or with 2
 | `signoff/` | locked limits and the configuration of each level |
 | `designs/` | the design description of each level |
 | `scripts/` | CI and the project's own checks |
-| `doc/` | specification, interface, design review and ordering models |
+| `doc/` | specification, interface, design review, ordering models and chip integration guide |
 | `runs/` | run table, run records and layout pictures |
 | `tests/cases/` | inputs the project's own checks must reject |

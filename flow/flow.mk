@@ -178,7 +178,7 @@ THREADS_eco := 8
 THREADS_final := 4
 
 # The top routes alone, after both partitions
-THREADS_detail_route_rob := 14
+THREADS_detail_route_rob := 12
 
 # The top's global route keeps its overflow, and has a script of its own
 GROUTE_SCRIPT_rob_bank := global_route
@@ -194,11 +194,9 @@ ECO_ITERATIONS := 20
 # 23 iterations (runs/bank_route.rst).
 ROUTE_ITERATIONS_rob_bank := 30
 
-# The top's detailed route does not converge yet. With the channels between the bank rows
-# kept plain, six iterations fell from 30,184 to 11,149 violations, most of them at the
-# channels' mouths and in the read-return channel (runs/top_route.rst). It stops after
-# twelve iterations, and sign-off judges what is left.
-ROUTE_ITERATIONS_rob := 11
+# The top routes on the cut-line budget's floorplan with no overflow in its first global route,
+# so its detailed route runs to the router's own limit of 64 iterations like the release
+# partition's. On the first resize it never converged and stopped after twelve.
 
 # The top's ECO swaps threshold voltages only. At the release partition the incremental route
 # of the repairing ECO's hold and slew buffers left 318 to 328 violations; routing every signal

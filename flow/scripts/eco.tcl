@@ -106,10 +106,73 @@ set hold_before [worst_hold]
 if { $hold_before < $hold_margin } {
   repair_timing -hold -hold_margin $hold_margin
 }
+# Cells of a net that the route stage left in violation move off an M5 strap that covers one of
+# their pins. At the bank of 0ff29f7 a hold buffer in an SRAM pin channel had its input under a
+# VDD strap, and the route reached it only through the SRAM's M4, a short that thirty route
+# iterations and the incremental ECO route kept.
+set straps {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if { ![$wire isVia] && [[$wire getTechLayer] getName] == "M5" } {
+        lappend straps [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      }
+    }
+  }
+}
+set report_file $work/reports/route.drc.rpt
+set violating {}
+if { [file exists $report_file] } {
+  set report [open $report_file r]
+  foreach name [regexp -all -inline {net:(\S+)} [read $report]] {
+    if { ![string match net:* $name] && $name ni {VDD VSS} } {
+      dict set violating [string map {\\ {}} $name] 1
+    }
+  }
+  close $report
+}
+set unstrapped 0
+set unlocked {}
+foreach name [dict keys $violating] {
+  set net [$block findNet $name]
+  if { $net == "NULL" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] isBlock] || [[$inst getMaster] getType] != "CORE" } {
+      continue
+    }
+    set pin [$iterm getBBox]
+    foreach strap $straps {
+      lassign $strap left bottom right top
+      if { [$pin xMax] <= $left || [$pin xMin] >= $right || [$pin yMax] <= $bottom || [$pin yMin] >= $top } {
+        continue
+      }
+      set clearance [um 0.2]
+      set site [[[$inst getMaster] getSite] getWidth]
+      if { [$pin xCenter] < ($left + $right) / 2 } {
+        set shift [expr { -$site * int(ceil(double([$pin xMax] + $clearance - $left) / $site)) }]
+      } else {
+        set shift [expr { $site * int(ceil(double($right + $clearance - [$pin xMin]) / $site)) }]
+      }
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr { $x + $shift }] $y
+      dict set unlocked [$inst getName] 1
+      incr unstrapped
+      break
+    }
+  }
+}
+puts "cells of violating nets moved off an M5 strap: $unstrapped"
+
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $old_cells $name]
+  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $old_cells $name] && ![dict exists $unlocked $name]
        && [lindex [dict get $old_cells $name] 0] == [[$inst getMaster] getName] } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst

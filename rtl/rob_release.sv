@@ -174,8 +174,8 @@ module rob_release
   logic        link_inject_used;
   logic        issue_valid;
   logic [8:0]  issue_slot;
-  logic        link_corrected;
-  logic        link_uncorrectable;
+  logic [1:0]  link_corrected;
+  logic [1:0]  link_uncorrectable;
 
   rob_release_lists u_lists (
     .clk                (core_clk),
@@ -286,11 +286,11 @@ module rob_release
   always_ff @(posedge core_clk) begin
     if (!reset_n_q) begin
       link_broken_q <= 1'b0;
-    end else if (link_uncorrectable) begin
+    end else if (link_uncorrectable != '0) begin
       link_broken_q <= 1'b1;
     end
   end
 
-  assign link_broken = link_broken_q || link_uncorrectable;
+  assign link_broken = link_broken_q || link_uncorrectable != '0;
 
 endmodule

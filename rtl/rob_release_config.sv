@@ -17,8 +17,8 @@ module rob_release_config
   input  logic [BANKS-1:0]      tag_corrected,
   input  logic [BANKS-1:0]      tag_uncorrectable,
   input  logic [BANKS-1:0]      tag_parity,
-  input  logic                  link_corrected,
-  input  logic                  link_uncorrectable,
+  input  logic [1:0]            link_corrected,
+  input  logic [1:0]            link_uncorrectable,
   input  logic [BANKS-1:0]      dropped,
   input  logic [9:0]            free_count,
 

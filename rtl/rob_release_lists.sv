@@ -1,13 +1,11 @@
 // Ordering lists of the 64 domains and the two-stage release loop
 //
-// Each domain keeps its head, tail, non-empty and single-slot flags in registers, and the links
-// between its slots sit in one link SRAM, one (14,9) lane per slot. In P0 a round-robin arbiter
-// picks a domain whose head is complete and issues the bank read and the link read for that
-// head. In P1 the raw link comes back and is held with the new head's complete bit, looked up
-// in the 512-bit complete register, in a small lookup register, which the arbiter reads
-// directly and which reaches head_q and head_complete one edge later. A link with a nonzero
-// syndrome is replayed one cycle later with the corrected value, and its complete bit takes the
-// same one-edge detour, while the domain is held out of P0.
+// Each domain keeps its head, the head's successor (next), its tail and a few flags in registers,
+// and the links between its slots sit in one link SRAM, one (14,9) lane per slot. In P0 a
+// round-robin arbiter picks a domain whose head is complete, sends the head to the bank read and
+// reads the link lane of next. In P1 next becomes the head, with its complete bit looked up from
+// registers, while the raw link, the new next, only goes into a lookup register. The arbiter
+// takes the new next from there for one cycle, and the checked link lands in next_q one edge later.
 module rob_release_lists
   import rob_pkg::*;
 (
@@ -34,8 +32,8 @@ module rob_release_lists
   output logic                        issue_valid,
   output logic [8:0]                  issue_slot,
 
-  output logic                        link_corrected,
-  output logic                        link_uncorrectable
+  output logic [1:0]                  link_corrected,
+  output logic [1:0]                  link_uncorrectable
 );
 
   // A completion event in the input register names this slot now
@@ -47,8 +45,7 @@ module rob_release_lists
     return complete[slot[1:0]] & (row[slot[1:0]] == slot[8:2]);
   endfunction
 
-  // Complete bit of a slot, as an AND-OR on the one-hot octal digits of the slot number, which
-  // is shallower than a mux tree on the late link bits
+  // Complete bit of a slot, as an AND-OR on the one-hot octal digits of the slot number
   function automatic logic complete_bit(input logic [8:0] slot, input logic [SLOTS-1:0] complete);
     logic [7:0]  high;
     logic [7:0]  middle;
@@ -67,51 +64,48 @@ module rob_release_lists
     return |(by_middle & high);
   endfunction
 
-  // List state
+  // List state. The pair flag says that next is the tail, and it is read only when the
+  // domain holds more than one slot.
   logic [8:0]         head_q [DOMAINS];
+  logic [8:0]         next_q [DOMAINS];
   logic [8:0]         tail_q [DOMAINS];
   logic [DOMAINS-1:0] nonempty_q;
   logic [DOMAINS-1:0] single_q;
+  logic [DOMAINS-1:0] pair_q;
   logic [DOMAINS-1:0] head_complete_q;
   logic [SLOTS-1:0]   complete_q;
 
-  // Pop and replay stages
+  // Pop stage
   logic               p1_valid_q;
   logic [DOMAINS-1:0] p1_domain_onehot_q;
   logic [5:0]         p1_domain_q;
   logic [8:0]         p1_slot_q;
+  logic [8:0]         p1_next_q;
+  logic [8:0]         p1_append_slot_q;
   logic               p1_is_tail_q;
-  logic               replay_valid_q;
-  logic [DOMAINS-1:0] replay_domain_onehot_q;
-  logic [8:0]         replay_link_q;
-  logic               replay_uncorrectable_q;
-  logic               replay_single_q;
+  logic               p1_pair_q;
+  logic               p1_raced_q;
 
-  // Lookup registers, one edge behind P1 and behind the replay. The complete bit is kept once
-  // per group of eight domains to spare the arbiter a fanout of 64.
+  // Lookup registers, one edge behind P1. The link error flag is kept once per group of eight
+  // domains to spare the arbiter a fanout of 64.
   localparam int GROUPS = DOMAINS / 8;
 
+  logic               lookup_valid_q;
   logic [DOMAINS-1:0] lookup_domain_onehot_q;
   logic [5:0]         lookup_domain_q;
   logic [8:0]         lookup_head_q;
-  logic [GROUPS-1:0]  lookup_complete_q;
-  logic [DOMAINS-1:0] replay_done_onehot_q;
-  logic [GROUPS-1:0]  replay_complete_q;
-  logic [DOMAINS-1:0] fresh_complete;
-
-  always_comb begin
-    for (int d = 0; d < DOMAINS; d++) begin
-      fresh_complete[d] = (lookup_domain_onehot_q[d] & lookup_complete_q[d / 8])
-                        | (replay_done_onehot_q[d] & replay_complete_q[d / 8]);
-    end
-  end
+  logic [13:0]        lookup_code_q;
+  logic [8:0]         lookup_tail_q;
+  logic [GROUPS-1:0]  lookup_error_q;
 
   logic [BANKS-1:0]   rd_valid_q;
   logic [6:0]         rd_row_q;
+  logic [1:0]         link_corrected_q;
+  logic [1:0]         link_uncorrectable_q;
 
-  // P0 arbitration. A domain is busy while it is in P1 or waits for its replay, and a head
-  // that P1 has just looked up requests straight from the lookup register.
-  localparam int PAYLOAD_BITS = 18;
+  // P0 arbitration. A domain is busy while it is in P1, and for one more cycle when the link
+  // that P1 read for it fails its check.
+  localparam int PAYLOAD_BITS = 29;
 
   logic [DOMAINS-1:0]                   busy;
   logic [DOMAINS-1:0]                   request;
@@ -121,30 +115,44 @@ module rob_release_lists
   logic [PAYLOAD_BITS-1:0]              selected;
   logic                                 issue;
   logic [8:0]                           head_selected;
+  logic [8:0]                           next_selected;
   logic [5:0]                           grant_domain;
   logic [1:0]                           selected_in_buffer;
   logic                                 selected_single;
-  logic [DOMAINS-1:0]                   head_in_buffer [2];
+  logic                                 selected_pair;
+  logic                                 selected_raced;
+  logic [DOMAINS-1:0]                   next_in_buffer [2];
   logic [DOMAINS-1:0]                   append_onehot;
 
   logic [PAYLOAD_BITS-1:0]              lookup_payload;
-  logic                                 lookup_single;
+  logic [8:0]                           lookup_next;
+  logic                                 lookup_pair;
   logic [1:0]                           lookup_in_buffer;
-  logic                                 lookup_event;
 
-  assign busy = p1_domain_onehot_q | replay_domain_onehot_q;
-  assign request = (head_complete_q | fresh_complete) & ~busy;
-
-  // The domain in the lookup register offers its new head from there, because head_q takes
-  // it only on the next edge. This keeps the link SRAM's data off the 576 head_q inputs.
-  assign lookup_single = |(single_q & lookup_domain_onehot_q & ~append_onehot);
-  assign lookup_payload = {lookup_single, lookup_in_buffer, lookup_domain_q, lookup_head_q};
-
-  // A record for the domain on this edge moves its tail, so its head is then not the tail
   always_comb begin
     for (int d = 0; d < DOMAINS; d++) begin
-      payload[d] = {single_q[d] & ~append_onehot[d], head_in_buffer[1][d], head_in_buffer[0][d],
-                    6'(d), head_q[d]};
+      busy[d] = p1_domain_onehot_q[d] | (lookup_domain_onehot_q[d] & lookup_error_q[d / 8]);
+    end
+  end
+
+  assign request = head_complete_q & ~busy;
+
+  // The domain in the lookup register offers its new next from there, because next_q takes it
+  // only on the next edge. This keeps the link SRAM's data off the 576 next_q inputs. The
+  // domain holds at least two slots, so it is never single here.
+  assign lookup_next = lookup_code_q[8:0];
+  assign lookup_pair = (lookup_next == lookup_tail_q) & ~(append_valid & (append_domain == lookup_domain_q));
+  assign lookup_payload = {1'b0, lookup_pair, 1'b0, lookup_in_buffer, lookup_domain_q, lookup_next,
+                           lookup_head_q};
+
+  // A record for the domain on this edge adds a slot behind the head. A single domain popped
+  // on that edge is raced, and its new head is the record's slot, which next_q takes only now.
+  always_comb begin
+    for (int d = 0; d < DOMAINS; d++) begin
+      payload[d] = {single_q[d] & append_onehot[d],
+                    single_q[d] ? append_onehot[d] : pair_q[d] & ~append_onehot[d],
+                    single_q[d] & ~append_onehot[d],
+                    next_in_buffer[1][d], next_in_buffer[0][d], 6'(d), next_q[d], head_q[d]};
     end
   end
 
@@ -166,9 +174,12 @@ module rob_release_lists
 
   assign issue = grant_any & release_enable & release_allow;
   assign head_selected = selected[8:0];
-  assign grant_domain = selected[14:9];
-  assign selected_in_buffer = selected[16:15];
-  assign selected_single = selected[17];
+  assign next_selected = selected[17:9];
+  assign grant_domain = selected[23:18];
+  assign selected_in_buffer = selected[25:24];
+  assign selected_single = selected[26];
+  assign selected_pair = selected[27];
+  assign selected_raced = selected[28];
 
   // Link storage
   logic        link_write;
@@ -198,8 +209,8 @@ module rob_release_lists
     .read_blocked       (read_blocked),
     .entry_valid        (buffer_valid),
     .entry_row          (buffer_row),
-    .lookup_row         (p1_slot_q[8:2]),
-    .lookup_lane        (p1_slot_q[1:0]),
+    .lookup_row         (p1_next_q[8:2]),
+    .lookup_lane        (p1_next_q[1:0]),
     .lookup_hit         (buffer_hit),
     .lookup_code        (buffer_code),
     .sram_write_enable  (sram_write_enable),
@@ -209,14 +220,14 @@ module rob_release_lists
   );
 
   // A buffered row that P0 reads on this edge must wait, because a read and a write of one
-  // row on one edge return the old word. Every head row is compared with both buffered rows
-  // ahead of the arbiter, which hands out the granted domain's result with its head.
+  // row on one edge return the old word. Every next row is compared with both buffered rows
+  // ahead of the arbiter, which hands out the granted domain's result with its next.
   always_comb begin
     for (int e = 0; e < 2; e++) begin
       for (int d = 0; d < DOMAINS; d++) begin
-        head_in_buffer[e][d] = head_q[d][8:2] == buffer_row[e];
+        next_in_buffer[e][d] = next_q[d][8:2] == buffer_row[e];
       end
-      lookup_in_buffer[e] = lookup_head_q[8:2] == buffer_row[e];
+      lookup_in_buffer[e] = lookup_next[8:2] == buffer_row[e];
       read_blocked[e] = issue & buffer_valid[e] & selected_in_buffer[e];
     end
   end
@@ -224,7 +235,7 @@ module rob_release_lists
   rob_sram_128x64 u_link_sram (
     .clk           (clk),
     .read_enable   (issue),
-    .read_address  (head_selected[8:2]),
+    .read_address  (next_selected[8:2]),
     .read_data     (link_row_data),
     .write_enable  (sram_write_enable),
     .write_address (sram_write_address),
@@ -232,22 +243,27 @@ module rob_release_lists
     .write_mask    (sram_write_mask)
   );
 
-  // P1 link follow
+  // P1 link follow. Only a pop that leaves the domain more than one slot needs the link it
+  // read, and that link is the new next.
   logic [8:0]  p1_tail;
   logic        p1_append_same;
+  logic        p1_more;
+  logic [8:0]  p1_new_head;
+  logic        p1_head_complete;
   logic [13:0] p1_code;
-  logic [8:0]  p1_link;
-  logic [8:0]  p1_link_corrected;
   logic        p1_link_single;
   logic        p1_link_double;
-  logic        p1_replay;
-  logic        p1_link_complete;
-  logic        replay_link_complete;
+  logic        p1_link_error;
 
-  // An append on the P0 edge has already moved the tail, so a pop that races it is registered
-  // as a pop with a successor, and its link comes from the write buffer.
   assign p1_tail = tail_q[p1_domain_q];
   assign p1_append_same = append_valid & (append_domain == p1_domain_q);
+  assign p1_more = p1_valid_q & ~p1_is_tail_q & ~p1_pair_q;
+  assign p1_new_head = p1_raced_q ? p1_append_slot_q : p1_next_q;
+
+  // An event in the input register reaches complete_q only on this edge, so the lookup also
+  // takes it directly. Otherwise a slot completing as it becomes head would be missed.
+  assign p1_head_complete = complete_bit(p1_new_head, complete_q)
+                          | completes_now(p1_new_head, event_complete, event_row);
 
   // The selects are ready long before the SRAM data, so the lane and buffer pick is written as
   // one AND-OR level rather than a mux tree.
@@ -255,7 +271,7 @@ module rob_release_lists
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      code_select[lane] = ~buffer_hit & (p1_slot_q[1:0] == 2'(lane));
+      code_select[lane] = ~buffer_hit & (p1_next_q[1:0] == 2'(lane));
     end
     code_select[4] = buffer_hit;
     p1_code = buffer_code & {14{code_select[4]}};
@@ -263,49 +279,38 @@ module rob_release_lists
       p1_code |= link_row_data[16*lane +: 14] & {14{code_select[lane]}};
     end
   end
-  assign p1_link = p1_code[8:0];
 
-  rob_secded_14_9_decode u_link_decode (
+  // Only the syndrome is needed here. The link is corrected from the lookup register.
+  /* verilator lint_off PINCONNECTEMPTY */
+  rob_secded_14_9_decode u_link_check (
     .codeword      (p1_code),
-    .data          (p1_link_corrected),
+    .data          (),
     .corrected     (p1_link_single),
     .uncorrectable (p1_link_double)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
-  // A tail's lane was never written, so its syndrome is not looked at. A nonzero syndrome
-  // still lets the raw link into head_q on this edge, but the domain stays busy for one more
-  // cycle, and the replay writes the corrected head on the next edge.
-  assign p1_replay = p1_valid_q & ~p1_is_tail_q & (p1_link_single | p1_link_double);
+  assign p1_link_error = p1_link_single | p1_link_double;
 
-  // An event in the input register reaches complete_q only on this edge, so the lookup also
-  // takes it directly. Otherwise a slot completing as it becomes head would be missed. The
-  // SRAM's lane and the buffered link are looked up apart, and the buffer pick comes last,
-  // because the SRAM data is the latest input of the loop.
-  logic [8:0] sram_link;
-  logic       sram_link_complete;
-  logic       buffer_link_complete;
+  // Lookup stage. A link with a nonzero syndrome reaches next_q corrected, and the domain has
+  // been held out of P0 in the cycle in which its raw value stood in the lookup register.
+  logic [8:0] lookup_link_corrected;
+  logic       lookup_link_single;
+  logic       lookup_link_double;
 
-  always_comb begin
-    sram_link = '0;
-    for (int lane = 0; lane < 4; lane++) begin
-      sram_link |= link_row_data[16*lane +: 9] & {9{p1_slot_q[1:0] == 2'(lane)}};
-    end
-  end
-
-  assign sram_link_complete = complete_bit(sram_link, complete_q)
-                            | completes_now(sram_link, event_complete, event_row);
-  assign buffer_link_complete = complete_bit(buffer_code[8:0], complete_q)
-                              | completes_now(buffer_code[8:0], event_complete, event_row);
-  assign p1_link_complete = buffer_hit ? buffer_link_complete : sram_link_complete;
-  assign replay_link_complete = complete_bit(replay_link_q, complete_q)
-                              | completes_now(replay_link_q, event_complete, event_row);
-
-  // head_q still holds the popped slot for the domain in the lookup register, so an event for
-  // its new head is matched against the lookup register instead
-  assign lookup_event = completes_now(lookup_head_q, event_complete, event_row);
+  rob_secded_14_9_decode u_link_decode (
+    .codeword      (lookup_code_q),
+    .data          (lookup_link_corrected),
+    .corrected     (lookup_link_single),
+    .uncorrectable (lookup_link_double)
+  );
 
   // Append
   logic [DOMAINS-1:0] head_event;
+  logic               append_to_one;
+  logic               append_head_link;
+  logic               append_link_single;
+  logic               append_link_double;
 
   assign append_onehot = append_valid ? DOMAINS'(1) << append_domain : '0;
   assign append_tail = tail_q[append_domain];
@@ -316,6 +321,10 @@ module rob_release_lists
   assign append_after_pop = p1_valid_q & p1_is_tail_q & (p1_domain_q == append_domain);
   assign link_write = append_valid & append_nonempty & ~append_after_pop;
 
+  // The domain holds one slot once the pop in P1 lands, so the new slot is next
+  assign append_to_one = single_q[append_domain]
+                       | (p1_valid_q & p1_pair_q & (p1_domain_q == append_domain));
+
   rob_secded_14_9_encode u_link_encode (
     .data     (append_slot),
     .codeword (append_code_clean)
@@ -323,6 +332,20 @@ module rob_release_lists
 
   assign append_code = append_code_clean ^ (link_inject_valid ? link_inject_flip : 14'd0);
   assign link_inject_used = link_write & link_inject_valid;
+
+  // The link of a head is never read, because its successor goes into next_q from the record.
+  // It is still written and decoded on its way in, so that an injected flip in it is counted
+  // like one in any other link.
+  assign append_head_link = link_write & append_to_one;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  rob_secded_14_9_decode u_append_check (
+    .codeword      (append_code),
+    .data          (),
+    .corrected     (append_link_single),
+    .uncorrectable (append_link_double)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // An event names its domain's head. We look up the head of the event's own domain, which
   // is one 64-to-1 mux per bank instead of a comparator per domain.
@@ -338,17 +361,21 @@ module rob_release_lists
     end
   end
 
-  // Head and tail. A replay overrides the raw link in the lookup register for its domain.
+  // Head, next and tail
   always_ff @(posedge clk) begin
     for (int d = 0; d < DOMAINS; d++) begin
-      if (replay_domain_onehot_q[d]) begin
-        head_q[d] <= replay_link_q;
-      end
-      else if (lookup_domain_onehot_q[d]) begin
-        head_q[d] <= lookup_head_q;
+      if (p1_domain_onehot_q[d] && !p1_is_tail_q) begin
+        head_q[d] <= p1_new_head;
       end
       else if (append_onehot[d] && (!nonempty_q[d] || append_after_pop)) begin
         head_q[d] <= append_slot;
+      end
+
+      if (lookup_domain_onehot_q[d]) begin
+        next_q[d] <= lookup_link_corrected;
+      end
+      else if (append_onehot[d] && append_to_one) begin
+        next_q[d] <= append_slot;
       end
 
       if (append_onehot[d]) begin
@@ -357,12 +384,13 @@ module rob_release_lists
     end
   end
 
-  // The single-slot flag saves P0 a comparison of head and tail. P1 and the replay compare the
-  // new head with the tail, and a record for the domain on the same edge makes it two slots.
+  // The single-slot and pair flags save P0 the comparisons of head, next and tail. P1 takes
+  // the single flag from the pop, and the lookup stage compares the new next with the tail.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       nonempty_q <= '0;
       single_q <= '0;
+      pair_q <= '0;
       head_complete_q <= '0;
     end
     else begin
@@ -377,24 +405,20 @@ module rob_release_lists
         if (append_onehot[d]) begin
           single_q[d] <= ~nonempty_q[d] | append_after_pop;
         end
-        else if (replay_domain_onehot_q[d]) begin
-          single_q[d] <= replay_single_q;
-        end
         else if (p1_domain_onehot_q[d]) begin
-          single_q[d] <= ~p1_is_tail_q & (p1_link == p1_tail);
+          single_q[d] <= p1_pair_q;
         end
 
-        // A popped domain reads its new head_complete from a lookup register for one cycle,
-        // and the register's value lands here on the next edge with any event for the new
-        // head captured meanwhile.
-        if (replay_domain_onehot_q[d] || p1_domain_onehot_q[d]) begin
-          head_complete_q[d] <= 1'b0;
+        if (append_onehot[d]) begin
+          pair_q[d] <= append_to_one;
         end
         else if (lookup_domain_onehot_q[d]) begin
-          head_complete_q[d] <= lookup_complete_q[d / 8] | lookup_event;
+          pair_q[d] <= lookup_link_corrected == lookup_tail_q;
         end
-        else if (replay_done_onehot_q[d]) begin
-          head_complete_q[d] <= replay_complete_q[d / 8] | head_event[d];
+
+        // The popped slot was complete, so no event can name it while the domain is in P1
+        if (p1_domain_onehot_q[d]) begin
+          head_complete_q[d] <= ~p1_is_tail_q & p1_head_complete;
         end
         else if (append_onehot[d] && !nonempty_q[d]) begin
           head_complete_q[d] <= 1'b0;
@@ -430,29 +454,34 @@ module rob_release_lists
     if (!reset_n) begin
       p1_valid_q <= 1'b0;
       p1_domain_onehot_q <= '0;
-      replay_valid_q <= 1'b0;
-      replay_domain_onehot_q <= '0;
-      replay_done_onehot_q <= '0;
+      lookup_valid_q <= 1'b0;
       lookup_domain_onehot_q <= '0;
       rd_valid_q <= '0;
+      link_corrected_q <= '0;
+      link_uncorrectable_q <= '0;
     end
     else begin
       p1_valid_q <= issue;
       p1_domain_onehot_q <= issue ? grant : '0;
-      replay_valid_q <= p1_replay;
-      replay_domain_onehot_q <= p1_replay ? p1_domain_onehot_q : '0;
-      replay_done_onehot_q <= replay_domain_onehot_q;
-      lookup_domain_onehot_q <= p1_is_tail_q ? '0 : p1_domain_onehot_q;
+      lookup_valid_q <= p1_more;
+      lookup_domain_onehot_q <= p1_more ? p1_domain_onehot_q : '0;
       rd_valid_q <= issue ? BANKS'(1) << head_selected[1:0] : '0;
+      link_corrected_q <= 2'(lookup_valid_q & lookup_link_single) + 2'(append_head_link & append_link_single);
+      link_uncorrectable_q <= 2'(lookup_valid_q & lookup_link_double)
+                            + 2'(append_head_link & append_link_double);
     end
   end
 
+  // A record for the domain on the P1 edge moves the tail that the lookup compares with. The
+  // error flag only needs to be right for the group of the popped domain, and the group term
+  // keeps the eight copies apart in synthesis.
   always_ff @(posedge clk) begin
     lookup_domain_q <= p1_domain_q;
-    lookup_head_q <= p1_link;
+    lookup_head_q <= p1_new_head;
+    lookup_code_q <= p1_code;
+    lookup_tail_q <= p1_append_same ? append_slot : p1_tail;
     for (int g = 0; g < GROUPS; g++) begin
-      lookup_complete_q[g] <= p1_link_complete & |p1_domain_onehot_q[8*g +: 8];
-      replay_complete_q[g] <= replay_link_complete & |replay_domain_onehot_q[8*g +: 8];
+      lookup_error_q[g] <= p1_link_error & |p1_domain_onehot_q[8*g +: 8];
     end
   end
 
@@ -461,16 +490,15 @@ module rob_release_lists
   always_ff @(posedge clk) begin
     rd_row_q <= head_selected[8:2];
 
+    p1_append_slot_q <= append_slot;
+
     if (issue) begin
       p1_domain_q <= grant_domain;
       p1_slot_q <= head_selected;
+      p1_next_q <= next_selected;
       p1_is_tail_q <= selected_single;
-    end
-
-    if (p1_replay) begin
-      replay_link_q <= p1_link_corrected;
-      replay_uncorrectable_q <= p1_link_double;
-      replay_single_q <= (p1_link_corrected == p1_tail) & ~p1_append_same;
+      p1_pair_q <= selected_pair;
+      p1_raced_q <= selected_raced;
     end
   end
 
@@ -479,8 +507,8 @@ module rob_release_lists
   assign issue_valid = p1_valid_q;
   assign issue_slot = p1_slot_q;
 
-  assign link_corrected = replay_valid_q & ~replay_uncorrectable_q;
-  assign link_uncorrectable = replay_valid_q & replay_uncorrectable_q;
+  assign link_corrected = link_corrected_q;
+  assign link_uncorrectable = link_uncorrectable_q;
 
   // Checks start with the first reset, since simulation may start from random register values
   logic checks_on = 1'b0;
@@ -494,9 +522,9 @@ module rob_release_lists
   // Protocol rules
   always_ff @(posedge clk) begin
     if (reset_n && checks_on) begin
-      assert (!(p1_valid_q && replay_valid_q && (p1_domain_onehot_q & replay_domain_onehot_q) != '0));
       assert (!(append_valid && append_after_pop && !append_nonempty));
       assert (!(p1_valid_q && p1_is_tail_q != (p1_tail == p1_slot_q)));
+      assert (!(p1_valid_q && !p1_is_tail_q && p1_pair_q != (p1_tail == p1_new_head)));
     end
   end
 

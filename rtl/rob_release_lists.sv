@@ -251,8 +251,6 @@ module rob_release_lists
   logic [8:0]  p1_new_head;
   logic        p1_head_complete;
   logic [13:0] p1_code;
-  logic        p1_link_single;
-  logic        p1_link_double;
   logic        p1_link_error;
 
   assign p1_tail = tail_q[p1_domain_q];
@@ -261,9 +259,12 @@ module rob_release_lists
   assign p1_new_head = p1_raced_q ? p1_append_slot_q : p1_next_q;
 
   // An event in the input register reaches complete_q only on this edge, so the lookup also
-  // takes it directly. Otherwise a slot completing as it becomes head would be missed.
-  assign p1_head_complete = complete_bit(p1_new_head, complete_q)
-                          | completes_now(p1_new_head, event_complete, event_row);
+  // takes it directly. Otherwise a slot completing as it becomes head would be missed. A raced
+  // head was appended on the P0 edge, which cleared its complete bit, so only its event is
+  // looked at, and the 512-to-1 lookup reads p1_next_q without a mux in front.
+  assign p1_head_complete = p1_raced_q ? completes_now(p1_append_slot_q, event_complete, event_row)
+                                       : complete_bit(p1_next_q, complete_q)
+                                         | completes_now(p1_next_q, event_complete, event_row);
 
   // The selects are ready long before the SRAM data, so the lane and buffer pick is written as
   // one AND-OR level rather than a mux tree.
@@ -280,17 +281,31 @@ module rob_release_lists
     end
   end
 
-  // Only the syndrome is needed here. The link is corrected from the lookup register.
+  // Only the syndrome is needed here, since the link is corrected from the lookup register.
+  // Every lane and the buffered link are checked at once and the pick comes last, to keep the
+  // pick off the SRAM data's way into the syndrome.
+  logic [4:0] lane_single;
+  logic [4:0] lane_double;
+
   /* verilator lint_off PINCONNECTEMPTY */
-  rob_secded_14_9_decode u_link_check (
-    .codeword      (p1_code),
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_check
+    rob_secded_14_9_decode u_check (
+      .codeword      (link_row_data[16*lane +: 14]),
+      .data          (),
+      .corrected     (lane_single[lane]),
+      .uncorrectable (lane_double[lane])
+    );
+  end
+
+  rob_secded_14_9_decode u_buffer_check (
+    .codeword      (buffer_code),
     .data          (),
-    .corrected     (p1_link_single),
-    .uncorrectable (p1_link_double)
+    .corrected     (lane_single[4]),
+    .uncorrectable (lane_double[4])
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  assign p1_link_error = p1_link_single | p1_link_double;
+  assign p1_link_error = |(code_select & (lane_single | lane_double));
 
   // Lookup stage. A link with a nonzero syndrome reaches next_q corrected, and the domain has
   // been held out of P0 in the cycle in which its raw value stood in the lookup register.
@@ -307,7 +322,7 @@ module rob_release_lists
 
   // Append
   logic [DOMAINS-1:0] head_event;
-  logic               append_to_one;
+  logic [DOMAINS-1:0] holds_one;
   logic               append_head_link;
   logic               append_link_single;
   logic               append_link_double;
@@ -321,9 +336,8 @@ module rob_release_lists
   assign append_after_pop = p1_valid_q & p1_is_tail_q & (p1_domain_q == append_domain);
   assign link_write = append_valid & append_nonempty & ~append_after_pop;
 
-  // The domain holds one slot once the pop in P1 lands, so the new slot is next
-  assign append_to_one = single_q[append_domain]
-                       | (p1_valid_q & p1_pair_q & (p1_domain_q == append_domain));
+  // The domain holds one slot once the pop in P1 lands, so a record's slot becomes next
+  assign holds_one = single_q | (p1_pair_q ? p1_domain_onehot_q : '0);
 
   rob_secded_14_9_encode u_link_encode (
     .data     (append_slot),
@@ -336,7 +350,7 @@ module rob_release_lists
   // The link of a head is never read, because its successor goes into next_q from the record.
   // It is still written and decoded on its way in, so that an injected flip in it is counted
   // like one in any other link.
-  assign append_head_link = link_write & append_to_one;
+  assign append_head_link = link_write & holds_one[append_domain];
 
   /* verilator lint_off PINCONNECTEMPTY */
   rob_secded_14_9_decode u_append_check (
@@ -374,7 +388,7 @@ module rob_release_lists
       if (lookup_domain_onehot_q[d]) begin
         next_q[d] <= lookup_link_corrected;
       end
-      else if (append_onehot[d] && append_to_one) begin
+      else if (append_onehot[d] && holds_one[d]) begin
         next_q[d] <= append_slot;
       end
 
@@ -410,7 +424,7 @@ module rob_release_lists
         end
 
         if (append_onehot[d]) begin
-          pair_q[d] <= append_to_one;
+          pair_q[d] <= holds_one[d];
         end
         else if (lookup_domain_onehot_q[d]) begin
           pair_q[d] <= lookup_link_corrected == lookup_tail_q;
@@ -477,7 +491,7 @@ module rob_release_lists
   // keeps the eight copies apart in synthesis.
   always_ff @(posedge clk) begin
     lookup_domain_q <= p1_domain_q;
-    lookup_head_q <= p1_new_head;
+    lookup_head_q <= p1_next_q;
     lookup_code_q <= p1_code;
     lookup_tail_q <= p1_append_same ? append_slot : p1_tail;
     for (int g = 0; g < GROUPS; g++) begin

@@ -21,7 +21,7 @@ VARIANTS = \
 	slot_life.LIVE_BIT \
 	slot_life.DRAIN_THROUGH_MERGE \
 	release_loop.ROW_MERGING_BUFFER \
-	release_loop.REPLAY_PENDING_FLAG \
+	release_loop.HOLD_ON_LINK_ERROR \
 	release_loop.CHECK_ONLY_WITH_SUCCESSOR
 
 .PHONY: all counterexamples clean

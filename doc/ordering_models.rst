@@ -22,8 +22,8 @@ Constant                         Model           Choice
 ``CLEAR_COMPLETE_AT_APPEND``     slot life       The complete bit is cleared at append (R11)
 ``DRAIN_THROUGH_MERGE``          slot life       Old writes must have merged before the first record
 ``ROW_MERGING_BUFFER``           release loop    Link write buffer of row images with lane masks
-``REPLAY_PENDING_FLAG``          release loop    A domain waiting for a link replay is not arbitrated
-``CHECK_ONLY_WITH_SUCCESSOR``    release loop    A link is checked only when the popped slot had a successor
+``HOLD_ON_LINK_ERROR``           release loop    A domain whose new next failed its check waits one cycle
+``CHECK_ONLY_WITH_SUCCESSOR``    release loop    A link is checked only when the pop leaves more than one slot
 ================================ =============== ==========================================================
 
 Slot life model
@@ -83,33 +83,40 @@ four lanes gave more than 20 million states without finishing, and every case be
 slots per row. Records take the lowest free slot. A slot may be taken again on the edge on which P1 frees it, which is
 earlier than the block allows and so covers more cases.
 
-The tables are those of the plan: head, tail, non-empty, ``head_complete``, the replay-pending flag and the round-robin
-pointer per domain, a complete bit per slot, the link SRAM with one lane per slot, the P1 register, the replay register and
-the two-entry link write buffer. P0 picks a domain whose head is complete, not in P1 and not waiting for a replay, and
-reads its head's link lane. P1 takes the raw link, forwarded from the buffer where a lane matches, moves the head or empties
-the domain, and looks up ``head_complete``. The buffer writes one entry per edge, never the row that P0 reads on that
-edge. A same-row read and write on one edge is therefore never made.
+The tables are those of the RTL: head, next, tail, non-empty, the single and pair flags, ``head_complete`` and the
+round-robin pointer per domain, a complete bit per slot, the link SRAM with one lane per slot, the P1 register, the lookup
+register and the two-entry link write buffer. P0 picks a domain whose head is complete, not in P1 and not held for a link
+error, and reads the link lane of its next, which the lookup register supplies for one cycle after P1. P1 empties the
+domain or makes next the head and looks up ``head_complete``. When the pop leaves more than one slot, P1 puts the raw
+link, forwarded from the buffer where a lane matches, into the lookup register, and on the next edge the lookup stage
+writes it into next. A pop that needs no link still reads a row, which blocks the buffer as any read does; the RTL reads
+the row of a stale next, and the model takes the head's. The buffer writes one entry per edge, never the row that P0
+reads on that edge. A same-row read and write on one edge is therefore never made.
 
 Only the bypasses that the specification states are modelled:
 
 ============================================================ ============================================================
 Case                                                         Model's result
 ============================================================ ============================================================
-Append and pop on one domain in one edge                     Both take effect, the link write is posted
+Append and pop on one domain in one edge                     Both take effect, the link write is posted, and a one-slot
+                                                             domain's new head is the appended slot
 Pop of the last slot while a record for the domain arrives   The new slot becomes head and tail
-Completion event for the slot that P1 or a replay makes head ``head_complete`` is set from the event
+Record while P1 leaves the domain one slot                   The new slot becomes next
+Record in the P1 or the lookup cycle                         The lookup register's tail and the pair flag take it
+Completion event for the slot that P1 makes head             ``head_complete`` is set from the event
 Link read of a row with a lane in the buffer                 The lane is forwarded from the buffer
 ============================================================ ============================================================
 
 A link lane that was never written holds any value with any syndrome, chosen when it is read. A single-bit upset can be
-put on one written lane at a time. Its raw value names a released slot whose complete bit is still set, because that is
-the raw value that does most harm.
+put on one written lane at a time. Its raw value names a released slot, one whose complete bit is still set where
+there is one.
 
 The checks are: P0 only ever reads the oldest record of a domain and only when it is complete (order, and no slot read
-twice), P1 always finds the link to the next record (no lost link), the buffer never has to refuse a link write (no
-record stalls), no two buffer entries hold one row, the head and tail of a domain name its own busy slots, and
-``head_complete`` always equals the head's complete bit outside a replay. With P0 work-conserving, that last invariant
-is what keeps a domain from hanging, so it stands in for a liveness check.
+twice), P1 always makes the next record head and finds the link to the record after it (no lost link), the buffer never
+has to refuse a link write (no record stalls), no two buffer entries hold one row, the head and tail of a domain name
+its own busy slots, head, next and the single and pair flags follow the record order outside P1, the lookup register
+holds the record after the new head, and ``head_complete`` always equals the head's complete bit. With P0
+work-conserving, that last invariant is what keeps a domain from hanging, so it stands in for a liveness check.
 
 Why two buffer entries suffice: entries hold different rows, and P0 reads one row per edge, so at least one of two full
 entries is written on every edge. One record per edge adds at most one link write, which either merges into the entry
@@ -123,7 +130,7 @@ Results
 Model              States       Rules fired   Time, 2 thr.   Result
 ================== ============ ============= ============== ===============================
 ``slot_life.m``    2,425,162    14,942,633    155 s          No error to a depth of 16
-``release_loop.m`` 1,216,613    13,189,746    92 s           No error, state space complete
+``release_loop.m`` 828,765      8,654,022     70 s           No error, state space complete
 ================== ============ ============= ============== ===============================
 
 Counterexamples
@@ -180,19 +187,19 @@ third write takes the other.
   order. A second case sends one domain's records on consecutive cycles for slots 0 to 5 with each write presented as
   soon as allowed (expected 1).
 
-**Raw link after an upset names a complete slot** (``REPLAY_PENDING_FLAG``). Domain A holds slots 0, 1 and 2,
-and link[0] takes a single-bit upset that makes it read 3. Slot 3 is then recorded for A and completes before slots 1
-and 2, and slot 0 completes. P1 loads the raw link 3 into the head with ``head_complete`` set, and P0 pops slot 3 in
-the replay cycle, ahead of slots 1 and 2.
+**Raw next after an upset** (``HOLD_ON_LINK_ERROR``). Domain A holds slots 0, 1, 2 and 3, and link[1] (slot 2)
+takes a single-bit upset that makes it read 3. Slot 0 pops, P1 makes slot 1 the head and puts the raw link 3 into the
+lookup register. Without the hold, P0 pops slot 1 in the next cycle with next 3, and P1 then makes slot 3 the head
+ahead of slot 2.
 
   Testbench (review case 2): write INJECT with target 3 and ``bit_a`` 1 (1 reads as 3), then record slots 0, 1, 2 and 3
   for one domain with expected 1. Complete slot 3 first, then 0, then 1 and 2. Headers must leave as 0, 1, 2, 3,
   LINK_CORRECTED must read 1, and slot 3 must be offered as a token only once after it is freed.
 
-**Garbage link of a tail is replayed** (``CHECK_ONLY_WITH_SUCCESSOR``). Domain A holds only slot 0, whose link
-lane was never written. It completes and pops, the lane decodes with a nonzero syndrome, and the replay loads the
-garbage link (slot 1) into A's head one cycle later. Slot 1 has meanwhile been recorded for domain B, so both domains
-now name slot 1.
+**Garbage link of a tail goes into next** (``CHECK_ONLY_WITH_SUCCESSOR``). Domain A holds slots 0 and 1, and
+slot 1's link lane was never written. Slot 0 pops, the pop leaves one slot, and P1 takes the garbage lane of slot 1
+into the lookup register anyway. A record for A (slot 0 again) arrives on the P1 edge and becomes next, and the lookup
+stage would write the garbage link over it on the next edge.
 
   Testbench (review case 3): after reset, record slot 0 for domain A, complete it, and send a record for domain B
   (slot 1) in the cycle after slot 0's P0 read, then one for A (slot 2). Repeat with the record for A in the same

@@ -156,11 +156,12 @@ follows.
 ================== ========================== ================================================================
 State              Size                       Contents
 ================== ========================== ================================================================
-head, tail         64 times 9 bits each       First and last slot of each domain's list (registers)
+head, next, tail   64 times 9 bits each       First slot, its successor and last slot of each domain's list
+                                              (registers)
 non-empty          64 bits                    The domain's list holds at least one slot
+single, pair       64 bits each               The list holds one slot, or its next is its tail
 ``head_complete``  64 bits                    The domain's head slot has completed
 in flight          64 bits                    The domain was picked in P0 and has not finished P1
-replay pending     64 bits                    A corrected link is waiting to be applied to the head
 complete           512 bits                   The slot's merge has completed, cleared when the slot is appended
 free               512 bits                   Free-slot bitmap for the token link
 link SRAM          128 rows of 4 lanes        Lane ``s[1:0]`` of row ``s[8:2]`` holds the successor of slot s
@@ -168,40 +169,59 @@ link SRAM          128 rows of 4 lanes        Lane ``s[1:0]`` of row ``s[8:2]`` 
 ================== ========================== ================================================================
 
 A data record appends its slot. If the domain is not empty, the slot is written into the link lane of the old tail and
-becomes the new tail. Otherwise it becomes both head and tail. Either way its complete bit is cleared, because the bit
-may be left over from the slot's previous packet (R11). ``head_complete`` is set when a completion event names the
-domain's head, or when the head moves on to a slot that is already marked complete.
+becomes the new tail, and if the domain held one slot, the new slot is also its next. Otherwise it becomes both head
+and tail. Either way its complete bit is cleared, because the bit may be left over from the slot's previous packet
+(R11). ``head_complete`` is set when a completion event names the domain's head, or when the head moves on to a slot
+that is already marked complete.
 
-The loop has two stages, shown at their edges in the cycle budget below.
+Each domain keeps its head's successor in ``next``, so a pop never waits for the link SRAM to learn its new head. The
+link that P0 reads is the successor of next, which becomes the new next. The loop has two stages and a lookup
+register, shown at their edges in the cycle budget below.
 
 ======= ===== ===========================================================================================
 Stage   Edge  Work
 ======= ===== ===========================================================================================
-P0      7     A round-robin arbiter picks a domain whose head is complete, that is neither in flight nor
-              replay pending, while an egress entry is free and CONTROL bit 0 is set. The bank read request
-              and the link read for the head slot are registered, and an egress entry is reserved.
-P1      8     The link lane returns. The head moves to the successor and ``head_complete`` is recomputed
-              from the complete bits and this cycle's completion events. The in-flight bit clears.
+P0      7     A round-robin arbiter picks a domain whose head is complete, that is not in flight and not
+              held for a link error, while an egress entry is free and CONTROL bit 0 is set. The bank read
+              request for the head and the link read for next are registered, and an egress entry is
+              reserved. The single and pair flags tell whether the pop leaves the domain empty, with one
+              slot or with more, and this is registered with the pop.
+P1      8     Next becomes the head, and ``head_complete`` is looked up from the complete bits and this
+              cycle's completion events. The in-flight bit clears. If the domain keeps more than one slot,
+              the link lane returns and goes into the lookup register as it is read, with a flag for a
+              nonzero syndrome.
+Lookup  9     The link is corrected and written to next, and the pair flag is set from a compare with the
+              tail. In the cycle before, the arbiter has read the raw link from the lookup register.
 ======= ===== ===========================================================================================
 
-A lone domain can be picked every other cycle, which gives one header per two cycles. With two or more ready domains
-the arbiter alternates between them and sends one header per cycle. P1 is the partition's critical path (link SRAM
-access, the buffer forward and a 512-to-1 lookup of the complete bits). To keep it short, P1 writes only a small
-lookup register with the popped domain, its new head and that head's complete bit. The head and ``head_complete``
-registers of the 64 domains take the result one edge later, and the arbiter reads the lookup register directly in
-between, so the domain can still be picked at the next edge but one. The lookup itself is an AND-OR over one-hot octal
-digits of the link. Whether the popped slot is the tail is decided in P0 and registered with the pop, so P1 needs no
-tail compare. The round-robin mask is loaded on the issue edge from the group choice and the choice inside the granted
-group, which the arbiter forms in parallel.
+A lone domain can be picked every other cycle, which gives one header per two cycles. Its new head is in ``head_q``
+one edge after P0, and its new next is offered from the lookup register, so the domain can be picked again at the next
+edge but one. With two or more ready domains the arbiter alternates between them and sends one header per cycle.
 
-Four cases meet inside the loop, and their results are given in the outcome table of Manganite-ROB interface. They are
+The link SRAM's read data arrives 240 ps after its clock at SS. It passes the lane and buffer pick into the lookup
+register, and the syndrome check into the error flag, and goes nowhere else. The 512-to-1 lookup of the complete bits
+starts from next, which P0 registered with the pop, so it does not wait for the SRAM. The lookup is an AND-OR over the
+one-hot octal digits of the slot number. The round-robin mask is loaded on the issue edge from the group choice and
+the choice inside the granted group, which the arbiter forms in parallel.
+
+For example, take a domain with slots 4, 9 and 12 and all three complete. P0 pops 4, sends it to bank 0 and reads the
+link lane of 9. One edge later the head is 9, ``head_complete`` is set from the complete bit of 9, and the lookup
+register holds 12, the raw link. In that cycle the arbiter picks the domain again with head 9 and next 12, whose pair
+flag it takes from the compare of 12 with the tail. On the same edge the lookup stage writes 12 into next.
+
+Five cases meet inside the loop, and their results are given in the outcome table of Manganite-ROB interface. They are
 handled by these bypasses and by no others.
 
-* An append and a pop on one domain in one cycle both take effect.
+* An append and a pop on one domain in one cycle both take effect. If the domain held one slot, the appended slot is
+  the new head, which P1 takes from the record.
 * When the popped slot is the tail and a record for the domain arrives in the P1 cycle, the appended slot becomes the
   head directly, without a link read.
+* When the pop leaves one slot and a record for the domain arrives in the P1 cycle, the appended slot becomes next.
 * A completion event that names the slot becoming head in P1 is included in the new ``head_complete``.
 * A link read of a row that the link write buffer holds takes the buffered lanes.
+
+A record for the domain in the P1 or the lookup cycle moves the tail that the pair compare uses, and the lookup
+register takes it.
 
 Link write buffer
 ~~~~~~~~~~~~~~~~~
@@ -224,18 +244,24 @@ for many cycles if P0 keeps reading its row, which is harmless because reads tak
 Link errors
 ~~~~~~~~~~~
 
-P1 moves the head with the raw link so that the correction stays off the loop. The syndrome is formed in the same
-cycle, and a nonzero syndrome replays the pop with the corrected link one cycle later. In the cycle between P1 and
-the replay, the arbiter could otherwise pick the domain again with the wrong head and read or free the wrong slot
-(S2). A nonzero syndrome therefore sets the domain's replay-pending bit, which is a register, and the domain stays out
-of P0 until the replay has written the corrected head and ``head_complete``. Because the bit is set only by a nonzero
-syndrome, the error-free rate is unchanged. A corrected link costs the domain one cycle.
+The lookup register holds the link as it is read, so that the decoder stays off the SRAM's read data. The syndrome is
+formed in P1, and a nonzero syndrome sets the link-error flag beside the lookup register. In the cycle that follows,
+the arbiter would otherwise pick the domain with the raw next and read the link of the wrong slot (S2). The flag
+therefore holds the domain out of P0 for that cycle, and on the next edge the lookup stage writes the corrected link
+into next and counts the error. Because the flag is set only by a nonzero syndrome, the error-free rate is unchanged.
+A corrected link costs the domain one cycle.
 
-A link is checked, counted and replayed only when the popped slot had a successor (S3). A tail's link lane has not been
-written during the slot's current life. After power-up its syndrome is random, and checking it would count false errors
-and replay a pop on a domain that has just emptied. A single-bit link error is corrected and counted, and the order is
-kept. A double error is counted, and the list may break, as with any uncorrectable error. Until the next reset the
-domain may then stall or send the stale header of another slot, and a slot may be freed twice.
+A link is checked, counted and corrected only when the pop leaves the domain more than one slot (S3). Only then is the
+lane that P0 reads that of a slot with a successor. The lane of a tail has not been written during the slot's current
+life. After power-up its syndrome is random, and checking it would count false errors and hold a domain that has just
+emptied.
+
+The link of a head is never read, because its successor goes into next from the record. That lane is still written,
+and its codeword is decoded as it is written, so that a link injection is counted wherever it lands. Both checks can
+count in the same cycle, so the link counters take up to two a cycle. A single-bit link error is corrected and
+counted, and the order is kept. A double error is counted, and the list may break, as with any uncorrectable error.
+Until the next reset the domain may then stall or send the stale header of another slot, and a slot may be freed
+twice.
 
 Egress
 ~~~~~~

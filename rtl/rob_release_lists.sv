@@ -385,10 +385,12 @@ module rob_release_lists
         head_q[d] <= append_slot;
       end
 
+      // An empty domain takes the record's slot as well, so that P0 never reads the row of an
+      // unknown next after reset
       if (lookup_domain_onehot_q[d]) begin
         next_q[d] <= lookup_link_corrected;
       end
-      else if (append_onehot[d] && holds_one[d]) begin
+      else if (append_onehot[d] && (holds_one[d] || !nonempty_q[d])) begin
         next_q[d] <= append_slot;
       end
 

@@ -141,7 +141,8 @@ module rob_release_lists
   // only on the next edge. This keeps the link SRAM's data off the 576 next_q inputs. The
   // domain holds at least two slots, so it is never single here.
   assign lookup_next = lookup_code_q[8:0];
-  assign lookup_pair = (lookup_next == lookup_tail_q) & ~(append_valid & (append_domain == lookup_domain_q));
+  assign lookup_pair = (lookup_next == lookup_tail_q)
+                     & ~(append_valid & (append_domain == lookup_domain_q));
   assign lookup_payload = {1'b0, lookup_pair, 1'b0, lookup_in_buffer, lookup_domain_q, lookup_next,
                            lookup_head_q};
 
@@ -482,7 +483,8 @@ module rob_release_lists
       lookup_valid_q <= p1_more;
       lookup_domain_onehot_q <= p1_more ? p1_domain_onehot_q : '0;
       rd_valid_q <= issue ? BANKS'(1) << head_selected[1:0] : '0;
-      link_corrected_q <= 2'(lookup_valid_q & lookup_link_single) + 2'(append_head_link & append_link_single);
+      link_corrected_q <= 2'(lookup_valid_q & lookup_link_single)
+                        + 2'(append_head_link & append_link_single);
       link_uncorrectable_q <= 2'(lookup_valid_q & lookup_link_double)
                             + 2'(append_head_link & append_link_double);
     end

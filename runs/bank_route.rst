@@ -301,3 +301,43 @@ whole sign-off run (``signoff run signoff/rob_bank.toml --record``, b067656) rea
 **SIGNOFF PASS rob_bank**: 27 items pass, among them routing, LVS, DRC, electrical, slack
 (setup +5.3 ps, hold +2.2 ps), IR, equivalence, gate-level simulation (24 of 24), mutants
 and coverage. It is the first level that signs off.
+
+The bank on the new outline (flow of 2c1c617 to 7d4ef83, run of 2026-12-24)
+---------------------------------------------------------------------------
+
+The cut-line budget's floorplan makes the bank 81.216 by 100.17 um (core 7,748 um2), from its
+final area of b067656 at 53%, and its clock tree stage now stitches the chains again by clock
+leaf and builds the tree without dummy loads (``runs/bank_cts_scan.rst``). The bank was built
+again from synthesis, since its SDC now sizes the port drivers for 15 fF of top wire.
+
+The first build, with the tag SRAM chosen from positions 2.5 to 6.5 um east of the middle,
+placed it at x 40.512 um with its edges 1.05 um from the M5 straps. Detailed route stopped after
+30 iterations at 7 violations, M4 spacing and shorts at the tag SRAM's west edge and at the
+outer row's second macro, the failure that b067656 had cured, and the ECO's route kept 8. The
+range now reaches 7 um east, and the tag SRAM stands at x 43.20 um with 1.32 um to the straps,
+as in the bank that routed clean. Its read group's 410 pins then found 406 places between the
+tag SRAM and the east SRAM (PPL-0111), so they start 0.5 um from the tag SRAM's back, which
+has no pins.
+
+The second build's route fell in 28 iterations from 4,051 to 2 violations (1,371, 1,301, 360,
+208 ... 11, 3, 2), and the last two, M4 shorts of one scan net with the VDD strap and an SRAM,
+stayed to the end and through the ECO's incremental route. The net runs from a flip-flop west
+of an outer-row SRAM to a hold buffer in its pin channel, and the buffer's input lay under the
+VDD strap there, so the router reached it only through the SRAM's M4. The ECO now moves the
+cells of a net that the route stage left in violation off any M5 strap that covers one of their
+pins (two cells here), and routes their nets again: 0 violations.
+
+============================== ================== ======================
+Figure                         b067656            New outline (7d4ef83)
+============================== ================== ======================
+Outline, core (um2)            83.376 x 91.53,    81.216 x 100.17,
+                               7,258              7,748
+Hold buffers, final database   1,434              531
+Utilization, final database    56.5%              51.3%
+Setup, hold at sign-off        +5.3, +2.2 ps      +5.5, +2.2 ps
+Sign-off                       PASS               **SIGNOFF PASS**
+============================== ================== ======================
+
+The whole sign-off run (``signoff run signoff/rob_bank.toml --record``, the flow of 7d4ef83)
+passes all 27 items: routing, DRC and LVS, slack, electrical, IR, equivalence, gate-level
+simulation (24 of 24), mutants and coverage.

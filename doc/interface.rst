@@ -149,8 +149,8 @@ Address Name                  Access Reset     Contents
 0x004   TAG_CORRECTED         rc     0         Tag words whose counts or domain were corrected
 0x005   TAG_UNCORRECTABLE     rc     0         Tag words whose counts or domain could not be corrected
 0x006   TAG_PARITY            rc     0         Tag words whose stage-tag parity failed
-0x007   LINK_CORRECTED        rc     0         Links corrected on a pop
-0x008   LINK_UNCORRECTABLE    rc     0         Links that could not be corrected on a pop
+0x007   LINK_CORRECTED        rc     0         Links corrected when read or linked to a head
+0x008   LINK_UNCORRECTABLE    rc     0         Links not correctable when read or linked to a head
 0x009   DROPPED               rc     0         Writes dropped because their slot was not live
 0x00A   FREE_SLOTS            ro     512       Number of free slots, offered token included
 ======= ===================== ====== ========= ==================================================================

@@ -348,7 +348,10 @@ Scan
 ----
 
 The flip-flops are swapped for scan flip-flops and stitched into chains by the project's scripts, because the
-flow's scan insertion fails on ASAP7. The swap runs after the floorplan and the stitch after global placement.
+flow's scan insertion fails on ASAP7. The swap runs after the floorplan and the stitch after global placement. Once
+the clock tree is built, each chain is stitched again with its flip-flops grouped by clock leaf, so that a link joins
+flip-flops on one leaf wherever it can. A link between leaves needs hold buffers for the skew between them, and at the
+bank those took 1,242 of 1,523 hold buffers before the second stitch and 247 of 576 after it (runs/bank_cts_scan.rst).
 
 There are 24 chains: three in each bank, eight in the release partition and four in the top logic, numbered as in
 Manganite-ROB interface. At the top, chains 0 to 19 pass straight through the partitions' scan pins. Chains are
@@ -595,7 +598,8 @@ macros.
 Clock tree
 ----------
 
-Each partition builds a clock tree, with the SRAM clock pins joined to the register tree. In the release partition
+Each partition builds a clock tree, with the SRAM clock pins joined to the register tree, and without the dummy
+loads that the tree builder would hang on light leaves, since skew does not need them. In the release partition
 the link SRAM's write clock pin alone comes 20 ps after the registers' mean, since its write data arrive late and its
 write port drives no output. From the ``core_clk`` pin the top builds one trunk to the five partition clock pins and
 the top's registers. It drives each partition's pin early by that partition's measured insertion delay, so that the

@@ -19,7 +19,9 @@ help:
 	@echo "make place         every level through placement"
 	@echo "make signoff-quick sign-off of lock, design and bench at every level"
 	@echo "make final         every level to GDS, partitions first"
-	@echo "make signoff       every level to GDS, the full sign-off run at every level, then the project's own checks"
+	@echo "make revision-b    the release partition and the top of revision B in build/B, from revision A's final databases"
+	@echo "make signoff       every level to GDS, the full sign-off run at every level, then the project's own checks,"
+	@echo "                   then the same for revision B's release partition and top"
 
 $(BUILD):
 	mkdir -p $(BUILD)
@@ -31,9 +33,10 @@ signoff-quick: | $(BUILD)
 	done
 
 # Every level from a clean checkout to GDS, the full sign-off at every level, and the
-# project's own checks. A level's sign-off run starts as soon as its GDS exists, so with make -j
-# the partitions' runs overlap the top's flow. Each level is run to its end whatever the verdict
-# of another, and the target fails if any verdict is not PASS or a check could not run.
+# project's own checks, then revision B's release partition and top in the same way. A level's
+# sign-off run starts as soon as its GDS exists, so with make -j the partitions' runs overlap the
+# top's flow. Each level is run to its end whatever the verdict of another, and the target fails
+# if any verdict is not PASS or a check could not run.
 # SIGNOFF_RECORD=--record adds each run's figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
 
@@ -41,6 +44,7 @@ signoff: | $(BUILD)
 	@start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-revision-b || status=1; \
 	mkdir -p $(BUILD)/signoff; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s" | tee $(BUILD)/signoff/wall_time.txt; \
 	exit $$status
@@ -68,6 +72,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/timing.mk
 include flow/handoff.mk
+include flow/revision_b.mk
 
 # Continuous integration
 test ci: | $(BUILD)

@@ -12,8 +12,14 @@ SCRIPTS := $(ROB_ROOT)/flow/scripts
 LEVELS := rob_bank rob_release rob
 PARTITIONS := rob_bank rob_release
 
-# Layout pictures name the flow's commit
+# Revision B (REVISION=B, with a build folder of its own) builds only the release partition and
+# the top, from revision A's netlists, bank and databases (flow/revision_b.mk)
+REVISION ?= A
+FLOW_LEVELS := $(if $(filter B,$(REVISION)),rob_release rob,$(LEVELS))
+
+# Layout pictures name the flow's commit. Revision B keeps its own in its build folder.
 FLOW_COMMIT := $(or $(shell git -C $(ROB_ROOT) rev-parse --short HEAD 2>/dev/null),unknown)
+IMAGES ?= $(if $(filter B,$(REVISION)),$(ROB_BUILD)/images,$(ROB_ROOT)/runs)
 
 # Constraints per level
 SDC_rob_bank ?= $(ROB_ROOT)/constraints/rob_bank.sdc
@@ -45,7 +51,7 @@ OPTIONAL_STITCH := $(wildcard $(SCRIPTS)/scan_stitch.tcl)
 FORCE:
 
 # Partitions first: the top's floorplan needs their views
-place: $(addprefix place-,$(LEVELS))
+place: $(addprefix place-,$(FLOW_LEVELS))
 
 # A stage is redone when the content of its inputs changes, not their dates. Each stage
 # depends on a stamp that holds the hashes of its inputs and the settings named in the rule;
@@ -78,7 +84,7 @@ run_view = mkdir -p $(ROB_BUILD)/$(1)/logs && cd $(ROB_BUILD)/$(1) && $(call sta
   $(OPENROAD) -no_init -exit $(SCRIPTS)/views.tcl > $(ROB_BUILD)/$(1)/logs/views_$(3).log 2>&1 \
   || { tail -30 $(ROB_BUILD)/$(1)/logs/views_$(3).log; exit 1; }
 
-define level_rules
+define front_rules
 
 # Synthesis through ORFS. The top has no macros of its own, and its partitions are black
 # boxes without views yet, so it stops at the netlist instead of loading it into a database.
@@ -109,6 +115,11 @@ $(ROB_BUILD)/$(1)/2_floorplan.odb: $(ROB_BUILD)/$(1)/stamps/floorplan
 	$(call run_stage,$(1),floorplan_$(1),2_floorplan)
 
 floorplan-$(1): $(ROB_BUILD)/$(1)/2_floorplan.odb
+
+.PHONY: synth-$(1) floorplan-$(1)
+endef
+
+define level_rules
 
 # Power grid
 $(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/pdn,$(ROB_BUILD)/$(1)/2_floorplan.odb $(SHARED_TCL) $(SCRIPTS)/pdn.tcl $(VIEWS_$(1)),)
@@ -141,11 +152,11 @@ $(ROB_BUILD)/$(1)/5_place.odb: $(ROB_BUILD)/$(1)/stamps/place
 	$(call run_stage,$(1),place,5_2_place)
 	cd $(ROB_BUILD)/$(1) && FLOW_HOME=$(FLOW_HOME) ROB_BUILD=$(ROB_BUILD) $(KLAYOUT) -zz \
 	  -rd layout=$(ROB_BUILD)/$(1)/5_place.def -rd level=$(1) -rd run="flow at $(FLOW_COMMIT)" \
-	  -rd image=$(ROB_ROOT)/runs/$(1)_place.png -r $(SCRIPTS)/image.py
+	  -rd image=$(IMAGES)/$(1)_place.png -r $(SCRIPTS)/image.py
 
 place-$(1): $(ROB_BUILD)/$(1)/5_place.odb
 
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) global-place-$(1) place-$(1)
+.PHONY: pdn-$(1) scan-$(1) global-place-$(1) place-$(1)
 endef
 
 # Hand-off views of a routed partition, one corner a session: LEF, Liberty at three corners
@@ -165,8 +176,11 @@ endef
 
 ABSTRACTS := $(foreach p,$(PARTITIONS),$(ROB_BUILD)/$(p)/$(p).lef $(foreach c,$(VIEW_CORNERS),$(ROB_BUILD)/$(p)/$(p)_$(c).lib))
 
-$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
-$(foreach partition,$(PARTITIONS),$(eval $(call partition_rules,$(partition))))
+ifneq ($(REVISION),B)
+$(foreach level,$(LEVELS),$(eval $(call front_rules,$(level))))
+endif
+$(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach partition,$(filter $(FLOW_LEVELS),$(PARTITIONS)),$(eval $(call partition_rules,$(partition))))
 
 # Clock tree, global route, detailed route, ECO, final database and GDS at every level.
 # Each stage's thread count is pinned, since a run repeats exactly only at a fixed count.
@@ -268,24 +282,24 @@ $(ROB_BUILD)/$(1)/final.gds: $(ROB_BUILD)/$(1)/stamps/gds
 	  -rd tech_file=klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > logs/gds.log 2>&1 \
 	  || { tail -20 logs/gds.log; exit 1; }
 	cd $(ROB_BUILD)/$(1) && FLOW_HOME=$(FLOW_HOME) ROB_BUILD=$(ROB_BUILD) $(KLAYOUT) -zz -rd layout=final.def \
-	  -rd level=$(1) -rd run="flow at $(FLOW_COMMIT)" -rd image=$(ROB_ROOT)/runs/$(1)_route.png -r $(SCRIPTS)/image.py
+	  -rd level=$(1) -rd run="flow at $(FLOW_COMMIT)" -rd image=$(IMAGES)/$(1)_route.png -r $(SCRIPTS)/image.py
 
 final-$(1): $(ROB_BUILD)/$(1)/final.gds
 
 .PHONY: cts-$(1) groute-$(1) route-$(1) eco-$(1) final-$(1)
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call route_rules,$(level))))
 
 # Congestion map of the top's first global route. It is a rule of its own rather than part of the
 # stage, so that a change to the picture does not redo the stage.
-$(ROB_ROOT)/runs/rob_congestion.png: $(ROB_BUILD)/rob/7_groute.odb $(SCRIPTS)/congestion_image.py
+$(IMAGES)/rob_congestion.png: $(ROB_BUILD)/rob/7_groute.odb $(SCRIPTS)/congestion_image.py
 	cd $(ROB_BUILD)/rob && FLOW_HOME=$(FLOW_HOME) ROB_BUILD=$(ROB_BUILD) $(KLAYOUT) -zz \
 	  -rd layout=$(ROB_BUILD)/rob/5_place.def -rd report=$(ROB_BUILD)/rob/reports/groute.congestion.rpt \
 	  -rd summary=$(ROB_BUILD)/rob/reports/groute.summary.txt -rd run="flow at $(FLOW_COMMIT)" \
 	  -rd image=$@ -r $(SCRIPTS)/congestion_image.py
 
-groute-rob route-rob final-rob: $(ROB_ROOT)/runs/rob_congestion.png
+groute-rob route-rob final-rob: $(IMAGES)/rob_congestion.png
 
 # Every level to GDS, partitions first
-final: $(addprefix final-,$(LEVELS))
+final: $(addprefix final-,$(FLOW_LEVELS))

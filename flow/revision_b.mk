@@ -10,7 +10,8 @@ REVISION_A_DATABASE ?= final.odb
 ifeq ($(REVISION),B)
 
 # Frozen inputs: revision A's netlists, the bank's databases and views, and the routing copy of the
-# bank abstract, which fits revision B too since the banks keep their places
+# bank abstract, which fits revision B too since the banks keep their places. The top's floorplan
+# waits for every bank file, since the top's scan stitching reads the bank's chain list.
 BANK_FILES := final.odb final.def final.v final.spef final.gds rob_bank.lef scan_chains.txt \
   $(foreach c,$(VIEW_CORNERS),rob_bank_$(c).lib reports/insertion_$(c).txt)
 FROZEN := $(ROB_BUILD)/rob_release/1_synth.v $(ROB_BUILD)/rob/1_synth.v $(ROB_BUILD)/rob/rob_bank.route.lef \
@@ -40,7 +41,7 @@ pin_check = mkdir -p $(ROB_BUILD)/$(1)/pins/A $(ROB_BUILD)/$(1)/pins/B \
   || { rm -f $(ROB_BUILD)/$(1)/2_floorplan.odb; exit 1; }
 
 define revision_b_front
-$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/floorplan,$(ROB_BUILD)/$(1)/1_synth.v $(SDC_$(1)) $(SHARED_TCL) $(SCRIPTS)/floorplan_$(1)_b.tcl $(SCRIPTS)/revision_b.tcl $(REVISION_A_BUILD)/$(1)/$(REVISION_A_DATABASE) $(if $(filter rob,$(1)),$(ROB_BUILD)/rob/rob_bank.route.lef $(ABSTRACTS)),)
+$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/floorplan,$(ROB_BUILD)/$(1)/1_synth.v $(SDC_$(1)) $(SHARED_TCL) $(SCRIPTS)/floorplan_$(1)_b.tcl $(SCRIPTS)/revision_b.tcl $(REVISION_A_BUILD)/$(1)/$(REVISION_A_DATABASE) $(if $(filter rob,$(1)),$(ROB_BUILD)/rob/rob_bank.route.lef $(ABSTRACTS) $(addprefix $(ROB_BUILD)/rob_bank/,$(BANK_FILES))),)
 
 $(ROB_BUILD)/$(1)/2_floorplan.odb: export ROB_REVISION_A_DB = $(REVISION_A_BUILD)/$(1)/$(REVISION_A_DATABASE)
 $(ROB_BUILD)/$(1)/2_floorplan.odb: $(ROB_BUILD)/$(1)/stamps/floorplan

@@ -21,11 +21,11 @@ check_constraints
 set revision_a [read_revision_a]
 set old_die [$revision_a getDieArea]
 set old_release [[$revision_a findInst u_release] getBBox]
-set strip [strip_of [$old_release dx]]
+set strip [strip_of [$old_release getDX]]
 
 # Revision B's release partition must be revision A's less the strip
 set release_master [[ord::get_db] findMaster rob_release]
-if { [$release_master getWidth] != [$old_release dx] - $strip || [$release_master getHeight] != [$old_release dy] } {
+if { [$release_master getWidth] != [$old_release getDX] - $strip || [$release_master getHeight] != [$old_release getDY] } {
   utl::error FLW 77 "the release abstract is [microns [$release_master getWidth]] x [microns [$release_master getHeight]] um,\
     not revision A's partition less the strip"
 }

@@ -582,20 +582,42 @@ Revision B
 ----------
 
 After revision A signs off, the block gives up a strip along its whole east edge, one twelfth of the release
-partition's width, taken from that partition. In the first cut the strip is 38 / 12, about 3.2 um, which leaves a die
-of 296.8 by 200 um and a release partition 34.8 um wide. The RTL, the synthesized netlists and the bank databases are
-frozen. The release partition and the top are placed and routed again.
+partition's width, taken from that partition. The release partition is 70.632 um wide, so the strip is 5.886 um (109
+sites), the partition becomes 64.746 um wide and the die 312.498 by 212.22 um (66,318 um2). The RTL, the synthesized
+netlists of every level and the four bank databases are frozen. The release partition and the top are placed and
+routed again, and nothing is synthesized again.
+
+=================================== ==================== ===========================
+Region in revision B                x (um)               y (um)
+=================================== ==================== ===========================
+Banks, crossbar region, keep-out    as in revision A     as in revision A
+Read return channel                 233.712 to 245.592   0 to 212.22
+Release partition                   245.592 to 310.338   0 to 212.22
+Port buffer column                  310.338 to 312.498   0 to 212.22
+=================================== ==================== ===========================
 
 The same cells go into a smaller core, and the release utilization grows by the ratio of the core widths. With a core
-width c and an outline width w, revision B's utilization is revision A's times c / (c - w/12). With no core margin that
-is 12/11, which takes 50% to 54.5%, and the 56% limit caps revision A at 51.3%. A core margin makes the ratio larger.
-With the release partition's margin of 1.08 um on each side, c is 35.84 um and the cap is 51.0%, so we hold revision
-A's release to about 51% at most (R16).
+width c and an outline width w, revision B's utilization is revision A's times c / (c - w/12). With the release
+partition's margin of 1.08 um on each side, c is 68.472 um and c - w/12 is 62.586 um, a ratio of 1.094. Revision A's
+50% then becomes 54.7%, and the 56% limit caps revision A's release at 51.2%, so we hold it to about 51% at most
+(R16).
 
-West and south pins keep their coordinates. East pins keep their order and their offsets along the new edge, and the
-keep-out stays where it is. Revision B is proved equivalent to revision A's netlists with a gate-level equivalence
-checker that matches registers by instance name, so nothing may be retimed or renamed between the revisions. Placement
-and routing repair in revision B may resize and buffer, but must not clone, merge or rename a register.
+Revision B's floorplans are built from revision A's final databases rather than from the sizes in
+``flow/scripts/sizes.tcl``, which derive the keep-out and the south pin region from the die width. The release
+partition takes its height, its width less the strip and every signal pin from revision A's release database. The top
+takes its die less the strip, the partitions' origins and orientations, the keep-out's box and every signal pin from
+revision A's top database, and it reads revision A's routing copy of the bank abstract, which still fits because the
+banks and the die's origin stay where they were. Pins are copied shape for shape. West and south pins keep their
+coordinates exactly. Pins on the east edge move west by the strip, so they keep their order, their height and their
+offset from the new edge. The top's east ports therefore still face the release partition's pins, which moved by the
+same amount. The keep-out stays at revision A's coordinates (94.128 to 118.128 um by 48 to 72 um).
+
+Revision B is judged against revision A's final netlist register by register, so nothing may be retimed or renamed
+between the revisions. Placement and routing repair in revision B may resize and buffer, but must not clone, merge or
+rename a register. Sign-off's ``frozen`` check does this with revision A's final database as its start, keeping the
+logic and the pin order, and its ``equiv`` check compares revision B's final netlist with revision A's synthesized
+one. The floorplan stage and the hand-off both compare revision B's pins with revision A's through
+``scripts/check_pins.py``.
 
 Verification
 ------------

@@ -650,6 +650,26 @@ taps and macros) with the utilization over the core.
      - n/r
      - n/r
      - 6,913, 51.9%; 1,139 hold buffers
+   * - Revision A's release partition of the current floorplan, as reference for revision B
+     - ``revision_b.rst``
+     - f6900d7
+     - rob_release, global route
+     - -7.2
+     - -49.9
+     - +5.1 at FF
+     - 0
+     - n/r
+     - 6,925, 48.1%; 1,006 hold buffers
+   * - Revision B's release partition, 64.746 um wide
+     - ``revision_b.rst``
+     - c6be6cb
+     - rob_release, global route
+     - -19.8
+     - -226.6
+     - +5.0 at FF
+     - 0
+     - n/r
+     - 6,944, 52.8%; 1,161 hold buffers
 
 n/r: not run at this stage. The bank's global route reaches zero overflow only with reduced layer adjustments, and
 detailed route did not converge (12,816, 7,728 and 8,453 violations in its first three iterations, stopped), so the

@@ -127,7 +127,9 @@ gone. `scripts/ir_cells.py` (`make ir-cells`) still reads the top's own cells.
 | `make final` | Every level to GDS and hand-off views, partitions first |
 | `make handoff` | Every level's hand-off set from its final database into `build/handoff/A/LEVEL/` (`handoff-LEVEL` for one level, `REVISION=B` for revision B), after `final-LEVEL` |
 | `make check-pins` | Revision B's pins against revision A's at the release partition and the top, from the hand-off pin tables |
-| `make signoff` | Every level to GDS and its whole sign-off run as soon as its GDS exists (with `-j3`, the partitions' runs overlap the top's flow), then the project's own checks (`make signoff-checks`); `SIGNOFF_RECORD=--record` adds the figures to `runs/signoff.csv` |
+| `make revision-b` | Revision B's release partition and top in `build/B` (`REVISION=B`), from revision A's netlists, bank and final databases, then their hand-off beside revision A's and `make check-pins`; `REVISION_B_BUILD` moves the folder (`runs/revision_b.rst`) |
+| `make signoff-revision-b` | Revision B's whole sign-off runs (`signoff/rob_release_b.toml`, `signoff/rob_b.toml`) into `build/B/signoff/`, and the project's checks on `build/B` with revision B's targets |
+| `make signoff` | Every level to GDS and its whole sign-off run as soon as its GDS exists (with `-j3`, the partitions' runs overlap the top's flow), then the project's own checks (`make signoff-checks`), then `make signoff-revision-b`; `SIGNOFF_RECORD=--record` adds the figures to `runs/signoff.csv` |
 | `make signoff-checks` | Utilization, channels, keep-out, pin sides, SLVT share, scan shift on the final netlists, the four-state check, flat timing, the clock report and the drop at the top's own cells, in one table (`build/checks/summary.txt`) |
 | `make ir-cells` | Worst static drop at the top's own cells, read from the top's sign-off IR run, against 1.5% |
 | `make flat-timing` | Flat timing across the hierarchy from every level's sign-off output, every mode and corner |

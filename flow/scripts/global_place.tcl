@@ -8,6 +8,11 @@ read_constraints
 check_constraints
 check_macros
 
+if { $level == "rob" } {
+  source $::env(ROB_ROOT)/flow/scripts/split_read_merge.tcl
+  puts "read-return merge gates split: [split_read_merge]"
+}
+
 # The placer's own virtual buffering is not kept, because it strings high-fanout nets into
 # chains that the buffer trees of the next stage would have to undo
 set density [dict get {rob_bank 0.65 rob_release 0.65 rob 0.60} $level]

@@ -109,72 +109,29 @@ if { $level == "rob" } {
   }
   puts "engine port buffers at their pins: [dict size $port_buffers], other cells moved east of the west banks: $moved"
 
-  # The read return's merge gates, one OR4 of the four banks' words for each bit, are split
-  # in two. An OR2 of the west banks' bits stands at the west channel's mouth, so that one word
-  # instead of two crosses the crossbar region and the east banks (the east channel's west
-  # mouth read 163% of its tracks at the first global placement, scripts/cut_budget.tcl). An
-  # OR3 of that and the east banks' bits stands at its release pin's height in the
-  # read-return channel. Pulled by their four inputs from the east channel's mouth, global
-  # placement packed all 384 gates into 25 um of the channel's height while their pins span
-  # 52 um, and the detailed route left 3,842 violations there (runs/top_route.rst).
+  # The read return's merge gates (an OR3 of the east banks' words and the OR2 of the west
+  # banks', split_read_merge.tcl) go to their release pins' height in the read-return channel.
+  # Pulled by their inputs from the east channel's mouth, global placement packed all 384 into
+  # 25 um of the channel's height while their pins span 52 um, and the detailed route left
+  # 3,842 violations there (runs/top_route.rst).
   set release [$block findInst u_release]
   set channel_west [[[$block findInst u_bank1] getBBox] xMax]
   set channel_east [[$release getBBox] xMin]
-  set mouth_x [expr { [$west_bank xMax] + [um 0.6] }]
   set merged 0
   foreach iterm [$release getITerms] {
     if { ![string match rd_data* [[$iterm getMTerm] getName]] } {
       continue
     }
     set driver [[$iterm getNet] getFirstOutput]
-    if { $driver == "NULL" || ![regexp {^OR4x\d+_ASAP7_75t_(\w+)$} [[[$driver getInst] getMaster] getName] whole vt] } {
+    if { $driver == "NULL" || ![string match OR3* [[[$driver getInst] getMaster] getName]] } {
       utl::error FLW 48 "release pin [[$iterm getMTerm] getName] is not driven by a merge gate"
     }
     set gate [$driver getInst]
-    set west_nets {}
-    set east_nets {}
-    foreach pin {A B C D} {
-      set net [[$gate findITerm $pin] getNet]
-      set source [$net getFirstOutput]
-      if { $source == "NULL" } {
-        utl::error FLW 49 "merge gate [$gate getName] input $pin has no driver"
-      }
-      if { [[$source getInst] getName] in {u_bank0 u_bank2} } {
-        lappend west_nets $net
-      } else {
-        lappend east_nets $net
-      }
-    }
-    if { [llength $west_nets] != 2 || [llength $east_nets] != 2 } {
-      utl::error FLW 49 "merge gate [$gate getName] does not take one bit from each bank"
-    }
-    set output [[$gate findITerm Y] getNet]
-    set name [$gate getName]
-    odb::dbInst_destroy $gate
-
-    set west_gate [odb::dbInst_create $block [[ord::get_db] findMaster OR2x2_ASAP7_75t_$vt] ${name}_west]
-    set west_output [odb::dbNet_create $block ${name}_west]
-    [$west_gate findITerm A] connect [lindex $west_nets 0]
-    [$west_gate findITerm B] connect [lindex $west_nets 1]
-    [$west_gate findITerm Y] connect $west_output
-    set east_gate [odb::dbInst_create $block [[ord::get_db] findMaster OR3x1_ASAP7_75t_$vt] $name]
-    [$east_gate findITerm A] connect $west_output
-    [$east_gate findITerm B] connect [lindex $east_nets 0]
-    [$east_gate findITerm C] connect [lindex $east_nets 1]
-    [$east_gate findITerm Y] connect $output
-
-    set pin_y 0
-    foreach net $west_nets {
-      set pin_y [expr { $pin_y + [[[$net getFirstOutput] getBBox] yCenter] / 2 }]
-    }
-    $west_gate setLocation $mouth_x $pin_y
-    $west_gate setPlacementStatus PLACED
-    set width [[$east_gate getBBox] getDX]
-    $east_gate setLocation [expr { ($channel_west + $channel_east - $width) / 2 }] [[$iterm getBBox] yCenter]
-    $east_gate setPlacementStatus PLACED
+    set width [[$gate getBBox] getDX]
+    $gate setLocation [expr { ($channel_west + $channel_east - $width) / 2 }] [[$iterm getBBox] yCenter]
     incr merged
   }
-  puts "read-return merge gates split at the west mouth and the release pins: $merged"
+  puts "read-return merge gates at their release pins: $merged"
 }
 
 set heavy_nets {}

@@ -181,6 +181,20 @@ foreach x [list $west_column $east_bank_x] {
   clear_rows $block [list [um $x] [um $bank_height] [um [expr { $x + $bank_width }]] [um $north_bank_y]]
 }
 
+# The channels' mouths into the crossbar region keep 6 um free of cells over the channel's
+# height and 4 um either side of it, so that the banks' wires fan out before they meet cells.
+# With cells up to the west mouth, the detailed route of the top on the rebuilt bank left 1,131
+# of its 1,727 violations after seven iterations within 20 um of it (runs/top_route.rst).
+set mouth_depth 6.0
+set mouth_margin 4.0
+foreach mouth [list [list [expr { $west_column + $bank_width }] [expr { $west_column + $bank_width + $mouth_depth }]] \
+  [list [expr { $east_bank_x - $mouth_depth }] $east_bank_x]] {
+  set mouth_box [list [um [lindex $mouth 0]] [um [expr { $bank_height - $mouth_margin }]] \
+    [um [lindex $mouth 1]] [um [expr { $north_bank_y + $mouth_margin }]]]
+  clear_rows $block $mouth_box
+  odb::dbBlockage_create $block {*}$mouth_box
+}
+
 # The top places no cell over a partition or in a plain channel. Their rows are gone already,
 # and the blockages keep the placer's density there at full, so that global placement does not
 # pull cells over them.

@@ -281,3 +281,33 @@ on slack and electrical:
 * one pin over the slew limit at SS, ``_55635_/A`` at 0.330 ns against 0.32 ns. The flow's
   extraction reads it under the limit, so the new buffers do not reach it; the ECO's 5% slew
   margin is 3 to 5% short of sign-off's extraction there.
+
+The release loop of 894bb3b on the new outline (flow of 642f0ed, run of 2026-12-25)
+-----------------------------------------------------------------------------------
+
+The release loop now keeps each head's successor in a register, so the link SRAM's read data
+only loads the lookup register (``runs/release_lookup.rst``). The partition was built again from
+synthesis at its new width (70.632 um, core 14,383 um2), with its chains stitched again by clock
+leaf and its tree without dummy loads. Detailed route was clean after eleven iterations (16,390,
+4,138, 3,845, 357 ... 11, 0), and the ECO's full reroute after seven. The ECO's report read
+setup -6.0 ps and hold -0.0 ps at FF.
+
+======================================= ====================== ==========================
+Figure (whole sign-off run)             b067656                642f0ed
+======================================= ====================== ==========================
+Setup at SS                             -21.2 ps, 51 endpoints -7.4 ps, 36 endpoints
+                                        (link SRAM read data)  (``egr_ready`` into the
+                                                               egress clock gates)
+Output setup                            passes                 -2.7 ps (``init_handle[22]``)
+Hold at FF                              +1.0 ps                -0.02 ps, one scan input
+Pins over the slew limit at SS          1                      5 (worst 0.369 ns)
+Utilization, final database             53.7%                  49.9% (54.6% over revision
+                                                               B's core)
+IR drop                                 passes                 0.47%, passes
+Routing, DRC, LVS                       pass                   pass
+======================================= ====================== ==========================
+
+The verdict is SIGNOFF OPEN on slack and electrical (``signoff/pending``). The link SRAM's read
+paths are gone from the failing set. The worst setup paths now start at the egress ready input
+port and end at the egress entries' clock gate enables, and the worst slew pin is an output
+buffer's input, which the ECO's slew step did not see over the limit on the flow's extraction. Not run: the top on this release partition.

@@ -670,6 +670,56 @@ taps and macros) with the utilization over the core.
      - 0
      - n/r
      - 6,944, 52.8%; 1,161 hold buffers
+   * - Bank on the new outline (81.216 x 100.17 um), tag SRAM at x 43.20 um, ECO's strap move, whole sign-off
+     - ``bank_route.rst``
+     - 7d4ef83
+     - rob_bank, sign-off
+     - +5.5
+     - 0
+     - +2.2 at FF
+     - 0
+     - 0 after the ECO (2 after 28 route iterations)
+     - 3,974, 51.3%; **SIGNOFF PASS rob_bank**
+   * - Release partition with the release loop of 894bb3b on the new outline, whole sign-off
+     - ``release_route.rst``
+     - 642f0ed
+     - rob_release, sign-off
+     - -7.4
+     - -71.4
+     - -0.02 at FF
+     - 0
+     - 0
+     - 7,184, 49.9%; SIGNOFF OPEN: slack, electrical (5 pins)
+   * - Top on the rebuilt bank, merge split after placement (experiment)
+     - ``top_route.rst``
+     - 0ff29f7
+     - rob, detailed route
+     - -11.0 at global route
+     - -34.0 at global route
+     - -5.6 at SS, -6.2 at FF at global route
+     - 0 first route
+     - 14,597, 6,995, 7,336, 4,196, 3,521, 3,339, 3,296, 3,286 (stopped)
+     - n/r
+   * - Top, merge split ahead of global placement (experiment)
+     - ``top_route.rst``
+     - 7947837
+     - rob, detailed route
+     - -25.1 at global route
+     - -395.8 at global route
+     - +4.9 at SS, +4.7 at FF at global route
+     - 0 first route
+     - 13,071, 5,685, 5,620, 2,563, 1,898, 1,727, 1,642 (stopped)
+     - n/r
+   * - Top, mouths kept free of cells (experiment)
+     - ``top_route.rst``
+     - 0a596b0
+     - rob, detailed route
+     - -14.1 at global route
+     - -109.5 at global route
+     - +4.0 at SS, +3.4 at FF at global route
+     - 0 first route
+     - TOPDR
+     - n/r
 
 n/r: not run at this stage. The bank's global route reaches zero overflow only with reduced layer adjustments, and
 detailed route did not converge (12,816, 7,728 and 8,453 violations in its first three iterations, stopped), so the

@@ -6,109 +6,81 @@ engine stage, and it releases each finished 256-bit header in the order of its o
 built in ASAP7 for 1.1 GHz (909 ps) as four bank partitions (`rob_bank`, seven 128x64 SRAMs each), one release
 partition (`rob_release`, one SRAM) and the top (`rob`).
 
-<img src="runs/rob_route.png" alt="Routed top level" width="360">
+<img src="runs/rob_place.png" alt="Placed top level on the new floorplan" width="420">
 
-The picture is the routed top level of the run at 1ee5f84: the four banks at the corners of the west and east
-columns with plain channels between the rows, the crossbar region between the columns with the monitor keep-out and its
-halo, and the release partition along the east edge. The top's M6 and M7 wires cover the banks.
+The picture is the top level of the new floorplan at placement, from the experiment on the rebuilt bank
+(`runs/top_route.rst`): the four banks in two columns with plain channels between the rows, the crossbar region between
+the columns with the monitor keep-out, the read-return channel and the release partition along the east edge. The die
+is 318.384 by 212.22 um (67,567 um2), sized by the cut-line budget in the specification's Floorplan section.
 
 ## Targets and results
 
-Figures are from whole sign-off runs with `--record` (in `runs/signoff.csv`), run on 2026-12-24. The bank's come from
-the flow of b067656 (tag SRAM clear of the M5 straps, the ECO's buffers for nets left over the slew limit), the
-release partition's from the same flow, whose ECO added three such buffers. The top's come from the run at 1ee5f84,
-on the partitions of a70c712: its run on the new bank (ac1a765) was stopped in detailed route, so the top has not been
-routed or signed off on the partitions of this landing (`runs/top_route.rst`). `make -j3 signoff` last rebuilt every
-level from an empty build folder at 1b701fb, in 4 h 28 min (`runs/signoff_checks.rst`), and `make signoff-checks`
-last ran at 1ee5f84. Sign-off times the layout at SS 0.63 V 100 C for setup and at SS, TT and FF for hold, with its
-own extraction. Figures that rest on the SRAM's typical-only view are estimates. **`rob_bank` signs off: SIGNOFF
-PASS** (b067656). `rob_release` reads SIGNOFF OPEN (slack, electrical: one pin), and `rob` SIGNOFF OPEN (routing,
-DRC, LVS, slack, clocks, electrical, levels) at 1ee5f84, with every miss in `signoff/pending`.
+Figures are from whole sign-off runs with `--record` (in `runs/signoff.csv`), run on 2026-12-24 and 25. The floorplan
+changed at 04ca63a, so each level's figures name the floorplan they come from. The bank's come from its build on the
+new outline (flow of 7d4ef83). The release partition's come from its build with the release loop of 894bb3b on the new outline (flow of 642f0ed). The top has not been routed or signed off on the new floorplan: its
+figures come from the run at 1ee5f84 on the first resize's floorplan (292.464 by 194.94 um) and are kept for
+reference. Sign-off times the layout at SS 0.63 V 100 C for setup and at SS, TT and FF for hold, with its own
+extraction. Figures that rest on the SRAM's typical-only view are estimates. **`rob_bank` signs off: SIGNOFF PASS**
+(7d4ef83). `rob_release` reads SIGNOFF OPEN (slack, electrical) at 642f0ed, and `rob` reads SIGNOFF OPEN at 1ee5f84, with every miss in `signoff/pending`.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| core_clk, setup | 909 ps at SS, 5% OCV, 27 ps uncertainty | bank +5.3 ps, release -21.2 ps (51 endpoints, the link SRAM's read data), top -27.8 ps (11 endpoints, engine port 0's valid into its skid buffer's clock gates) | sign-off `slack`, b067656 (partitions) and 1ee5f84 (top) |
-| Hold | met at SS, TT and FF | bank +2.2 ps, release +1.0 ps, top +0.6 ps at SS, -4.7 ps at TT and -13.5 ps at FF (21 scan inputs, from port 2's out_select[3], clocked 94 ps early) | sign-off `slack`, b067656 (partitions) and 1ee5f84 (top) |
-| Routing and DRC | clean | bank and release clean (routing, DRC and LVS pass), top 4,105 router violations after twelve iterations (4,526 at a70c712, 2,824 at 1b701fb), 585 deck markers, 120 shorts | sign-off `routing`, `drc`, `lvs`, b067656 (partitions) and 1ee5f84 (top) |
-| Slew and capacitance | Liberty's limits | bank passes, release one pin over the slew limit (0.330 ns against 0.32 ns), top 1,422 pins at SS, 65 at TT, 10 at FF; capacitance passes | sign-off `electrical`, b067656 (partitions) and 1ee5f84 (top) |
+| core_clk, setup | 909 ps at SS, 5% OCV, 27 ps uncertainty | bank +5.5 ps, release -7.4 ps (36 endpoints, the egress ready port into the egress clock gates; -21.2 ps at b067656 from the link SRAM's read data), top -27.8 ps on the first resize | sign-off `slack`; bank 7d4ef83, release 642f0ed, top 1ee5f84 |
+| Hold | met at SS, TT and FF | bank +2.2 ps, release -0.02 ps at FF (one scan input), top -13.5 ps at FF on the first resize | sign-off `slack`, as above |
+| Routing and DRC | clean | bank clean (routing, DRC and LVS pass), release clean; top on the first resize 4,105 router violations, 585 deck markers, 120 shorts | sign-off `routing`, `drc`, `lvs`, as above |
+| Slew and capacitance | Liberty's limits | bank passes, release 5 pins over the slew limit (worst 0.369 ns against 0.32 ns), top on the first resize 1,422 pins at SS | sign-off `electrical`, as above |
+| Die area | at most 70,000 um2 | 67,567 um2 (318.384 by 212.22 um) on the new floorplan; the top's sign-off has not measured it yet | `flow/scripts/sizes.tcl`, 04ca63a |
+| Top's first global route | no overflow | none on the new floorplan and the rebuilt bank (1,068 on the first resize) | experiment, `runs/top_route.rst`, `scripts/check_groute.py` |
 | Port budgets | engine 400/450, dispatch 450/450, tokens 450/450, egress 360/400 ps | held in `constraints/`; sign-off `sdc`, `constrained` and `exceptions` pass at both partitions | 9ca58ab |
 | Multi-domain rate | 1 header per cycle | 1.0 | bench `test=workload` in every sign-off run |
 | Lone-domain rate | at least 0.5 per cycle | 0.5 | bench `test=lone_domain` |
 | Bank write rate | 1 per bank per cycle | 1.0 (`QUEUE_DEPTH` 6) | bench `test=bank_rate` |
 | Head latency | at most 20 cycles | 14 | bench `test=latency` |
-| SLVT share | at most 35% of cells per level | bank 7.9%, release 16.7%, top 23.6% after the ECOs' swaps | `scripts/check_final.py --steps layout` on the final databases (partitions of b067656, top of 1ee5f84) |
-| Utilization (core area) | banks 53%, release 50% | bank 56.5%, release 53.7% (58.8% over revision B's core, against 56%), macros and taps counted, fill not; both miss, since the clock tree and hold repair added 3 to 4 points after placement | `scripts/check_final.py --steps layout` on the final databases of b067656 |
-| Plain channels at the top | at most 12 um | 11.88 um between bank rows, 11.95 um read-return channel; since ef705f3 the channels between the bank rows have no rows, and the check fails any cell in them | `scripts/check_floorplan.py` |
+| SLVT share | at most 35% of cells per level | bank 8.6%, release 19.2%, top 23.6% at 1ee5f84 | `scripts/check_final.py --steps layout` on the final databases |
+| Utilization (core area) | banks 53%, release 50% | bank 51.3% (56.5% before the re-stitch and the new outline), release 49.9% (54.6% over revision B's core, against 56%; 53.7% before), macros and taps counted, fill not | `scripts/check_final.py --steps layout` on the final databases |
+| Plain channels at the top | at most 12 um | 11.88 um between bank rows, 11.88 um read-return channel on the new floorplan | `scripts/check_floorplan.py` |
 | Layers | M5 banks, M6 release, M7 top | set in the flow and held by sign-off `routing` | |
-| Static IR drop | 3% per rail, 1.5% per level | sign-off `ir` passes at every level: 0.71% at the top (5.37% at a70c712, where the `tool:` row stood); `make ir-cells` reads at most 0.71% at the top's own cells | b067656 (partitions) and 1ee5f84 (top) |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 at every level | sign-off `mutants`, 7a41cfd |
-| Coverage | 90% lines and branches | passes at every level (100% lines and branches at the top) | sign-off `coverage`, b067656 (partitions) and 1ee5f84 (top) |
+| Static IR drop | 3% per rail, 1.5% per level | sign-off `ir` passes at the bank (7d4ef83), the release partition (0.47%, 642f0ed) and at the top on the first resize (0.71%) | sign-off `ir` |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 at every level, mutant 103 caught at the bank | sign-off `mutants`, 7a41cfd and the bank's run of 7d4ef83 |
+| Coverage | 90% lines and branches | passes at every level (100% lines and branches at the release partition and the top) | sign-off `coverage`, 894bb3b |
 
 ## Status
 
-Closed: the port contract and specification (`doc/`), the review table of R1 to R16 and S1 to S4, the two Murphi
-ordering models, the reference model and testbench (fifteen runs, all passing), RTL of every level at full size, the
-constraints of every level in modes `func` and `shift`, the flow of every level from synthesis to GDS and hand-off views
-(LEF, Liberty at SS, TT and FF written one corner a session, netlist, SPEF), the scan shift simulation through all 24
-chains, the four-state check after reset, the whole sign-off runs of every level in both modes, flat timing across the
-hierarchy and the project's own checks, all run by `make signoff` from an empty build folder at 1b701fb, which took
-4 h 28 min of wall time (`runs/signoff_checks.rst`).
+Closed: the port contract and specification (`doc/`), the review table of R1 to R16, S1 to S4, T1 to T5 and V1 to V9,
+the two Murphi ordering models, the reference model and testbench (fifteen runs, all passing), RTL of every level at
+full size, the constraints of every level in modes `func` and `shift`, the flow of every level from synthesis to GDS,
+the hand-off target (`make handoff`), the scan shift simulation through all 24 chains, the four-state check after
+reset, and the project's own checks. `make -j3 signoff` last rebuilt every level from an empty build folder at
+1b701fb, in 4 h 28 min (`runs/signoff_checks.rst`).
 
-The RTL is frozen at commit f24e68c. Two later changes touch only simulation checks, and the synthesized netlists did
-not change: the crossbar's checks start later, and at 1ee5f84 the release partition's free-slot check stands down
-after an uncorrectable link error, as the interface allows (`runs/gatesim_reset.rst`; the release netlist is byte for
-byte the frozen one). With it, gate-level simulation passes at every level.
+The RTL was frozen at f24e68c. The release loop changed at 894bb3b (merged at 642f0ed), with the sign-off report of
+b067656 as its reason: setup missed by 21.2 ps at SS from the link SRAM's read data into the lookup register, with
+every cell on the path SLVT. Each domain now keeps its head's successor in a register, so the link SRAM's read data
+only loads the lookup register, and the complete bit is looked up from registers (`runs/release_lookup.rst`). Head
+latency (14 cycles) and both release rates are unchanged, the release-loop Murphi model was updated and passes, and
+bench, mutants and coverage pass at the release partition and the top. The new freeze commit is 642f0ed.
 
-The bank's mutant 103 (the control decode's corrected flag on an all-ones syndrome) is caught. No flip of one or two
-bits gives that syndrome, and every tag word is rewritten from its corrected value, so no port stimulus reaches it. The
-inject run therefore writes three flips with syndrome 11111 into a stored tag word in each bank through the SRAM
-model's upset package, and expects both later writes to be counted in TAG_UNCORRECTABLE and dropped, with
-TAG_CORRECTED unchanged. In `signoff --only lock,design,bench,mutants,coverage` at 7a41cfd every level caught 30 of 30
-and 20 of 20 mutants, 103 by `test=inject` at the bank, and bench and coverage passed. Gate-level simulation
-(`signoff --only gatesim`) passed 24 of 24 runs at every level at that commit, on copies of the synthesized and final
-netlists of each level's last build. `make bench-upset-bad` shows the inject run failing on the decoder with that
-mutation.
-
-The second milestone (every level to GDS and its whole sign-off, then the RTL freeze) is complete at this landing.
-The bank partition signs off (SIGNOFF PASS at b067656): with the tag SRAM placed clear of the M5 strap pairs its
-detailed route came out clean after 23 iterations, and the ECO now buffers the nets that `repair_design` leaves over
-the slew limit (`runs/bank_route.rst`).
+This landing changes the floorplan (review finding T1). The crossbar region is sized by a cut-line budget
+(`scripts/cut_budget.tcl`, the specification's Floorplan section): on the first resize 840 nets crossed the keep-out's
+height through 14.2 um east of it (105% of the tracks), and the new die gives 10.9 um west and 34.4 um east of the
+keep-out (31%). The top places no cell over a partition or in a plain channel, global placement reaches its normal
+10% overflow, and on the rebuilt bank the first global route has no overflow with no region adjustment
+(`scripts/check_groute.py` now fails a stage whose first route overflows). The bank was rebuilt on its new outline
+with its chains stitched again by clock leaf and without dummy clock loads (T2), and signs off.
 
 Open:
 
-- The release partition and the top do not sign off. The open items stand in `signoff/pending`, each with its figure.
-- The release partition misses setup by 21.2 ps (51 endpoints, -274.2 ps in all; 132 endpoints before the ECO's
-  sizing) from the link SRAM's read data, with every cell on the worst path SLVT already, and one pin is over the
-  slew limit by 10 ps. The read clock cannot come earlier, since the read address has 0.06 ps to spare. A change
-  to the link write buffer or the lookup, which the freeze excludes, remains the fix (`runs/release_route.rst`).
-- The top has not been routed or signed off on the partitions of this landing. Its run on them (ac1a765, with a 20%
-  slew margin at global route that is out of the flow again) was stopped in detailed route, every iteration worse
-  than at 1ee5f84 (16,492 against 7,538 after five); its first global route had already overflowed more (820 cells
-  against 520) with the bank's 206 moved pins (`runs/top_route.rst`). The top's global placement stops at 24 to 25%
-  overflow in every run, and 961 nets cross the keep-out's height through the 14 um east of it.
-- The top at 1ee5f84 does not route clean: twelve iterations leave 4,105 violations by sign-off's count, 585 deck
-  markers and 120 shorts, and 10 wire shapes lie in the keep-out. 817 of the router's 4,062 lie within 10 um of the
-  keep-out's north-west corner and about 1,100 along its north edge (`runs/top_route.rst`).
-- Top timing at 1ee5f84: setup -27.8 ps (engine port 0's valid into its skid buffer's clock gate copies), hold -13.5
-  ps at FF and -4.7 ps at TT (scan inputs fed from port 2's out_select[3], whose clock comes 94 ps before the mean),
-  port-register skew 93.6 ps, 5 clock pins over 60 ps of slew at TT, and slew at 1,422 pins at SS. The top's ECO
-  swaps threshold voltages only, since a repairing ECO with new buffers made its route start at 41,938 violations in
-  an experiment.
-- Flat timing across the hierarchy (`make signoff-checks` at 1ee5f84) misses setup by 35.8 ps at SS (94 endpoints);
-  the clock report's worst boundary is -90.0 ps between the top's reset pipeline and bank 0 at SS.
-- Partition utilization after routing misses its targets: bank 56.5% against 53%, release 53.7% against 51%, which
-  would give 58.8% in revision B against 56%. Revision B has not been built. Since 68ddb86 the clock tree stage
-  stitches the scan chains again by clock leaf and builds the partitions' trees without dummy loads. At the end of
-  that stage the bank went from 56.3% to 54.8% and the release partition from 53.4% to 51.9%, with 576 hold buffers
-  against 1,523 and 1,139 against 2,593 (`runs/bank_cts_scan.rst`). Neither has been routed or signed off with it,
-  and both are still over their ceilings (54% and 51%).
-- The hand-off (`make handoff`) has been run only on copies of the signed-off databases (`runs/handoff.rst`). The
-  top's set there comes from the run at 1ee5f84 on the partitions of a70c712, so it does not agree with the
-  partitions' sets of b067656, and its figures in mode `shift` differ from sign-off's. Revision B has no hand-off yet,
-  so `make check-pins` fails.
-- `make signoff` took 4 h 28 min at 1b701fb, with experiments running beside it, so that figure is an upper bound.
-- Sign-off's `lock` check fails at every level at 7a41cfd, because the locked `signoff/rob.limits.toml` holds a
-  die-area goal (`die_area_um2`, at most 70,000) that the project's copy does not have yet.
+- The top has not been routed or signed off on the new floorplan. On the rebuilt bank, with the release partition as a floorplan abstract and its timing views of b067656, its first global route has no overflow, and detailed-route experiments fell to 1,642 violations after seven iterations, most at the west channel's mouth. The flow now keeps the mouths free of cells, and that run was still routing at this landing (`runs/top_route.rst`).
+- The release partition misses setup by 7.4 ps (36 endpoints, the egress ready port into the egress entries' clock gates), output setup by 2.7 ps, hold by 0.02 ps at FF at one scan input, and has 5 pins over the slew limit (`runs/release_route.rst`).
+- The top's clock and boundaries (T4) and its slew (T5) are judged only at the first resize; on the new floorplan the
+  top's registers sit at 389.6 ps at SS at global route against 457.1 ps.
+- Flat timing and the clock report (`make signoff-checks`) last ran at 1ee5f84, on the first resize: flat setup
+  -35.8 ps at SS, the reset pipeline into bank 0 at -90.0 ps.
+- Revision B: its scripts, make target and sign-off configuration are in place (`make revision-b`, `signoff/rob_release_b.toml`, `signoff/rob_b.toml`, `runs/revision_b.rst`) and were tried through global route on earlier databases; revision B has not been built. `make check-pins` fails until revision
+  B is built.
+- The hand-off (`make handoff`) has been run only on copies of the databases of b067656 and 1ee5f84
+  (`runs/handoff.rst`); `doc/integration.rst` names the figures that will change.
+- `make signoff` has not been run from a clean checkout on this floorplan.
 - The slot-life Murphi model is explored to 16 steps only and does not reach slot reuse (R11); `doc/ordering_models.rst`
   says what each model leaves out.
 

@@ -20,18 +20,18 @@ rob_bank,bench_bank_writes_per_cycle,1
 rob_bank,bench_head_latency_cycles,14
 rob_bank,bench_lone_domain_headers_per_cycle,0.5
 rob_bank,bench_multi_domain_headers_per_cycle,1
-rob_bank,cell_area_um2,2087.21
-rob_bank,core_area_um2,7258.27
-rob_bank,die_area_um2,7631.41
+rob_bank,cell_area_um2,1958.4
+rob_bank,core_area_um2,7748.28
+rob_bank,die_area_um2,8135.41
 rob_bank,excepted_endpoints,0
 rob_bank,exceptions,2
-rob_bank,hold_slack_ns,0.002181
+rob_bank,hold_slack_ns,0.002227
 rob_bank,period_ns,0.909
-rob_bank,power_mw,50.6046
-rob_bank,setup_slack_ns,0.00531
+rob_bank,power_mw,50.2451
+rob_bank,setup_slack_ns,0.005468
 rob_bank,synth_cells,9360
 rob_bank,timed_endpoints,14204
-rob_bank,wire_length_um,130443
+rob_bank,wire_length_um,133692
 rob_release,bench_bank_writes_per_cycle,1
 rob_release,bench_head_latency_cycles,14
 rob_release,bench_lone_domain_headers_per_cycle,0.5

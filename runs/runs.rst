@@ -718,7 +718,7 @@ taps and macros) with the utilization over the core.
      - -109.5 at global route
      - +4.0 at SS, +3.4 at FF at global route
      - 0 first route
-     - TOPDR
+     - 12,431, 4,619, 4,548, 1,666, 1,263, 1,194, 1,146, 928 after 8 (still routing at the landing)
      - n/r
 
 n/r: not run at this stage. The bank's global route reaches zero overflow only with reduced layer adjustments, and

@@ -70,7 +70,7 @@ with its chains stitched again by clock leaf and without dummy clock loads (T2),
 
 Open:
 
-- The top has not been routed or signed off on the new floorplan. On the rebuilt bank, with the release partition as a floorplan abstract and its timing views of b067656, its first global route has no overflow, and detailed-route experiments fell to 1,642 violations after seven iterations, most at the west channel's mouth. The flow now keeps the mouths free of cells, and that run was still routing at this landing (`runs/top_route.rst`).
+- The top has not been routed or signed off on the new floorplan. On the rebuilt bank, with the release partition as a floorplan abstract and its timing views of b067656, its first global route has no overflow, and detailed-route experiments fell to 1,642 violations after seven iterations, most at the west channel's mouth. With the mouths kept free of cells, as the flow now does, the route read 928 after eight iterations and was still routing at this landing (`runs/top_route.rst`).
 - The release partition misses setup by 7.4 ps (36 endpoints, the egress ready port into the egress entries' clock gates), output setup by 2.7 ps, hold by 0.02 ps at FF at one scan input, and has 5 pins over the slew limit (`runs/release_route.rst`).
 - The top's clock and boundaries (T4) and its slew (T5) are judged only at the first resize; on the new floorplan the
   top's registers sit at 389.6 ps at SS at global route against 457.1 ps.

@@ -27,7 +27,9 @@ source $::env(ROB_ROOT)/flow/scripts/vt_swap.tcl
 # locked in legalization. Margins of 10% on slew and 10 ps on hold added 578 cells at the bank
 # and 1,515 at the release partition (flow of 37b8175), and their route did not converge, so
 # the margins here are small and the hold margin is left to the global route stage.
-set hold_margin 2
+# The release partition's hold margin is 4 ps (ECO_HOLD_MARGIN in flow/flow.mk): with 2 ps, its
+# ECO's full reroute left one scan input at -0.02 ps at FF at sign-off (flow of 642f0ed).
+set hold_margin [expr { [info exists ::env(ROB_ECO_HOLD_MARGIN)] && $::env(ROB_ECO_HOLD_MARGIN) != "" ? $::env(ROB_ECO_HOLD_MARGIN) : 2 }]
 proc worst_hold {} {
   return [expr { min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast]) }]
 }
@@ -61,12 +63,19 @@ global_route -start_incremental
 repair_design -slew_margin 5
 # repair_design leaves some nets over the slew limit. At the bank (flow of 2e2dbc5) it skipped
 # four nets that a scan flip-flop's QN drives both to the next SI of its chain, beside it, and to
-# a gate 37 um away, at up to 0.353 ns against 0.32 ns, and sign-off failed them. Each net still
-# over the limit on the route stage's wires gets a buffer beside its driver for its loads more
-# than 10 um away.
+# a gate 37 um away, at up to 0.353 ns against 0.32 ns, and sign-off failed them. Each net over
+# 90% of the limit on the route stage's wires gets a buffer for its loads more than 10 um away:
+# beside its driver, or halfway to those loads where they lie more than 40 um off. At the release
+# partition (flow of 642f0ed) sign-off read five pins over the limit that this stage had not
+# listed, on INVx1 cells after an egress or dispatch register's QN driving 96 um of wire to the
+# output buffer at the port (up to 0.369 ns).
+# The limit is the cells' Liberty default_max_transition, 320 ps, which sign-off reads as 0.32 ns
+set slew_limit 320
+set_max_transition [expr { 0.9 * $slew_limit }] [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]
+set_max_transition $slew_limit [current_design]
 set slew_nets [dict create]
 foreach line [split $slew_report "\n"] {
   if { [regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name] } {
@@ -87,21 +96,33 @@ dict for {net_name net} $slew_nets {
   }
   set driver_xy [[sta::sta_to_db_pin $driver] getAvgXY]
   set far {}
+  set far_x 0
+  set far_y 0
+  set farthest 0
   foreach load [get_pins -of_objects $net -filter "direction == input"] {
     set load_xy [[sta::sta_to_db_pin $load] getAvgXY]
     set distance [expr { abs([lindex $load_xy 1] - [lindex $driver_xy 1]) + abs([lindex $load_xy 2] - [lindex $driver_xy 2]) }]
     if { $distance > [um 10] } {
       lappend far $load
+      set far_x [expr { $far_x + [lindex $load_xy 1] }]
+      set far_y [expr { $far_y + [lindex $load_xy 2] }]
+      set farthest [expr { max($farthest, $distance) }]
     }
   }
   if { $far == {} } {
     continue
   }
+  set x [lindex $driver_xy 1]
+  set y [lindex $driver_xy 2]
+  if { $farthest > [um 40] } {
+    set x [expr { ($x + $far_x / [llength $far]) / 2 }]
+    set y [expr { ($y + $far_y / [llength $far]) / 2 }]
+  }
   insert_buffer -net $net_name -load_pins $far -buffer_cell BUFx4f_ASAP7_75t_R \
-    -location [list [ord::dbu_to_microns [lindex $driver_xy 1]] [ord::dbu_to_microns [lindex $driver_xy 2]]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name eco_slew_[incr slew_buffers]
 }
-puts "nets over the slew limit after repair_design: [dict size $slew_nets], buffered at their driver: $slew_buffers"
+puts "nets over 90% of the slew limit after repair_design: [dict size $slew_nets], buffered: $slew_buffers"
 set hold_before [worst_hold]
 if { $hold_before < $hold_margin } {
   repair_timing -hold -hold_margin $hold_margin
@@ -306,17 +327,32 @@ if { ![file exists $prefix.drc.rpt] } {
 set violations [llength [regexp -all -inline {violation type:} [exec cat $prefix.drc.rpt]]]
 write_db $work/9_eco.odb
 
-# Reports on wires extracted again
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $work/9_eco.spef
+# Reports on wires extracted again, in a session of its own (extract.tcl), since this stage
+# changes the database again below
+set ::env(ROB_EXTRACT_DB) $work/9_eco.odb
+set ::env(ROB_EXTRACT_SPEF) $work/9_eco.spef
+exec [info nameofexecutable] -no_init -exit $::env(ROB_ROOT)/flow/scripts/extract.tcl >@ stdout 2>@ stderr
 foreach corner {slow fast} {
   read_spef -corner $corner $work/9_eco.spef
 }
+# Threshold-voltage moves on the new wires, which keep every wire: the route moves the slack by
+# several ps (the release partition's ECO read -1.2 ps at SS before its route and -6.0 ps after
+# it, flow of 642f0ed, with clock gates' enables and an output through an RVT INVx1 missing)
+set before_late [format "setup %.1f ps at SS, hold %.1f ps at FF" \
+  [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+puts "after the ECO's route: $before_late"
+set swaps_early $swaps
+source $::env(ROB_ROOT)/flow/scripts/vt_swap.tcl
+source $::env(ROB_ROOT)/flow/scripts/vt_late.tcl
+write_db $work/9_eco.odb
 source $::env(ROB_ROOT)/flow/scripts/stage_report.tcl
 set summary [open $prefix.summary.txt a]
 puts $summary "before_eco $before"
-puts $summary "vt_swaps $swaps"
+puts $summary "vt_swaps $swaps_early"
+puts $summary "after_route $before_late"
+puts $summary "vt_swaps_after_route $swaps"
+puts $summary "vt_swaps_gates $gate_swaps"
+puts $summary "vt_swaps_hold $hold_swaps"
 puts $summary "cells_added $added"
 puts $summary "cells_changed $changed_cells"
 puts $summary "access_retries $access_retries"

@@ -73,12 +73,88 @@ if { ![regexp -line -indices $obstruction $text whole x_low y_low x_high y_high]
 foreach name {x_low y_low x_high y_high} {
   set $name [string range $text {*}[set $name]]
 }
+# The pin row. The bank's M5 pins lie at its south edge, 0.084 um deep, inside the obstruction,
+# and M5 keeps 0.072 um from any shape wider than 0.025 um, more than the 0.048 um between the pins'
+# neighbour tracks. On the route of 581b9bc's flow every top wire that reached a pin of the two
+# south banks along M5 broke that spacing to the obstruction beside the pin (180 violations in
+# every iteration from the tenth on, none of which the router could remove). So the obstruction
+# starts at the first of the router's cells above pin_band, and below it the abstract carries the
+# bank's own M5 shapes from its final database instead: the wires and vias of its other nets as
+# they are, and the wires of each pin's own net from the pin's far end on. The first tile rows
+# end at 0.235 and 0.415 um.
+set pin_depth 0.084
+set pin_band 0.42
+set band_shapes {}
+set def_file [open $::env(ROB_BUILD)/rob_bank/final.def r]
+set section ""
+set pin_net 0
+set via_m5 {VIA45 {0.012 0.023} VIA56 {0.012 0.027} VIA45_1_2_58_58 {0.060 0.023}}
+while { [gets $def_file line] >= 0 } {
+  if { [regexp {^(NETS|SPECIALNETS) } $line -> section] } {
+    continue
+  }
+  if { [regexp {^END (NETS|SPECIALNETS)} $line] } {
+    set section ""
+    continue
+  }
+  if { $section == "" } {
+    continue
+  }
+  if { [regexp {^\s+- (\S+)} $line -> net_name] } {
+    set pin_net [regexp {\( PIN } $line]
+  }
+  if { ![regexp {(?:ROUTED|NEW|FIXED|COVER) (M5|M4) (.*)$} $line -> layer rest] } {
+    continue
+  }
+  set boxes {}
+  if { $layer == "M5" && [regexp {^\( (\d+) (\d+)(?: (\d+))? \) \( (\*|\d+) (\*|\d+)(?: (\d+))? \)} $rest -> x0 y0 e0 x1 y1 e1] } {
+    if { $x1 == "*" } { set x1 $x0 }
+    if { $y1 == "*" } { set y1 $y0 }
+    # Half the wire's width across it, and the extension along it
+    set e [expr { max([expr { $e0 == "" ? 0 : $e0 }], [expr { $e1 == "" ? 0 : $e1 }]) }]
+    set half_x [expr { $x0 == $x1 ? 12 : $e }]
+    set half_y [expr { $x0 == $x1 ? $e : 12 }]
+    lappend boxes [list [expr { min($x0, $x1) - $half_x }] [expr { min($y0, $y1) - $half_y }] \
+                     [expr { max($x0, $x1) + $half_x }] [expr { max($y0, $y1) + $half_y }]]
+  } elseif { $layer == "M5" && [regexp {^\( (\d+) (\d+)(?: \d+)? \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $rest -> x y a b c d] } {
+    lappend boxes [list [expr { $x + $a }] [expr { $y + $b }] [expr { $x + $c }] [expr { $y + $d }]]
+  } elseif { [regexp {^\( (\d+) (\d+)(?: \d+)? \) (VIA45\S*|VIA56\S*)} $rest -> x y via] } {
+    if { ![dict exists $via_m5 $via] } {
+      utl::error FLW 41 "unknown via $via in the bank's final DEF"
+    }
+    lassign [dict get $via_m5 $via] half_x half_y
+    lappend boxes [list [expr { $x - 1000 * $half_x }] [expr { $y - 1000 * $half_y }] \
+                     [expr { $x + 1000 * $half_x }] [expr { $y + 1000 * $half_y }]]
+  }
+  foreach box $boxes {
+    lassign $box left bottom right top
+    set bottom [expr { $bottom / 1000.0 }]
+    set top [expr { min($top / 1000.0, $pin_band) }]
+    if { $pin_net } {
+      set bottom [expr { max($bottom, $pin_depth) }]
+    }
+    if { $top > $bottom + 0.001 } {
+      lappend band_shapes [list [expr { $left / 1000.0 }] $bottom [expr { $right / 1000.0 }] $top]
+    }
+  }
+}
+close $def_file
+if { [llength $band_shapes] == 0 } {
+  utl::error FLW 42 "no M5 shape of the bank below [format %.3f $pin_band] um in its final DEF"
+}
 set tiles "    LAYER M5 ;\n"
 foreach x [cut_spans $x_low $x_high $cut_phases_x] {
   foreach y [cut_spans $y_low $y_high $cut_phases_y] {
+    if { [lindex $y 0] < $pin_band } {
+      continue
+    }
     append tiles [format "     RECT  %.3f %.3f %.3f %.3f ;\n" [lindex $x 0] [lindex $y 0] [lindex $x 1] [lindex $y 1]]
   }
 }
+foreach box $band_shapes {
+  append tiles [format "     RECT  %.3f %.3f %.3f %.3f ;\n" {*}$box]
+}
+puts "bank abstract for routing: [llength $band_shapes] M5 shapes of the bank below $pin_band um"
 set lef_file [open $work/rob_bank.route.lef w]
 puts -nonewline $lef_file [string replace $text {*}$whole $tiles]
 close $lef_file

@@ -169,6 +169,52 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 # Hold repair may use the kit's delay cells, as at the clock tree stage
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 5
+# repair_timing leaves hold misses at the partitions' input pins, whose checks come from the
+# partitions' timing views: on the route of 581b9bc's flow, tok_ready into the release
+# partition read -12.9 ps at FF (a 127 ps hold arc after the pin, fed 97 ps after the clock
+# port, behind one port buffer) and bank 3's write stage and mask inputs about -15 ps on the
+# placement's estimate, while their setup had 95 ps to spare. A delay cell goes in front of each
+# such pin, one a round, where the pin keeps 40 ps of setup slack at SS. The cells are made in
+# the database, as the feed delays above, and legalized with the repair's.
+set hold_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
+set pin_delays 0
+for { set round 0 } { $round < 4 } { incr round } {
+  set pins [dict create]
+  foreach corner {slow fast} {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 500 \
+                        -endpoint_path_count 1 -slack_max 5] {
+      set end_pin [get_property [lindex [get_property $path_end points] end] pin]
+      set db_pin [sta::sta_to_db_pin $end_pin]
+      if { $db_pin == "NULL" || ![[[$db_pin getInst] getMaster] isBlock] } {
+        continue
+      }
+      dict set pins [get_full_name $end_pin] $db_pin
+    }
+  }
+  set count 0
+  dict for {pin_name db_pin} $pins {
+    set setup [get_property [get_pins $pin_name] slack_max]
+    if { $setup == "INF" || $setup * 1e12 < 40 } {
+      continue
+    }
+    set net [$db_pin getNet]
+    set cell [odb::dbInst_create $block $hold_master hold_pin_[incr pin_delays]]
+    set delayed [odb::dbNet_create $block hold_pin_net_$pin_delays]
+    $db_pin disconnect
+    $db_pin connect $delayed
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $delayed
+    lassign [$db_pin getAvgXY] found x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    incr count
+  }
+  puts [format "partition pin delay round %d: %d cells, hold %.1f ps at SS and %.1f ps at FF" $round $count \
+    [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
+  if { $count == 0 } {
+    break
+  }
+}
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 global_route -start_incremental
 detailed_placement -max_displacement {100 60}

@@ -311,3 +311,55 @@ The verdict is SIGNOFF OPEN on slack and electrical (``signoff/pending``). The l
 paths are gone from the failing set. The worst setup paths now start at the egress ready input
 port and end at the egress entries' clock gate enables, and the worst slew pin is an output
 buffer's input, which the ECO's slew step did not see over the limit on the flow's extraction. Not run: the top on this release partition.
+
+The ECO's threshold-voltage pass on its own wires (flow of d33c95d, run of 2026-12-25)
+--------------------------------------------------------------------------------------
+
+The ECO of 642f0ed read setup -1.2 ps at SS after its sizing, and -6.0 ps once it had routed
+every signal net again: the new wires moved the slack by several ps, and nothing came after the
+route. Sign-off read the rest: the egress ready port into the entries' clock gates, whose RVT
+gate has an enable setup of 79 ps at the slew there, the dispatch output ``init_handle[22]``
+through an RVT INVx1 after the register's QN (233 ps of slew into 14.7 fF), and five slew pins,
+each an INVx1 after an egress register's QN driving 96 um of wire to the output buffer at the
+port (``egr_err[1]``, ``egr_handle[31]``, ``egr_handle[11]``), which the ECO had not listed on
+the route stage's extraction.
+
+Changes (``eco.tcl``, ``vt_late.tcl``, ``extract.tcl``):
+
+* After the ECO's route the stage extracts the new wires and runs the threshold-voltage passes
+  again, which change no wire: data cells one step faster on paths within 5 ps of zero
+  (``vt_swap.tcl``), clock gates whose enable is within 5 ps one step faster, and data cells of
+  hold misses one step slower where 20 ps of setup stays (``vt_late.tcl``, the top's ECO's two
+  passes, now in a file of their own). Extraction runs in a session of its own
+  (``extract.tcl``): extracted in the stage's own session, the database that it then wrote had
+  lost the router's patches, and sign-off read 11,133 M2 minimum-area and 4,464 M3
+  corner-spacing violations and a via missing from the GDS (a run of this change before the
+  split, in a build folder of its own).
+* The slew step lists nets over 90% of the limit on the route stage's extraction (40 nets after
+  ``repair_design``, 7 at 100% before), and where a net's far loads lie more than 40 um off, its
+  buffer goes halfway to them rather than beside the driver (35 buffers).
+* The release partition's ECO repairs hold to 4 ps (``ECO_HOLD_MARGIN_rob_release``); the bank
+  keeps 2 ps.
+
+The ECO inserted 70 slew buffers through ``repair_design``, 35 of its own and 169 hold buffers,
+and its full reroute came out clean after 31 iterations. On its own extraction it read setup
+-3.6 ps and hold +1.3 ps at FF; 59 data cells and 8 clock gates moved faster, and no hold cell
+slower, giving +0.3 ps and +1.1 ps.
+
+The whole sign-off run (``make signoff-level-rob_release SIGNOFF_RECORD=--record`` at d33c95d
+and 3168c05, main build) reads **SIGNOFF PASS rob_release**, 27 checks passed:
+
+======================================= ========================== ==========================
+Figure (whole sign-off run)             642f0ed                    d33c95d
+======================================= ========================== ==========================
+Setup at SS / TT / FF                   -7.4 / +88.0 / +121.2 ps   +0.3 / +92.8 / +124.5 ps
+Output setup at SS                      -2.7 ps                    passes
+Hold at SS / TT / FF                    +3.8 / +5.7 / -0.02 ps     +3.4 / +3.5 / +1.1 ps
+Pins over the slew limit                5 at SS                    none
+Cell area                               6,827.3 um2                6,833.8 um2
+Routing, DRC, LVS                       pass                       pass
+======================================= ========================== ==========================
+
+Setup at SS passes by 0.3 ps: the flow's final report and sign-off agree within a fraction of a
+ps here, and no margin is left. Not run at this commit: the bank's and the top's sign-off on this
+release partition, which follow.

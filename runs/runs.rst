@@ -720,6 +720,26 @@ taps and macros) with the utilization over the core.
      - 0 first route
      - 12,431, 4,619, 4,548, 1,666, 1,263, 1,194, 1,146, 928 after 8 (still routing at the landing)
      - n/r
+   * - Release partition, the ECO's threshold-voltage pass on its own wires, whole sign-off
+     - ``release_route.rst``
+     - d33c95d
+     - rob_release, sign-off
+     - +0.3
+     - 0
+     - +1.1 at FF
+     - 0
+     - 0
+     - 6,834, 50.0%; **SIGNOFF PASS rob_release**
+   * - Top on the release partition of 642f0ed, from synthesis (stopped in detailed route)
+     - ``top_route.rst``
+     - 581b9bc
+     - rob, detailed route
+     - -12.9 at global route
+     - -28.3 at global route
+     - -1.4 at SS, -12.9 at FF at global route
+     - 0 first route
+     - 15,391, 5,173, 5,201, 2,290 ... 240, 240, 314, 226 after 19 (180 at the south banks' M5 pins from the tenth on; stopped)
+     - n/r
 
 n/r: not run at this stage. The bank's global route reaches zero overflow only with reduced layer adjustments, and
 detailed route did not converge (12,816, 7,728 and 8,453 violations in its first three iterations, stopped), so the

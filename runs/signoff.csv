@@ -36,15 +36,15 @@ rob_release,bench_bank_writes_per_cycle,1
 rob_release,bench_head_latency_cycles,14
 rob_release,bench_lone_domain_headers_per_cycle,0.5
 rob_release,bench_multi_domain_headers_per_cycle,1
-rob_release,cell_area_um2,6827.35
+rob_release,cell_area_um2,6833.82
 rob_release,core_area_um2,14383.2
 rob_release,die_area_um2,14989.5
 rob_release,excepted_endpoints,0
 rob_release,exceptions,2
-rob_release,hold_slack_ns,-1.8e-05
+rob_release,hold_slack_ns,0.001065
 rob_release,period_ns,0.909
-rob_release,power_mw,26.3314
-rob_release,setup_slack_ns,-0.007369
+rob_release,power_mw,26.3409
+rob_release,setup_slack_ns,0.000289
 rob_release,synth_cells,42995
 rob_release,timed_endpoints,32074
-rob_release,wire_length_um,444466
+rob_release,wire_length_um,444498

@@ -12,7 +12,9 @@ model = ["models/fakeregfile_128x64.sv"]
 
 # The top is placed and routed on the routing copy of the bank abstract, which the top's floorplan
 # stage writes: the bank's hand-off LEF with its M5 obstruction cut by 10 nm slits along the global
-# router's cells, where no wire or via fits, so that the router counts M6 over the banks in full
+# router's cells, where no wire or via fits, so that the router counts M6 over the banks in full,
+# and below 0.42 um from the pin edge, in place of the obstruction, the bank's own M5 shapes from its
+# final database, so that a wire along M5 onto a pin can keep its spacing
 # (flow/scripts/floorplan_rob.tcl). Pins and every other shape are the hand-off LEF's.
 [[macro]]
 name = "rob_bank"

@@ -151,10 +151,19 @@ foreach x [cut_spans $x_low $x_high $cut_phases_x] {
     append tiles [format "     RECT  %.3f %.3f %.3f %.3f ;\n" [lindex $x 0] [lindex $y 0] [lindex $x 1] [lindex $y 1]]
   }
 }
+# The bank's shapes are cut along the router's cells like the tiles, since the global route stage
+# fails a piece that spans two cells
+set band_pieces 0
 foreach box $band_shapes {
-  append tiles [format "     RECT  %.3f %.3f %.3f %.3f ;\n" {*}$box]
+  lassign $box left bottom right top
+  foreach x [cut_spans $left $right $cut_phases_x] {
+    foreach y [cut_spans $bottom $top $cut_phases_y] {
+      append tiles [format "     RECT  %.3f %.3f %.3f %.3f ;\n" [lindex $x 0] [lindex $y 0] [lindex $x 1] [lindex $y 1]]
+      incr band_pieces
+    }
+  }
 }
-puts "bank abstract for routing: [llength $band_shapes] M5 shapes of the bank below $pin_band um"
+puts "bank abstract for routing: [llength $band_shapes] M5 shapes of the bank below $pin_band um, $band_pieces pieces"
 set lef_file [open $work/rob_bank.route.lef w]
 puts -nonewline $lef_file [string replace $text {*}$whole $tiles]
 close $lef_file

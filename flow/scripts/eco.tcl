@@ -261,6 +261,7 @@ file mkdir $work/reports
 set prefix $work/reports/eco
 set full_reroute 0
 set access_retries 0
+set drc_retries 0
 if { [llength $touched] > 0 } {
   # After the repair the router can find no access point on a pin of an untouched cell beside
   # a new one (DRT-1231). The wires of that cell's nets are then taken off as well and the
@@ -313,6 +314,33 @@ if { [llength $touched] > 0 } {
     detailed_route -output_drc $prefix.drc.rpt -drc_report_iter_step 5 -verbose 1 \
       -droute_end_iter $::env(ROB_DR_ITERATIONS)
   }
+  # Violations left by the route: the wires of the nets they name are taken off and routed
+  # again, twice at most. At the bank of d33c95d the route of its slew and hold buffers left one
+  # M4 spacing violation between an SRAM and a buffer's net through its last thirteen iterations.
+  for { set drc_retries 0 } { $drc_retries < 2 } { incr drc_retries } {
+    set report [open $prefix.drc.rpt r]
+    set text [read $report]
+    close $report
+    set names {}
+    foreach { whole name } [regexp -all -inline {net:(\S+)} $text] {
+      set name [string map {\\ {}} $name]
+      if { $name ni {VDD VSS} && $name ni $names } {
+        lappend names $name
+      }
+    }
+    if { $names == {} } {
+      break
+    }
+    puts "route left [llength [regexp -all -inline {violation type:} $text]] violations, routing the wires of [llength $names] nets again"
+    foreach name $names {
+      set net [$block findNet $name]
+      if { $net != "NULL" && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc $prefix.drc.rpt -drc_report_iter_step 5 -verbose 1 \
+      -droute_end_iter $route_iterations
+  }
 } else {
   # No wire changed, so the route stage's DRC report stands
   file copy -force $work/reports/route.drc.rpt $prefix.drc.rpt
@@ -356,6 +384,7 @@ puts $summary "vt_swaps_hold $hold_swaps"
 puts $summary "cells_added $added"
 puts $summary "cells_changed $changed_cells"
 puts $summary "access_retries $access_retries"
+puts $summary "drc_retries $drc_retries"
 puts $summary "full_reroute $full_reroute"
 puts $summary "reroute_all $reroute_all"
 puts $summary "nets_routed_again [llength $touched]"

@@ -72,7 +72,7 @@ stage_env = ROB_LEVEL=$(1) ROB_WORK=$(ROB_BUILD)/$(1) ROB_SDC=$(SDC_$(1)) \
   ROB_ROOT=$(ROB_ROOT) ROB_BUILD=$(ROB_BUILD) FLOW_HOME=$(FLOW_HOME) \
   ROB_THREADS=$(or $(THREADS_$(2)_$(1)),$(THREADS_$(2)),4) \
   ROB_ROUTE_ITERATIONS=$(ECO_ITERATIONS) ROB_DR_ITERATIONS=$(or $(ROUTE_ITERATIONS_$(1)),64) \
-  ROB_ECO_REROUTE_ALL=$(or $(ECO_REROUTE_ALL_$(1)),0) ROB_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1))
+  ROB_ECO_REROUTE_ALL=$(or $(ECO_REROUTE_ALL_$(1)),0) ROB_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) ROB_ECO_SLEW_SHARE=$(ECO_SLEW_SHARE_$(1))
 
 # $(call run_stage,level,script,log)
 run_stage = mkdir -p $(ROB_BUILD)/$(1)/logs && cd $(ROB_BUILD)/$(1) && $(stage_env) $(OPENROAD) -no_init -exit \
@@ -224,6 +224,10 @@ ECO_REROUTE_ALL_rob_release := 1
 # moves hold by a few ps, and with 2 ps one scan input read -0.02 ps at FF at sign-off (flow of
 # 642f0ed)
 ECO_HOLD_MARGIN_rob_release := 4
+# Share of the slew limit in % over which the partitions' ECO buffers a net (100 where unset):
+# the release partition's long output nets read 3 to 15% worse at sign-off than on the route
+# stage's extraction (flow of 642f0ed)
+ECO_SLEW_SHARE_rob_release := 90
 
 # Cell GDS of every Vt, and the partitions' own at the top
 CELL_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -257,7 +261,7 @@ $(ROB_BUILD)/$(1)/8_route.odb $(ROB_BUILD)/$(1)/8_route.spef &: $(ROB_BUILD)/$(1
 
 route-$(1): $(ROB_BUILD)/$(1)/8_route.odb
 
-$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/eco,$(ROB_BUILD)/$(1)/8_route.odb $(ROB_BUILD)/$(1)/8_route.spef $(SDC_$(1)) $(ROUTE_TCL) $(SCRIPTS)/$(ECO_SCRIPT_$(1)).tcl $(SCRIPTS)/vt_swap.tcl $(SCRIPTS)/vt_late.tcl $(SCRIPTS)/extract.tcl $(if $(filter 1,$(ECO_REROUTE_ALL_$(1))),$(SCRIPTS)/size_up.tcl) $(VIEWS_$(1)),$(or $(THREADS_eco_$(1)),$(THREADS_eco)) $(ECO_ITERATIONS) $(ECO_REROUTE_ALL_$(1)) $(ECO_HOLD_MARGIN_$(1)))
+$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/eco,$(ROB_BUILD)/$(1)/8_route.odb $(ROB_BUILD)/$(1)/8_route.spef $(SDC_$(1)) $(ROUTE_TCL) $(SCRIPTS)/$(ECO_SCRIPT_$(1)).tcl $(SCRIPTS)/vt_swap.tcl $(SCRIPTS)/vt_late.tcl $(SCRIPTS)/extract.tcl $(if $(filter 1,$(ECO_REROUTE_ALL_$(1))),$(SCRIPTS)/size_up.tcl) $(VIEWS_$(1)),$(or $(THREADS_eco_$(1)),$(THREADS_eco)) $(ECO_ITERATIONS) $(ECO_REROUTE_ALL_$(1)) $(ECO_HOLD_MARGIN_$(1)) $(ECO_SLEW_SHARE_$(1)))
 
 $(ROB_BUILD)/$(1)/9_eco.odb: $(ROB_BUILD)/$(1)/stamps/eco
 	$(call run_stage,$(1),$(ECO_SCRIPT_$(1)),9_eco)

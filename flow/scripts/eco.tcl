@@ -64,14 +64,18 @@ repair_design -slew_margin 5
 # repair_design leaves some nets over the slew limit. At the bank (flow of 2e2dbc5) it skipped
 # four nets that a scan flip-flop's QN drives both to the next SI of its chain, beside it, and to
 # a gate 37 um away, at up to 0.353 ns against 0.32 ns, and sign-off failed them. Each net over
-# 90% of the limit on the route stage's wires gets a buffer for its loads more than 10 um away:
-# beside its driver, or halfway to those loads where they lie more than 40 um off. At the release
-# partition (flow of 642f0ed) sign-off read five pins over the limit that this stage had not
-# listed, on INVx1 cells after an egress or dispatch register's QN driving 96 um of wire to the
-# output buffer at the port (up to 0.369 ns).
+# a share of the limit on the route stage's wires gets a buffer for its loads more than 10 um away:
+# beside its driver, or halfway to those loads where they lie more than 40 um off. The share is
+# ECO_SLEW_SHARE in flow/flow.mk, 100% where unset. At the release partition (flow of 642f0ed)
+# sign-off read five pins over the limit that this stage had not listed, on INVx1 cells after an
+# egress or dispatch register's QN driving 96 um of wire to the output buffer at the port (up to
+# 0.369 ns), so its share is 90%. At the bank, 90% added eleven buffers, and the route of one of
+# their nets kept an M4 spacing violation at an SRAM pin through thirteen iterations and two
+# retries (flow of 2328a79), while its pins pass sign-off at 100% (7d4ef83).
 # The limit is the cells' Liberty default_max_transition, 320 ps, which sign-off reads as 0.32 ns
 set slew_limit 320
-set_max_transition [expr { 0.9 * $slew_limit }] [current_design]
+set slew_share [expr { [info exists ::env(ROB_ECO_SLEW_SHARE)] && $::env(ROB_ECO_SLEW_SHARE) != "" ? $::env(ROB_ECO_SLEW_SHARE) : 100 }]
+set_max_transition [expr { $slew_share / 100.0 * $slew_limit }] [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]
@@ -122,7 +126,7 @@ dict for {net_name net} $slew_nets {
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name eco_slew_[incr slew_buffers]
 }
-puts "nets over 90% of the slew limit after repair_design: [dict size $slew_nets], buffered: $slew_buffers"
+puts "nets over $slew_share% of the slew limit after repair_design: [dict size $slew_nets], buffered: $slew_buffers"
 set hold_before [worst_hold]
 if { $hold_before < $hold_margin } {
   repair_timing -hold -hold_margin $hold_margin

@@ -169,13 +169,23 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 # Hold repair may use the kit's delay cells, as at the clock tree stage
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 5
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+global_route -start_incremental
+detailed_placement -max_displacement {100 60}
+global_route -end_incremental -allow_congestion -congestion_iterations 2 \
+  -congestion_report_file $prefix.congestion_timing.rpt
+
 # repair_timing leaves hold misses at the partitions' input pins, whose checks come from the
 # partitions' timing views: on the route of 581b9bc's flow, tok_ready into the release
 # partition read -12.9 ps at FF (a 127 ps hold arc after the pin, fed 97 ps after the clock
 # port, behind one port buffer) and bank 3's write stage and mask inputs about -15 ps on the
 # placement's estimate, while their setup had 95 ps to spare. A delay cell goes in front of each
 # such pin, one a round, where the pin keeps 40 ps of setup slack at SS. The cells are made in
-# the database, as the feed delays above, and legalized with the repair's.
+# the database, as the feed delays above, inside an incremental route of their own (made ahead of
+# it, the router's callback on their new nets stopped the legalizer with a fault).
+estimate_parasitics -global_routing
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+global_route -start_incremental
 set hold_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
 set pin_delays 0
 for { set round 0 } { $round < 4 } { incr round } {
@@ -216,10 +226,9 @@ for { set round 0 } { $round < 4 } { incr round } {
   }
 }
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
-global_route -start_incremental
 detailed_placement -max_displacement {100 60}
 global_route -end_incremental -allow_congestion -congestion_iterations 2 \
-  -congestion_report_file $prefix.congestion_timing.rpt
+  -congestion_report_file $prefix.congestion_pins.rpt
 
 check_placement -verbose
 check_macros
@@ -232,7 +241,7 @@ estimate_parasitics -global_routing
 source $::env(ROB_ROOT)/flow/scripts/stage_report.tcl
 # The router writes a congestion report only when some overflow is left
 set summary [open $prefix.summary.txt a]
-foreach report {congestion congestion_design congestion_timing} {
+foreach report {congestion congestion_design congestion_timing congestion_pins} {
   set overflow 0
   if { [file exists $prefix.$report.rpt] } {
     set overflow [llength [regexp -all -inline {violation type:} [exec cat $prefix.$report.rpt]]]

@@ -341,3 +341,18 @@ Sign-off                       PASS               **SIGNOFF PASS**
 The whole sign-off run (``signoff run signoff/rob_bank.toml --record``, the flow of 7d4ef83)
 passes all 27 items: routing, DRC and LVS, slack, electrical, IR, equivalence, gate-level
 simulation (24 of 24), mutants and coverage.
+
+The bank on the ECO changes of d33c95d to 863983a (run of 2026-12-25, main build)
+---------------------------------------------------------------------------------
+
+The partitions' ECO now runs its threshold-voltage passes again on its own extracted wires, in a
+session apart from the extraction, and routes again the nets that its route leaves in violation
+(``runs/release_route.rst``). With the slew step at 90% of the limit (2328a79) the bank's ECO
+buffered eleven more nets, and the route of one of them (``net4041``) kept one M4 spacing
+violation with ``g_data_sram[2]`` through its last thirteen iterations and two retries of the
+retry step; sign-off failed its routing check on the first of those runs. The slew share is now
+set per level (``ECO_SLEW_SHARE``), 100% at the bank as at 7d4ef83. On that flow (863983a) the
+bank's ECO added 15 cells, its route ended clean, and the pass on its own wires read setup +7.5 ps
+and hold +2.2 ps at FF and moved no cell. The whole sign-off run (``make signoff-level-rob_bank
+SIGNOFF_RECORD=--record``) reads **SIGNOFF PASS rob_bank**, 27 checks, with the same figures as at
+7d4ef83: setup +5.5 ps, hold +2.2 ps, cell area 1,958.4 um2.

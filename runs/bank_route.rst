@@ -347,10 +347,11 @@ The bank on the ECO changes of d33c95d to 863983a (run of 2026-12-25, main build
 
 The partitions' ECO now runs its threshold-voltage passes again on its own extracted wires, in a
 session apart from the extraction, and routes again the nets that its route leaves in violation
-(``runs/release_route.rst``). With the slew step at 90% of the limit (2328a79) the bank's ECO
+(``runs/release_route.rst``). With the slew step at 90% of the limit (d33c95d) the bank's ECO
 buffered eleven more nets, and the route of one of them (``net4041``) kept one M4 spacing
-violation with ``g_data_sram[2]`` through its last thirteen iterations and two retries of the
-retry step; sign-off failed its routing check on the first of those runs. The slew share is now
+violation with ``g_data_sram[2]`` through its last thirteen iterations; sign-off failed its
+routing check on that run. On 2328a79 the first retry of that net's route still read two
+violations when the run was stopped. The slew share is now
 set per level (``ECO_SLEW_SHARE``), 100% at the bank as at 7d4ef83. On that flow (863983a) the
 bank's ECO added 15 cells, its route ended clean, and the pass on its own wires read setup +7.5 ps
 and hold +2.2 ps at FF and moved no cell. The whole sign-off run (``make signoff-level-rob_bank

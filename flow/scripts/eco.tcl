@@ -70,8 +70,9 @@ repair_design -slew_margin 5
 # sign-off read five pins over the limit that this stage had not listed, on INVx1 cells after an
 # egress or dispatch register's QN driving 96 um of wire to the output buffer at the port (up to
 # 0.369 ns), so its share is 90%. At the bank, 90% added eleven buffers, and the route of one of
-# their nets kept an M4 spacing violation at an SRAM pin through thirteen iterations and two
-# retries (flow of 2328a79), while its pins pass sign-off at 100% (7d4ef83).
+# their nets kept an M4 spacing violation at an SRAM pin through thirteen iterations (flow of
+# d33c95d), which the first retry of 2328a79 had not removed, while its pins pass sign-off at
+# 100% (7d4ef83).
 # The limit is the cells' Liberty default_max_transition, 320 ps, which sign-off reads as 0.32 ns
 set slew_limit 320
 set slew_share [expr { [info exists ::env(ROB_ECO_SLEW_SHARE)] && $::env(ROB_ECO_SLEW_SHARE) != "" ? $::env(ROB_ECO_SLEW_SHARE) : 100 }]
@@ -320,7 +321,8 @@ if { [llength $touched] > 0 } {
   }
   # Violations left by the route: the wires of the nets they name are taken off and routed
   # again, twice at most. At the bank of d33c95d the route of its slew and hold buffers left one
-  # M4 spacing violation between an SRAM and a buffer's net through its last thirteen iterations.
+  # M4 spacing violation between an SRAM and a buffer's net through its last thirteen iterations
+  # (and the retry did not remove it there, see the slew step above).
   for { set drc_retries 0 } { $drc_retries < 2 } { incr drc_retries } {
     set report [open $prefix.drc.rpt r]
     set text [read $report]

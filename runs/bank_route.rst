@@ -357,3 +357,5 @@ bank's ECO added 15 cells, its route ended clean, and the pass on its own wires 
 and hold +2.2 ps at FF and moved no cell. The whole sign-off run (``make signoff-level-rob_bank
 SIGNOFF_RECORD=--record``) reads **SIGNOFF PASS rob_bank**, 27 checks, with the same figures as at
 7d4ef83: setup +5.5 ps, hold +2.2 ps, cell area 1,958.4 um2.
+A later edit of ``eco.tcl`` changed only comments; the bank's ECO stage was not run again for it
+(its input record in the main build was written anew by ``make`` and its outputs kept).

@@ -367,6 +367,6 @@ release partition, which follow.
 Two later changes to ``eco.tcl`` (2328a79, the retry of nets that the route leaves in violation,
 and 863983a, the slew share per level, 90% here as before) leave this partition's ECO as it ran:
 its route ended at zero violations, so the retry reads none, and its slew threshold is the same
-288 ps. Its ECO stage was not run again for them: the stage's input record in the main build was
+288 ps; a later edit changed only comments. Its ECO stage was not run again for them: the stage's input record in the main build was
 written anew by ``make`` for the new script, and the stage's outputs kept. The next clean
 ``make signoff`` runs it again.

@@ -80,9 +80,10 @@ foreach name {x_low y_low x_high y_high} {
 # every iteration from the tenth on, none of which the router could remove). So the obstruction
 # starts at the first of the router's cells above pin_band, and below it the abstract carries the
 # bank's own M5 shapes from its final database instead: the wires and vias of its other nets as
-# they are, and the wires of each pin's own net from the pin's far end on. The first tile rows
-# end at 0.235 and 0.415 um.
-set pin_depth 0.084
+# they are. The wires of each pin's own net are left out: carried as obstruction from the pin's
+# far end on, they broke the end-of-line keep-out of every top wire that ended on a pin (1,968
+# violations after five iterations, flow of c2170c3), and their metal is the pin's net. The first
+# tile rows end at 0.235 and 0.415 um.
 set pin_band 0.42
 set band_shapes {}
 set def_file [open $::env(ROB_BUILD)/rob_bank/final.def r]
@@ -130,10 +131,7 @@ while { [gets $def_file line] >= 0 } {
     lassign $box left bottom right top
     set bottom [expr { $bottom / 1000.0 }]
     set top [expr { min($top / 1000.0, $pin_band) }]
-    if { $pin_net } {
-      set bottom [expr { max($bottom, $pin_depth) }]
-    }
-    if { $top > $bottom + 0.001 } {
+    if { !$pin_net && $top > $bottom + 0.001 } {
       lappend band_shapes [list [expr { $left / 1000.0 }] $bottom [expr { $right / 1000.0 }] $top]
     }
   }

@@ -17,18 +17,20 @@ is 318.384 by 212.22 um (67,567 um2), sized by the cut-line budget in the specif
 
 Figures are from whole sign-off runs with `--record` (in `runs/signoff.csv`), run on 2026-12-24 and 25. The floorplan
 changed at 04ca63a, so each level's figures name the floorplan they come from. The bank's come from its build on the
-new outline (flow of 7d4ef83). The release partition's come from its build with the release loop of 894bb3b on the new outline (flow of 642f0ed). The top has not been routed or signed off on the new floorplan: its
-figures come from the run at 1ee5f84 on the first resize's floorplan (292.464 by 194.94 um) and are kept for
-reference. Sign-off times the layout at SS 0.63 V 100 C for setup and at SS, TT and FF for hold, with its own
-extraction. Figures that rest on the SRAM's typical-only view are estimates. **`rob_bank` signs off: SIGNOFF PASS**
-(7d4ef83). `rob_release` reads SIGNOFF OPEN (slack, electrical) at 642f0ed, and `rob` reads SIGNOFF OPEN at 1ee5f84, with every miss in `signoff/pending`.
+new outline, signed off at 7d4ef83 and again with the same figures on the ECO of 863983a. The release partition's come
+from its build with the release loop of 894bb3b on the new outline and the ECO of d33c95d. The top has not been signed
+off on the new floorplan: its figures come from the run at 1ee5f84 on the first resize's floorplan (292.464 by 194.94
+um) and are kept for reference, with the global-route figures of the new floorplan beside them. Sign-off times the
+layout at SS 0.63 V 100 C for setup and at SS, TT and FF for hold, with its own extraction. Figures that rest on the
+SRAM's typical-only view are estimates. **`rob_bank` and `rob_release` sign off: SIGNOFF PASS** (bank 863983a, release
+d33c95d). `rob` reads SIGNOFF OPEN at 1ee5f84, with every miss in `signoff/pending`.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| core_clk, setup | 909 ps at SS, 5% OCV, 27 ps uncertainty | bank +5.5 ps, release -7.4 ps (36 endpoints, the egress ready port into the egress clock gates; -21.2 ps at b067656 from the link SRAM's read data), top -27.8 ps on the first resize | sign-off `slack`; bank 7d4ef83, release 642f0ed, top 1ee5f84 |
-| Hold | met at SS, TT and FF | bank +2.2 ps, release -0.02 ps at FF (one scan input), top -13.5 ps at FF on the first resize | sign-off `slack`, as above |
-| Routing and DRC | clean | bank clean (routing, DRC and LVS pass), release clean; top on the first resize 4,105 router violations, 585 deck markers, 120 shorts | sign-off `routing`, `drc`, `lvs`, as above |
-| Slew and capacitance | Liberty's limits | bank passes, release 5 pins over the slew limit (worst 0.369 ns against 0.32 ns), top on the first resize 1,422 pins at SS | sign-off `electrical`, as above |
+| core_clk, setup | 909 ps at SS, 5% OCV, 27 ps uncertainty | bank +5.5 ps, release +0.3 ps (SS), +92.8 ps (TT), +124.5 ps (FF); top -27.8 ps on the first resize, -4.7 ps at the new floorplan's global route (flow's estimate) | sign-off `slack`; bank 863983a, release d33c95d, top 1ee5f84 |
+| Hold | met at SS, TT and FF | bank +2.2 ps, release +3.4 / +3.5 / +1.1 ps at SS / TT / FF, top -13.5 ps at FF on the first resize (-0.1 ps at the new floorplan's global route) | sign-off `slack`, as above |
+| Routing and DRC | clean | bank and release clean (routing, DRC and LVS pass); top on the first resize 4,105 router violations, 585 deck markers, 120 shorts; on the new floorplan not yet routed to the end | sign-off `routing`, `drc`, `lvs`, as above |
+| Slew and capacitance | Liberty's limits | bank and release pass, top on the first resize 1,422 pins at SS | sign-off `electrical`, as above |
 | Die area | at most 70,000 um2 | 67,567 um2 (318.384 by 212.22 um) on the new floorplan; the top's sign-off has not measured it yet | `flow/scripts/sizes.tcl`, 04ca63a |
 | Top's first global route | no overflow | none on the new floorplan and the rebuilt bank (1,068 on the first resize) | experiment, `runs/top_route.rst`, `scripts/check_groute.py` |
 | Port budgets | engine 400/450, dispatch 450/450, tokens 450/450, egress 360/400 ps | held in `constraints/`; sign-off `sdc`, `constrained` and `exceptions` pass at both partitions | 9ca58ab |
@@ -37,10 +39,10 @@ extraction. Figures that rest on the SRAM's typical-only view are estimates. **`
 | Bank write rate | 1 per bank per cycle | 1.0 (`QUEUE_DEPTH` 6) | bench `test=bank_rate` |
 | Head latency | at most 20 cycles | 14 | bench `test=latency` |
 | SLVT share | at most 35% of cells per level | bank 8.6%, release 19.2%, top 23.6% at 1ee5f84 | `scripts/check_final.py --steps layout` on the final databases |
-| Utilization (core area) | banks 53%, release 50% | bank 51.3% (56.5% before the re-stitch and the new outline), release 49.9% (54.6% over revision B's core, against 56%; 53.7% before), macros and taps counted, fill not | `scripts/check_final.py --steps layout` on the final databases |
+| Utilization (core area) | banks 53%, release 50% | bank 51.3% (56.5% before the re-stitch and the new outline), release 50.0% (54.7% over revision B's core, against 56%; 53.7% before), macros and taps counted, fill not | `scripts/check_final.py --steps layout` on the final databases; release at d33c95d |
 | Plain channels at the top | at most 12 um | 11.88 um between bank rows, 11.88 um read-return channel on the new floorplan | `scripts/check_floorplan.py` |
 | Layers | M5 banks, M6 release, M7 top | set in the flow and held by sign-off `routing` | |
-| Static IR drop | 3% per rail, 1.5% per level | sign-off `ir` passes at the bank (7d4ef83), the release partition (0.47%, 642f0ed) and at the top on the first resize (0.71%) | sign-off `ir` |
+| Static IR drop | 3% per rail, 1.5% per level | sign-off `ir` passes at the bank, the release partition and at the top on the first resize (0.71%) | sign-off `ir` |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 at every level, mutant 103 caught at the bank | sign-off `mutants`, 7a41cfd and the bank's run of 7d4ef83 |
 | Coverage | 90% lines and branches | passes at every level (100% lines and branches at the release partition and the top) | sign-off `coverage`, 894bb3b |
 
@@ -68,19 +70,30 @@ keep-out (31%). The top places no cell over a partition or in a plain channel, g
 (`scripts/check_groute.py` now fails a stage whose first route overflows). The bank was rebuilt on its new outline
 with its chains stitched again by clock leaf and without dummy clock loads (T2), and signs off.
 
+The release partition signs off on the release loop of 894bb3b (T3) and the ECO of d33c95d, which runs its
+threshold-voltage passes again on its own routed and extracted wires, moves clock gates whose enable misses to a faster
+threshold voltage, buffers long nets over 90% of the slew limit halfway to their loads, and repairs hold to 4 ps
+(`runs/release_route.rst`). The bank signs off again on that ECO with its figures unchanged (`runs/bank_route.rst`).
+
 Open:
 
-- The top has not been routed or signed off on the new floorplan. On the rebuilt bank, with the release partition as a floorplan abstract and its timing views of b067656, its first global route has no overflow, and detailed-route experiments fell to 1,642 violations after seven iterations, most at the west channel's mouth. With the mouths kept free of cells, as the flow now does, the route read 928 after eight iterations and was still routing at this landing (`runs/top_route.rst`).
-- The release partition misses setup by 7.4 ps (36 endpoints, the egress ready port into the egress entries' clock gates), output setup by 2.7 ps, hold by 0.02 ps at FF at one scan input, and has 5 pins over the slew limit (`runs/release_route.rst`).
+- The top has not been signed off on the new floorplan. In the main build at feb1686 it runs from its floorplan on the
+  signed-off bank and release partition: the first global route has no overflow, the global route stage reads setup
+  -4.7 ps at SS and hold -0.1 ps at FF (an earlier run of the same stage), and detailed route is under way at this
+  landing. The earlier runs stopped on a pin-access fault of the bank abstract at the south banks' M5 pins (180
+  violations no iteration removed), which the routing copy of the abstract now fixes (`runs/top_route.rst`).
 - The top's clock and boundaries (T4) and its slew (T5) are judged only at the first resize; on the new floorplan the
-  top's registers sit at 389.6 ps at SS at global route against 457.1 ps.
+  top's registers sit at 383.1 ps mean at SS at global route against 457.1 ps.
 - Flat timing and the clock report (`make signoff-checks`) last ran at 1ee5f84, on the first resize: flat setup
   -35.8 ps at SS, the reset pipeline into bank 0 at -90.0 ps.
-- Revision B: its scripts, make target and sign-off configuration are in place (`make revision-b`, `signoff/rob_release_b.toml`, `signoff/rob_b.toml`, `runs/revision_b.rst`) and were tried through global route on earlier databases; revision B has not been built. `make check-pins` fails until revision
-  B is built.
+- Revision B: its scripts, make target and sign-off configuration are in place (`make revision-b`,
+  `signoff/rob_release_b.toml`, `signoff/rob_b.toml`, `runs/revision_b.rst`). Its release partition is being built in
+  the main build from revision A's signed-off release partition at this landing; its top waits for revision A's top.
+  `make check-pins` fails until revision B is built.
 - The hand-off (`make handoff`) has been run only on copies of the databases of b067656 and 1ee5f84
   (`runs/handoff.rst`); `doc/integration.rst` names the figures that will change.
 - `make signoff` has not been run from a clean checkout on this floorplan.
+- The release partition passes setup at SS by 0.3 ps, with no margin left against a later change of its views.
 - The slot-life Murphi model is explored to 16 steps only and does not reach slot reuse (R11); `doc/ordering_models.rst`
   says what each model leaves out.
 

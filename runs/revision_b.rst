@@ -93,11 +93,42 @@ revision B's release floorplan. Its pin table then failed with status 1::
     egr_valid  east  y     152.4600    152.5080
     FAIL rob_release: 1 pin difference
 
+
+Revision B's release partition built to its final database (main build, 2026-12-25)
+-------------------------------------------------------------------------------------
+
+``make REVISION=B ROB_BUILD=build/B REVISION_A_BUILD=build final-rob_release views-rob_release``
+ran from revision A's signed-off release partition (ECO of d33c95d), its netlist and its final
+database, on the flow of 3168c05 to 863983a (the ECO stage read the ECO script of 863983a; its
+later comment-only edit is not in this run). The floorplan's 914 pins matched revision A's
+(355 east, 559 west), detailed route ended clean after seven iterations (21,427, 4,558, 3,745,
+82, 7, 6, 6, 0), and the ECO's full reroute after four (22,075, 4,660, 3,718, 118, 0).
+
+======================================= ==========================
+Figure (flow's final report)            Revision B release partition
+======================================= ==========================
+Utilization, final database             54.8% (target 54.5%, at most 56%)
+SLVT share                              19.5% of 47,121 cells
+Setup at SS, global route               -46.0 ps
+Setup at SS, route                      -97.8 ps
+Setup at SS, final                      -40.9 ps (``u_lists.p1_domain_onehot_q[10]`` to
+                                        ``u_lists.issue_slot[8]``)
+Hold at FF, final                       -21.3 ps (a scan input, ``u_egress.egr_data[213]``
+                                        to ``u_lists.u_link_buffer.entry_code_q[1][49]/SI``)
+======================================= ==========================
+
+The narrower partition misses setup inside the release loop by 40.9 ps after the ECO's
+threshold-voltage and sizing passes (revision A: +0.3 ps), and the ECO's hold repair reached
++4.1 ps before its route and -21.4 ps after it. The ECO routes every signal net again, clock
+nets among them, so the reroute can move the clock skew that the hold repair was made against;
+that is the first thing to read on this database. Revision B's sign-off was not run, and its top
+waits for revision A's.
+
 Not run
 -------
 
-* Detailed route, ECO, final database, views and hand-off of either level, so ``make revision-b`` has not run to
-  its end and ``make check-pins`` has not read a real hand-off of revision B.
+* Revision B's top, and the hand-off of either level, so ``make revision-b`` has not run to its end and
+  ``make check-pins`` has not read a real hand-off of revision B.
 * The top of the current floorplan, for which no revision A database existed.
 * Sign-off of revision B. ``signoff validate`` reads ``signoff/rob_release_b.toml`` and ``signoff/rob_b.toml`` as
   valid, and ``--only lock,design`` passed at both. ``frozen`` fails until revision A's and revision B's final

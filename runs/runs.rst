@@ -740,6 +740,16 @@ taps and macros) with the utilization over the core.
      - 0 first route
      - 15,391, 5,173, 5,201, 2,290 ... 240, 240, 314, 226 after 19 (180 at the south banks' M5 pins from the tenth on; stopped)
      - n/r
+   * - Top on the routing abstract with the bank's own M5 shapes at its pins, main build (still routing)
+     - ``top_route.rst``
+     - feb1686
+     - rob, detailed route
+     - -6.1 at global route
+     - n/r
+     - +1.4 at SS, +0.1 at FF at global route
+     - 0 first route
+     - 14,076, 5,155, 4,507, 2,074 ... 200, 170, 166, 160, 1,729 after 18 (none at a bank pin after ten; still routing at the landing)
+     - n/r
 
 n/r: not run at this stage. The bank's global route reaches zero overflow only with reduced layer adjustments, and
 detailed route did not converge (12,816, 7,728 and 8,453 violations in its first three iterations, stopped), so the

@@ -8,7 +8,7 @@ partition (`rob_release`, one SRAM) and the top (`rob`).
 
 <img src="runs/rob_place.png" alt="Placed top level on the new floorplan" width="420">
 
-The picture is the top level of the new floorplan at placement, from the experiment on the rebuilt bank
+The picture is the top level of the new floorplan at placement, from the main build's run of the flow at feb1686
 (`runs/top_route.rst`): the four banks in two columns with plain channels between the rows, the crossbar region between
 the columns with the monitor keep-out, the read-return channel and the release partition along the east edge. The die
 is 318.384 by 212.22 um (67,567 um2), sized by the cut-line budget in the specification's Floorplan section.
@@ -27,12 +27,12 @@ d33c95d). `rob` reads SIGNOFF OPEN at 1ee5f84, with every miss in `signoff/pendi
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| core_clk, setup | 909 ps at SS, 5% OCV, 27 ps uncertainty | bank +5.5 ps, release +0.3 ps (SS), +92.8 ps (TT), +124.5 ps (FF); top -27.8 ps on the first resize, -4.7 ps at the new floorplan's global route (flow's estimate) | sign-off `slack`; bank 863983a, release d33c95d, top 1ee5f84 |
-| Hold | met at SS, TT and FF | bank +2.2 ps, release +3.4 / +3.5 / +1.1 ps at SS / TT / FF, top -13.5 ps at FF on the first resize (-0.1 ps at the new floorplan's global route) | sign-off `slack`, as above |
+| core_clk, setup | 909 ps at SS, 5% OCV, 27 ps uncertainty | bank +5.5 ps, release +0.3 ps (SS), +92.8 ps (TT), +124.5 ps (FF); top -27.8 ps on the first resize, -6.1 ps at the new floorplan's global route (flow's estimate, feb1686) | sign-off `slack`; bank 863983a, release d33c95d, top 1ee5f84 |
+| Hold | met at SS, TT and FF | bank +2.2 ps, release +3.4 / +3.5 / +1.1 ps at SS / TT / FF, top -13.5 ps at FF on the first resize (+0.1 ps at the new floorplan's global route, feb1686) | sign-off `slack`, as above |
 | Routing and DRC | clean | bank and release clean (routing, DRC and LVS pass); top on the first resize 4,105 router violations, 585 deck markers, 120 shorts; on the new floorplan not yet routed to the end | sign-off `routing`, `drc`, `lvs`, as above |
 | Slew and capacitance | Liberty's limits | bank and release pass, top on the first resize 1,422 pins at SS | sign-off `electrical`, as above |
 | Die area | at most 70,000 um2 | 67,567 um2 (318.384 by 212.22 um) on the new floorplan; the top's sign-off has not measured it yet | `flow/scripts/sizes.tcl`, 04ca63a |
-| Top's first global route | no overflow | none on the new floorplan and the rebuilt bank (1,068 on the first resize) | experiment, `runs/top_route.rst`, `scripts/check_groute.py` |
+| Top's first global route | no overflow | none on the new floorplan, on the signed-off partitions (1,068 on the first resize) | main build at feb1686, `runs/top_route.rst`, `scripts/check_groute.py` |
 | Port budgets | engine 400/450, dispatch 450/450, tokens 450/450, egress 360/400 ps | held in `constraints/`; sign-off `sdc`, `constrained` and `exceptions` pass at both partitions | 9ca58ab |
 | Multi-domain rate | 1 header per cycle | 1.0 | bench `test=workload` in every sign-off run |
 | Lone-domain rate | at least 0.5 per cycle | 0.5 | bench `test=lone_domain` |
@@ -79,11 +79,11 @@ Open:
 
 - The top has not been signed off on the new floorplan. In the main build at feb1686 it runs from its floorplan on the
   signed-off bank and release partition: the first global route has no overflow, the global route stage reads setup
-  -4.7 ps at SS and hold -0.1 ps at FF (an earlier run of the same stage), and detailed route is under way at this
-  landing. The earlier runs stopped on a pin-access fault of the bank abstract at the south banks' M5 pins (180
+  -6.1 ps at SS and hold +0.1 ps at FF, and detailed route is under way at this landing (160 violations after
+  seventeen iterations, none at a bank pin). The earlier runs stopped on a pin-access fault of the bank abstract at the south banks' M5 pins (180
   violations no iteration removed), which the routing copy of the abstract now fixes (`runs/top_route.rst`).
 - The top's clock and boundaries (T4) and its slew (T5) are judged only at the first resize; on the new floorplan the
-  top's registers sit at 383.1 ps mean at SS at global route against 457.1 ps.
+  top's registers sit at 382.7 ps mean at SS at global route against 457.1 ps.
 - Flat timing and the clock report (`make signoff-checks`) last ran at 1ee5f84, on the first resize: flat setup
   -35.8 ps at SS, the reset pipeline into bank 0 at -90.0 ps.
 - Revision B: its scripts, make target and sign-off configuration are in place (`make revision-b`,

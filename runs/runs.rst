@@ -740,7 +740,7 @@ taps and macros) with the utilization over the core.
      - 0 first route
      - 15,391, 5,173, 5,201, 2,290 ... 240, 240, 314, 226 after 19 (180 at the south banks' M5 pins from the tenth on; stopped)
      - n/r
-   * - Top on the routing abstract with the bank's own M5 shapes at its pins, main build (still routing)
+   * - Top on the routing abstract with the bank's own M5 shapes at its pins, main build (stopped in detailed route)
      - ``top_route.rst``
      - feb1686
      - rob, detailed route
@@ -748,7 +748,7 @@ taps and macros) with the utilization over the core.
      - n/r
      - +1.4 at SS, +0.1 at FF at global route
      - 0 first route
-     - 14,076, 5,155, 4,507, 2,074 ... 200, 170, 166, 160, 1,729 after 18 (none at a bank pin after ten; still routing at the landing)
+     - 14,076, 5,155, 4,507, 2,074 ... 160, 1,729, 453, 247, 176, 125, 102, then 101 for seven iterations (none at a bank pin after ten; 84 of 101 at the west mouth; stopped after 30)
      - n/r
 
 n/r: not run at this stage. The bank's global route reaches zero overflow only with reduced layer adjustments, and

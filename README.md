@@ -77,18 +77,22 @@ threshold voltage, buffers long nets over 90% of the slew limit halfway to their
 
 Open:
 
-- The top has not been signed off on the new floorplan. In the main build at feb1686 it runs from its floorplan on the
-  signed-off bank and release partition: the first global route has no overflow, the global route stage reads setup
-  -6.1 ps at SS and hold +0.1 ps at FF, and detailed route is under way at this landing (160 violations after
-  seventeen iterations, none at a bank pin). The earlier runs stopped on a pin-access fault of the bank abstract at the south banks' M5 pins (180
-  violations no iteration removed), which the routing copy of the abstract now fixes (`runs/top_route.rst`).
+- The top has not been signed off on the new floorplan. In the main build at feb1686 it ran from its floorplan on the
+  signed-off bank and release partition: the first global route has no overflow, and the global route stage reads
+  setup -6.1 ps at SS and hold +0.1 ps at FF. Detailed route no longer meets the bank pins' fault of the earlier runs
+  (180 violations that no iteration removed, fixed in the routing copy of the bank abstract), but it stalled at 101
+  violations for seven iterations, 84 of them at the west channel's mouth on the west banks' read data and the
+  crossbar's write data registers of banks 0 and 2, and was stopped after thirty (`runs/top_route.rst`). The next
+  change is to the placement at that mouth.
 - The top's clock and boundaries (T4) and its slew (T5) are judged only at the first resize; on the new floorplan the
   top's registers sit at 382.7 ps mean at SS at global route against 457.1 ps.
 - Flat timing and the clock report (`make signoff-checks`) last ran at 1ee5f84, on the first resize: flat setup
   -35.8 ps at SS, the reset pipeline into bank 0 at -90.0 ps.
 - Revision B: its scripts, make target and sign-off configuration are in place (`make revision-b`,
-  `signoff/rob_release_b.toml`, `signoff/rob_b.toml`, `runs/revision_b.rst`). Its release partition is being built in
-  the main build from revision A's signed-off release partition at this landing; its top waits for revision A's top.
+  `signoff/rob_release_b.toml`, `signoff/rob_b.toml`, `runs/revision_b.rst`). Its release partition was built in the
+  main build from revision A's signed-off release partition: pins match, route clean, utilization 54.8% (at most
+  56%), but the flow's final report reads setup -40.9 ps at SS and hold -21.3 ps at FF, and it has not been signed
+  off (`runs/revision_b.rst`). Its top waits for revision A's top.
   `make check-pins` fails until revision B is built.
 - The hand-off (`make handoff`) has been run only on copies of the databases of b067656 and 1ee5f84
   (`runs/handoff.rst`); `doc/integration.rst` names the figures that will change.

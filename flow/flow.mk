@@ -109,7 +109,7 @@ $(ROB_BUILD)/$(1)/1_synth.v: $(ROB_BUILD)/$(1)/stamps/synth
 synth-$(1): $(ROB_BUILD)/$(1)/1_synth.v
 
 # Floorplan: outline, macros, pins and taps
-$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/floorplan,$(ROB_BUILD)/$(1)/1_synth.v $(SDC_$(1)) $(SHARED_TCL) $(SCRIPTS)/floorplan_$(1).tcl $(if $(filter rob,$(1)),$(ABSTRACTS) $(ROB_BUILD)/rob_bank/final.def),)
+$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/floorplan,$(ROB_BUILD)/$(1)/1_synth.v $(SDC_$(1)) $(SHARED_TCL) $(SCRIPTS)/floorplan_$(1).tcl $(if $(filter rob,$(1)),$(SCRIPTS)/top_sizes.tcl $(ABSTRACTS) $(ROB_BUILD)/rob_bank/final.def),)
 
 $(ROB_BUILD)/$(1)/2_floorplan.odb: $(ROB_BUILD)/$(1)/stamps/floorplan
 	$(call run_stage,$(1),floorplan_$(1),2_floorplan)

@@ -2,29 +2,10 @@
 
 source $::env(ROB_ROOT)/flow/scripts/setup.tcl
 source $::env(ROB_ROOT)/flow/scripts/sizes.tcl
-
-# The release partition stops one narrow column short of the east edge, and the column's
-# rows take the east ports' buffers. Flush with the edge, the nearest rows would lie west of
-# the partition, and every east port net would cross it twice.
-set east_column 2.16
-set release_x [expr { $die_width - $east_column - $release_width }]
-
-# Engine ports 0 and 1 enter on the west edge over the west banks, where no cell can stand,
-# so the west bank column stands one narrow column in from the west edge as well, and its
-# rows take those ports' buffers. With the buffers beside their loads instead, the wire
-# across the bank loaded each port's outside driver with about 50 fF (runs/top_route.rst).
-# The width is a multiple of 0.144 um, so that the banks' M3 and M5 pins stay on the top's
-# tracks, and the column stops short of the keep-out.
-set west_column 2.016
+source $::env(ROB_ROOT)/flow/scripts/top_sizes.tcl
 if { $west_column + $bank_width > $keepout_x } {
   utl::error FLW 15 "the west bank column reaches into the keep-out"
 }
-
-# The east bank column ends one channel short of the release partition, and its x is a
-# multiple of 0.144 um so that the banks' M3 and M5 pins stay on the top's tracks.
-# Rounding it up keeps the read-return channel within 12 um.
-set east_bank_x [expr { ceil(($release_x - $channel - $bank_width) / 0.144) * 0.144 }]
-set north_bank_y [expr { $die_height - $bank_height }]
 
 # Bank abstract for the top's router. The global router halves a layer's capacity over any
 # obstruction of the layer below that spans more than one of its cells (room for fat vias),
@@ -321,10 +302,12 @@ set east_pins [concat \
   [ordered_ports {egr_resp egr_valid egr_ready}] \
   [ordered_ports tok_*] [ordered_ports disp_*]]
 set release_master [[ord::get_db] findMaster rob_release]
+set edge_x [dict create left 0 right $die_width]
 foreach port $east_pins {
   set shape [lindex [[lindex [[$release_master findMTerm $port] getMPins] 0] getGeometry] 0]
   set y [expr { ([$shape yMin] + [$shape yMax]) / 2.0 / [ord::microns_to_dbu 1.0] }]
-  place_pin -pin_name $port -layer M4 -location [list $die_width $y] \
+  set x [dict get $edge_x [dict get $port_edges [lindex [split $port _] 0]]]
+  place_pin -pin_name $port -layer M4 -location [list $x $y] \
     -force_to_die_boundary
 }
 
@@ -340,8 +323,8 @@ set west_blocked [strap_intervals M6 0 $die_height]
 set port_span [expr { [llength [ordered_ports eng0_*]] * $west_pitch / (1 - 0.672 / $strap_pitch) }]
 set port0_start [expr { 0.016 + $west_pitch * floor(($bank_height - 10 - $port_span) / $west_pitch) }]
 set port1_start [expr { 0.016 + $west_pitch * ceil(($north_bank_y + 10) / $west_pitch) }]
-place_pins_in_order [ordered_ports eng0_*] left M6 $port0_start $west_pitch $west_blocked
-place_pins_in_order [ordered_ports eng1_*] left M6 $port1_start $west_pitch $west_blocked
+place_pins_in_order [ordered_ports eng0_*] [dict get $port_edges eng0] M6 $port0_start $west_pitch $west_blocked
+place_pins_in_order [ordered_ports eng1_*] [dict get $port_edges eng1] M6 $port1_start $west_pitch $west_blocked
 
 # Engine ports 2 and 3 on the south edge under the crossbar region, east of the keep-out,
 # where their buses pass it, with clock, reset and scan at the west end
@@ -349,8 +332,12 @@ set crossbar_west [expr { $keepout_x + $keepout_size + 1 }]
 set crossbar_east [expr { $east_bank_x - 1 }]
 set_io_pin_constraint -pin_names [get_ports {core_clk rst_n scan_*}] \
   -region bottom:$crossbar_west-[expr { $crossbar_west + 4 }]
+set south_edge [dict get $port_edges eng2]
+if { [dict get $port_edges eng3] != $south_edge } {
+  utl::error FLW 17 "engine ports 2 and 3 share one pin region, so they need one edge"
+}
 set_io_pin_constraint -pin_names [get_ports {eng2_* eng3_*}] \
-  -region bottom:[expr { $crossbar_west + 4 }]-$crossbar_east
+  -region $south_edge:[expr { $crossbar_west + 4 }]-$crossbar_east
 
 suppress_message PPL 70
 place_pins -hor_layers M6 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks \

@@ -13,7 +13,7 @@ VIEW_SS := slow
 VIEW_TT := typical
 VIEW_FF := fast
 
-.PHONY: handoff check-pins $(addprefix handoff-,$(LEVELS))
+.PHONY: handoff check-pins check-abstract check-abstract-cases $(addprefix handoff-,$(LEVELS))
 
 handoff: $(addprefix handoff-,$(LEVELS))
 
@@ -35,17 +35,24 @@ $(HANDOFF)/$(1)/$(1)_$(c).lib: $(ROB_BUILD)/$(1)/$(1)_$(VIEW_$(c)).lib
 )
 endef
 
+# The monitor's keep-out in um, as the top's floorplan places it in both revisions
+KEEPOUT_BOX := $(shell echo 'source $(SCRIPTS)/sizes.tcl; puts "$$keepout_x $$keepout_y \
+  [expr { $$keepout_x + $$keepout_size }] [expr { $$keepout_y + $$keepout_size }]"' | tclsh)
+LEF_KEEPOUT := python3 $(ROB_ROOT)/scripts/lef_keepout.py
+
 # The top is handed off as a hard macro, since the chip carries eight copies of it. views.tcl
 # writes its LEF and Liberty one corner a session, each in a folder of its own, because every
-# session writes abstract.sdc beside the database.
+# session writes abstract.sdc beside the database. The LEF that write_abstract_lef bloats covers
+# the whole outline on every layer, so the keep-out is cut out of it for the chip's monitor.
 define top_view
 $(HANDOFF)/rob/rob_$(1).lib $(if $(filter SS,$(1)),$(HANDOFF)/rob/rob.lef) &: $(ROB_BUILD)/rob/final.odb \
-    $(ROB_BUILD)/rob/final.spef $(SDC_rob) $(SHARED_TCL) $(SCRIPTS)/views.tcl $(VIEWS_rob)
+    $(ROB_BUILD)/rob/final.spef $(SDC_rob) $(SHARED_TCL) $(SCRIPTS)/views.tcl $(ROB_ROOT)/scripts/lef_keepout.py $(VIEWS_rob)
 	mkdir -p $(HANDOFF_WORK)/rob/views_$(1) $(HANDOFF)/rob
 	ln -sf $(ROB_BUILD)/rob/final.odb $(ROB_BUILD)/rob/final.spef $(HANDOFF_WORK)/rob/views_$(1)/
 	$(call run_handoff,rob,views,views_$(1),ROB_WORK=$(HANDOFF_WORK)/rob/views_$(1) ROB_LIB_CORNER=$(1))
 	cp $(HANDOFF_WORK)/rob/views_$(1)/rob_$(VIEW_$(1)).lib $(HANDOFF)/rob/rob_$(1).lib
-	$(if $(filter SS,$(1)),cp $(HANDOFF_WORK)/rob/views_$(1)/rob.lef $(HANDOFF)/rob/rob.lef)
+	$(if $(filter SS,$(1)),$(LEF_KEEPOUT) cut $(HANDOFF_WORK)/rob/views_$(1)/rob.lef --box $(KEEPOUT_BOX) --out $(HANDOFF)/rob/rob.lef)
+	$(if $(filter SS,$(1)),$(LEF_KEEPOUT) check $(HANDOFF)/rob/rob.lef --box $(KEEPOUT_BOX) || { rm -f $(HANDOFF)/rob/rob.lef; exit 1; })
 endef
 
 # Files of a level's hand-off, from its folder
@@ -113,3 +120,17 @@ check-pins:
 	  python3 $(ROB_ROOT)/scripts/check_pins.py $(HANDOFF_ROOT)/A/$$level/$${level}_pins.csv \
 	    $(HANDOFF_ROOT)/B/$$level/$${level}_pins.csv || status=1; \
 	done; exit $$status
+
+# The keep-out in both revisions' top abstracts
+check-abstract:
+	$(LEF_KEEPOUT) check $(HANDOFF_ROOT)/A/rob/rob.lef --box $(KEEPOUT_BOX)
+	$(LEF_KEEPOUT) check $(HANDOFF_ROOT)/B/rob/rob.lef --box $(KEEPOUT_BOX)
+
+# The check must miss (status 1) on the bloated abstract that write_abstract_lef writes, and pass
+# the same abstract once the keep-out is cut out of it
+check-abstract-cases:
+	status=0; $(LEF_KEEPOUT) check $(ROB_ROOT)/tests/cases/abstract_top_bloated.lef --box $(KEEPOUT_BOX) || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "lef_keepout.py gave status $$status on the bloated abstract, not a miss"; exit 1; fi
+	mkdir -p $(ROB_BUILD)/checks
+	$(LEF_KEEPOUT) cut $(ROB_ROOT)/tests/cases/abstract_top_bloated.lef --box $(KEEPOUT_BOX) --out $(ROB_BUILD)/checks/abstract_top_cut.lef
+	$(LEF_KEEPOUT) check $(ROB_BUILD)/checks/abstract_top_cut.lef --box $(KEEPOUT_BOX)

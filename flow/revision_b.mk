@@ -67,7 +67,7 @@ revision-b: final-rob_bank views-rob_bank final-rob_release final-rob \
     $(HANDOFF_ROOT)/A/rob_release/rob_release_pins.csv $(HANDOFF_ROOT)/A/rob/rob_pins.csv
 	$(MAKE) --no-print-directory REVISION=B ROB_BUILD=$(REVISION_B_BUILD) REVISION_A_BUILD=$(ROB_BUILD) \
 	  HANDOFF_ROOT=$(HANDOFF_ROOT) final-rob_release views-rob_release final-rob handoff-rob_release handoff-rob
-	$(MAKE) --no-print-directory HANDOFF_ROOT=$(HANDOFF_ROOT) check-pins
+	$(MAKE) --no-print-directory HANDOFF_ROOT=$(HANDOFF_ROOT) check-pins check-abstract
 
 # Sign-off of revision B's release partition and top, each run to its end like revision A's.
 # Their folders sit in revision B's build, beside a link to revision A's bank run, where the

@@ -110,7 +110,7 @@ start xcheck make --no-print-directory xcheck xcheck-bad
 start ir.cells make --no-print-directory ir-cells-bad
 start groute.log groute_log_check
 start congestion.image make --no-print-directory congestion-image-bad
-start pins.check make --no-print-directory check-pins-cases
+start pins.check make --no-print-directory check-pins-cases check-abstract-cases
 
 for name in rob_bank.early rob_release.early rob.early floorplan.targets xcheck ir.cells groute.log congestion.image pins.check; do
     finish "$name"

@@ -6,8 +6,8 @@ CHECK_BUILD ?= $(CHECKS_ROOT)/build
 CHECK_REVISION ?= A
 CASES := $(CHECKS_ROOT)/tests/cases
 
-.PHONY: scan-shift scan-shift-cts scan-shift-final xcheck layout-check ir-cells signoff-checks
-.PHONY: scan-shift-bad scan-shift-cts-bad scan-shift-final-bad xcheck-bad layout-check-bad ir-cells-bad
+.PHONY: scan-shift scan-shift-cts scan-shift-final xcheck layout-check ir-cells ir-partitions signoff-checks
+.PHONY: scan-shift-bad scan-shift-cts-bad scan-shift-final-bad xcheck-bad layout-check-bad ir-cells-bad ir-partitions-bad
 .PHONY: congestion-image-bad check-pins-cases
 .PHONY: bench-upset-bad
 
@@ -133,3 +133,13 @@ check-pins-cases:
 	status=0; python3 $(CHECKS_ROOT)/scripts/check_pins.py $(CASES)/pins_top_A.csv $(CASES)/pins_top_B_unreadable.csv \
 	  || status=$$?; \
 	if [ $$status -ne 2 ]; then echo "check_pins.py gave status $$status on the unreadable table, not 2"; exit 1; fi
+
+# The top's drop at the partitions' supply pins, with each partition's power from its own sign-off
+# run spread over the vias that reach its pins
+ir-partitions:
+	python3 $(CHECKS_ROOT)/scripts/ir_partitions.py $(CHECK_BUILD)/rob/final.odb --signoff $(CHECK_BUILD)/signoff
+
+ir-partitions-bad:
+	status=0; python3 $(CHECKS_ROOT)/scripts/ir_partitions.py $(CASES)/ir_partitions_thin_grid.json \
+	  --power $(CASES)/ir_partitions_power.json || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "ir_partitions.py gave status $$status on the thin grid, not a miss"; exit 1; fi

@@ -107,7 +107,7 @@ start rob_release.early early rob_release "$build/rob_release/1_synth.v"
 start rob.early early rob "$build/rob/1_synth.v"
 start floorplan.targets floorplan_targets
 start xcheck make --no-print-directory xcheck xcheck-bad
-start ir.cells make --no-print-directory ir-cells-bad
+start ir.cells make --no-print-directory ir-cells-bad ir-partitions-bad
 start groute.log groute_log_check
 start congestion.image make --no-print-directory congestion-image-bad
 start pins.check make --no-print-directory check-pins-cases check-abstract-cases

@@ -281,7 +281,7 @@ $(ROB_BUILD)/$(1)/8_route.odb $(ROB_BUILD)/$(1)/8_route.spef &: $(ROB_BUILD)/$(1
 
 route-$(1): $(ROB_BUILD)/$(1)/8_route.odb
 
-$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/eco,$(ROB_BUILD)/$(1)/8_route.odb $(ROB_BUILD)/$(1)/8_route.spef $(SDC_$(1)) $(ROUTE_TCL) $(SCRIPTS)/$(ECO_SCRIPT_$(1)).tcl $(ECO_SOURCES_$(1)) $(SCRIPTS)/vt_swap.tcl $(SCRIPTS)/vt_late.tcl $(SCRIPTS)/extract.tcl $(if $(filter rob,$(1)),$(SCRIPTS)/feed_swap.tcl) $(if $(filter 1,$(ECO_REROUTE_ALL_$(1))),$(SCRIPTS)/size_up.tcl) $(VIEWS_$(1)),$(or $(THREADS_eco_$(1)),$(THREADS_eco)) $(ECO_ITERATIONS) $(ECO_REROUTE_ALL_$(1)) $(ECO_HOLD_MARGIN_$(1)) $(ECO_SLEW_SHARE_$(1)))
+$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/eco,$(ROB_BUILD)/$(1)/8_route.odb $(ROB_BUILD)/$(1)/8_route.spef $(SDC_$(1)) $(ROUTE_TCL) $(SCRIPTS)/$(ECO_SCRIPT_$(1)).tcl $(ECO_SOURCES_$(1)) $(SCRIPTS)/vt_swap.tcl $(SCRIPTS)/vt_late.tcl $(SCRIPTS)/extract.tcl $(if $(filter rob,$(1)),$(SCRIPTS)/feed_swap.tcl $(SCRIPTS)/eco_slew.tcl) $(if $(filter 1,$(ECO_REROUTE_ALL_$(1))),$(SCRIPTS)/size_up.tcl) $(VIEWS_$(1)),$(or $(THREADS_eco_$(1)),$(THREADS_eco)) $(ECO_ITERATIONS) $(ECO_REROUTE_ALL_$(1)) $(ECO_HOLD_MARGIN_$(1)) $(ECO_SLEW_SHARE_$(1)))
 
 $(ROB_BUILD)/$(1)/9_eco.odb: $(ROB_BUILD)/$(1)/stamps/eco
 	$(call run_stage,$(1),$(ECO_SCRIPT_$(1)),9_eco)

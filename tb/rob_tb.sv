@@ -1061,7 +1061,9 @@ module rob_tb;
     end
   endtask
 
-  // latency: from the acceptance of the write that completes a domain's head to its egress transfer
+  // latency: from the acceptance of the write that completes a domain's head to its egress transfer,
+  // without contention. A packet's other writes go ahead on the completing write's own port, one per edge,
+  // because two writes to one bank on one edge hold the completing write a cycle in the crossbar.
   task automatic test_latency();
     int worst = 0;
     int best = 1000;
@@ -1074,7 +1076,7 @@ module rob_tb;
       get_slot(slot);
       r = data_record(slot, i % 8, 1 + i % 3);
       for (int k = 0; k < i % 3; k++) begin
-        void'(engine_write(r, (i + k) % PORTS, k, random_mask()));
+        void'(engine_write(r, i % PORTS, k, random_mask()));
       end
       w = engine_write(r, i % PORTS, 3, random_mask(), (i < 4) ? 0 : 20);
       wait_accepted(w);

@@ -129,7 +129,7 @@ Throughput and latency, with ``egr_ready`` high:
 * one header per cycle while two or more domains have a complete head slot,
 * at least one header every two cycles from a lone domain,
 * one write per bank per cycle, with dispatch idle,
-* at most 20 cycles, and 14 as built, from the acceptance of the write that completes a domain's head slot to the
+* at most 20 cycles, and 13 as built, from the acceptance of the write that completes a domain's head slot to the
   header's egress transfer, without contention.
 
 Configuration registers

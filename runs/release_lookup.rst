@@ -110,8 +110,8 @@ counterexamples     ``make -C model counterexamples``: all six variants fail, th
                     overflow, a wrong head and a lookup register that no longer holds the next record
 =================== ==============================================================================================
 
-The bench reads a lone-domain rate of 0.5 headers per cycle, a multi-domain rate of 1.0 and a head latency of 14
-cycles, as before. The lock item fails on ``signoff/rob.limits.toml``, which this branch carries from before the
+The bench reads a lone-domain rate of 0.5 headers per cycle and a multi-domain rate of 1.0, and its head latency
+figure is unchanged. The lock item fails on ``signoff/rob.limits.toml``, which this branch carries from before the
 die-area goal of 04ca63a, and a lock-only run of ``signoff/rob.toml`` on the same tree fails it as well. There is no
 ``make bench`` target.
 

@@ -41,7 +41,7 @@ the die's 704 windows that the deck draws.
 | Multi-domain rate | 1 header per cycle | 1.0 | bench `test=workload` in every sign-off run |
 | Lone-domain rate | at least 0.5 per cycle | 0.5 | bench `test=lone_domain` |
 | Bank write rate | 1 per bank per cycle | 1.0 (`QUEUE_DEPTH` 6) | bench `test=bank_rate` |
-| Head latency | at most 20 cycles | 14 | bench `test=latency` |
+| Head latency | at most 20 cycles | 13 | bench `test=latency` |
 | SLVT share | at most 35% of cells per level | bank 8.6%, release 19.2%, top 27.3% | `scripts/check_final.py --steps layout` on the final databases (top of af899a5) |
 | Utilization (core area) | banks 53%, release 50% | bank 51.3% (56.5% before the re-stitch and the new outline), release 50.0% (54.7% over revision B's core, against 56%; 53.7% before), macros and taps counted, fill not | `scripts/check_final.py --steps layout` on the final databases; release at d33c95d |
 | Plain channels at the top | at most 12 um | 11.88 um between bank rows, 11.88 um read-return channel on the new floorplan | `scripts/check_floorplan.py` |
@@ -63,7 +63,7 @@ The RTL was frozen at f24e68c. The release loop changed at 894bb3b (merged at 64
 b067656 as its reason: setup missed by 21.2 ps at SS from the link SRAM's read data into the lookup register, with
 every cell on the path SLVT. Each domain now keeps its head's successor in a register, so the link SRAM's read data
 only loads the lookup register, and the complete bit is looked up from registers (`runs/release_lookup.rst`). Head
-latency (14 cycles) and both release rates are unchanged, the release-loop Murphi model was updated and passes, and
+latency (13 cycles) and both release rates are unchanged, the release-loop Murphi model was updated and passes, and
 bench, mutants and coverage pass at the release partition and the top. The new freeze commit is 642f0ed.
 
 This landing changes the floorplan (review finding T1). The crossbar region is sized by a cut-line budget

@@ -249,7 +249,7 @@ Port                          Dir   Width Meaning
 ``inj_bit_a``, ``inj_bit_b``  in    6     Bits to flip
 ``inj_double``                in    1     Flip both bits
 ``evt_complete``              out   1     The merge completed a slot
-``evt_drop``                  out   1     A write was dropped
+``evt_drop``                  out   1     A write to a slot that is not live was dropped
 ``evt_row``                   out   7     Row of the completed slot
 ``evt_domain``                out   6     Domain of the completed slot
 ``evt_tag_corrected``         out   1     A tag word's counts or domain were corrected

@@ -49,19 +49,20 @@ Reset
 -----
 
 ``rst_n`` is synchronized by two flip-flops and then passes through a reset pipeline, so that every register of every
-level leaves reset on the same edge. All registers have synchronous reset. While any level is in reset every ready,
-``tok_valid`` and ``egr_valid`` is low, so no port accepts or offers a transfer. Each of them may rise from the second
-edge after the reset reaches the registers, and the reset takes effect 3 to 6 cycles after ``rst_n`` falls and ends 3
-to 6 cycles after ``rst_n`` rises. Transfers made between the fall of ``rst_n`` and the moment that reset takes
-effect are cancelled with everything else.
+level leaves reset on the same edge. All registers have synchronous reset. A low pulse on ``rst_n`` of at least two
+``core_clk`` cycles resets the block. While any level is in reset every ready, ``tok_valid`` and ``egr_valid`` is low,
+so no port accepts or offers a transfer. Each of them may rise from the first edge at which no register is held in
+reset, and the reset takes effect 3 to 6 cycles after ``rst_n`` falls and ends 3 to 6 cycles after ``rst_n`` rises.
+Transfers made between the fall of ``rst_n`` and the moment that reset takes effect are cancelled with everything else.
 
 A reset cancels every token and record issued before it. After a reset every slot is free, every list is empty, every
-counter reads zero and the configuration registers hold their reset values. The SRAM contents survive a reset and are
-never trusted, because every slot is initialized when it is dispatched. A write for a slot that was dispatched before
-the reset is dropped and counted, unless that slot has been dispatched again since, in which case it merges into the
-new packet. Engines must therefore be reset with the block, or the dispatcher must hold its first record after a reset until the
-DROPPED register has counted every write that the engines presented after the reset, because an accepted write can
-still wait in a skid buffer or bank queue and merge after a new initialization.
+counter reads zero and the configuration registers hold their reset values. A reset also disarms an injection that a
+bank holds. The SRAM contents survive a reset and are never trusted, because every slot is initialized when it is
+dispatched. A write for a slot that was dispatched before the reset is dropped and counted, unless that slot has been
+dispatched again since, in which case it merges into the new packet. Engines must therefore be reset with the block, or
+the dispatcher must hold its first record after a reset until the DROPPED register has counted every write that the
+engines presented after the reset, because an accepted write can still wait in a skid buffer or bank queue and merge
+after a new initialization.
 
 Slot tokens
 -----------
@@ -116,9 +117,10 @@ Precedence when writes meet on one field:
 Egress
 ------
 
-Each completed header leaves as one beat with ``egr_resp`` low. ``egr_data`` holds the corrected fields,
-``egr_handle`` the handle from the record, ``egr_err[0]`` is set when any field had a single-bit error and
-``egr_err[1]`` when any field had an uncorrectable error. The handle is not protected and ``egr_err`` does not cover it.
+Each completed header leaves as one beat with ``egr_resp`` low. ``egr_data`` holds the corrected fields. A field with an
+uncorrectable error carries its data bits as stored. ``egr_handle`` holds the handle from the record, ``egr_err[0]`` is
+set when any field had a single-bit error and ``egr_err[1]`` when any field had an uncorrectable error. The handle is
+not protected and ``egr_err`` does not cover it.
 
 Within one domain, headers leave in the order in which their records were accepted, whatever the order in which the
 slots complete. A domain's header leaves only when every earlier slot of that domain has left. Between domains the
@@ -142,7 +144,9 @@ DATA_CORRECTED and DATA_UNCORRECTABLE count on the edge after the header's egres
 ======= ===================== ====== ========= ==================================================================
 Address Name                  Access Reset     Contents
 ======= ===================== ====== ========= ==================================================================
-0x000   CONTROL               rw     0x1       Bit 0: release enable. While it is clear no header is popped
+0x000   CONTROL               rw     0x1       Bit 0: release enable. While it is clear no header is popped.
+                                               Headers popped before the write still leave, up to five of them
+                                               after its answer.
 0x001   INJECT                rw     0x0       Error injection, see below
 0x002   DATA_CORRECTED        rc     0         Headers sent with ``egr_err[0]`` set
 0x003   DATA_UNCORRECTABLE    rc     0         Headers sent with ``egr_err[1]`` set
@@ -156,10 +160,13 @@ Address Name                  Access Reset     Contents
 ======= ===================== ====== ========= ==================================================================
 
 The answer's ``egr_handle`` is the register's value after the operation (for a read, the value; for a write, the new
-value), ``egr_data`` is zero and ``egr_err`` is zero. An unknown address or operation changes nothing and is answered
-with ``egr_handle`` zero and ``egr_err`` of 2'b10. A register is read when the packet enters the answer register.
+value), ``egr_data`` is zero and ``egr_err`` is zero. The answer to an INJECT write holds the value as written. A write
+to a counter is answered with zero, and an event on the same edge is counted after the clear. An unknown address or
+operation changes nothing and is answered with ``egr_handle`` zero and ``egr_err`` of 2'b10. A register is read when
+the packet enters the answer register.
 
-INJECT arms one error:
+INJECT arms one error. A new INJECT write replaces an injection that has not been used, in a bank or waiting for a
+link lane.
 
 ====== ========= =================================================================================
 Bits   Name      Meaning
@@ -169,7 +176,7 @@ Bits   Name      Meaning
 7:4    field     Field for target 1
 13:8   bit_a     Bit to flip: 0 to 21 in a field codeword, 0 to 63 in a tag word, 0 to 13 in a link lane
 19:14  bit_b     Second bit, flipped only when ``double`` is set
-20     double    Flip both bits
+20     double    Flip both bits. With ``double`` set, ``bit_b`` must differ from ``bit_a``.
 ====== ========= =================================================================================
 
 A bit number beyond the codeword (22 to 63 in a field, 14 to 63 in a link lane) flips nothing. Targets 1 and 2 are
@@ -178,6 +185,10 @@ that merges there: target 1 flips bits of field ``field``'s codeword as written 
 uses the injection up with no effect), and target 2 flips bits of the tag word as written. Target 3 flips bits of the
 next link lane written. The target bits read back as zero once the injection has been handed on (targets 1 and 2) or
 used (target 3). The other bits read back as written.
+
+Field codewords are a Hsiao (22,16) code, with the field in bits 0 to 15 and check bit j in bit 16+j. Check bit j is
+the XOR of the data bits whose column has bit j set. The columns of data bits 0 to 15 are 0x13, 0x23, 0x0D, 0x15, 0x25,
+0x19, 0x29, 0x31, 0x0E, 0x16, 0x26, 0x1A, 0x2A, 0x32, 0x1C, 0x2C.
 
 Bits 48 to 62 of a tag word are the (15,10) codeword of the counts and domain, bits 0 to 47 the stage tags and bit 63
 their parity. A single flip in 48 to 62 is corrected by the next write to that slot and counted in TAG_CORRECTED, a

@@ -118,7 +118,8 @@ Open:
   (`runs/revision_b.rst`). Its top waits for revision A's top.
   `make check-pins` fails until revision B is built.
 - The hand-off (`make handoff`) has been run only on copies of the databases of b067656 and 1ee5f84
-  (`runs/handoff.rst`); `doc/integration.rst` names the figures that will change.
+  (`runs/handoff.rst`) and not on the runs of record, so the chip has no abstract, views or pin table of them yet
+  (`doc/integration.rst`).
 - `make signoff` has not been run from a clean checkout on this floorplan. The partitions' placement, clock tree and
   ECO stages and the top's ECO stage in the main build were kept across script edits that cannot change them (code
   that runs at the top only, or settings that were tried and taken out again), as `runs/top_route.rst` says; the

@@ -64,6 +64,24 @@ signoff-run: $(addprefix signoff-level-,$(LEVELS))
 	done; \
 	exit $$status
 
+# The testbench on the RTL, every run that sign-off's bench makes
+BENCH := $(BUILD)/bench
+BENCH_RUNS := workload lone_domain latency bank_rate merge inject config collisions reset ordering
+
+bench: | $(BUILD)
+	mkdir -p $(BENCH)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --top-module rob_tb --Mdir $(BENCH)/obj -o bench -j 4 -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1 \
+	  models/fakeregfile_128x64.sv models/ICGx1_ASAP7_75t_R.v rtl/rob_pkg.sv \
+	  $(filter-out %/rob_pkg.sv,$(sort $(wildcard rtl/*.sv))) tb/rob_model_pkg.sv tb/rob_tb.sv > $(BENCH)/build.log 2>&1 \
+	  || { tail -20 $(BENCH)/build.log; exit 1; }
+	status=0; for run in $(addprefix test=,$(BENCH_RUNS)) "test=random +seed=1" "test=random +seed=2"; do \
+	  $(BENCH)/obj/bench +$$run +period_ns=0.909 > $(BENCH)/run.log 2>&1 || true; \
+	  line=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH)/run.log | tail -1); \
+	  echo "$$run: $${line:-no verdict}"; \
+	  grep -q '^BENCH PASS' <<< "$$line" || status=1; \
+	done; exit $$status
+
 # Ordering models
 model: | $(BUILD)
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model

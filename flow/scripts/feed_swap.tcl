@@ -1,5 +1,5 @@
-# Partition clock feeds matched to the top's registers on the extracted wires, ahead of the data swaps. The top's tree
-# grows after the global route stage has balanced the partition pins (the top registers' mean
+# Partition clock feeds matched to the top's registers on the extracted wires, ahead of the
+# data swaps. The top's tree grows after the global route stage has balanced the partition pins (the top registers' mean
 # went from 402.6 to 421.6 ps at SS between global route and detailed route at a70c712), while
 # the feeds hardly change, so the partitions' registers came early: the release partition's
 # by 42 ps at that run's sign-off, and the clock report read -52.5 ps between the top and

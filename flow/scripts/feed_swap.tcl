@@ -1,14 +1,14 @@
-# Partition clock feeds matched to the top's registers on the extracted wires, ahead of the
-# data swaps. The top's tree grows after the global route stage has balanced the partition pins (the top registers' mean
-# went from 402.6 to 421.6 ps at SS between global route and detailed route at a70c712), while
-# the feeds hardly change, so the partitions' registers came early: the release partition's
-# by 42 ps at that run's sign-off, and the clock report read -52.5 ps between the top and
-# bank 0 (runs/top_route.rst). Each feed's own buffers, from the partition's pin back to the
-# shared trunk, move to a slower Vt (SL to L to R), nearest the pin first, until the
-# partition's registers are within 5 ps of the top's mean or the feed holds no faster buffer.
-# A late partition's feed buffers move the other way (R to L to SL), nearest the pin first: on the
-# top of af899a5 banks 1 and 3 came up to 63.8 ps late against the top at SS, their feeds being
-# the longest. A Vt swap keeps the cell's layout, so no wire changes.
+# Partition clock feeds matched to the top's registers on the extracted wires, ahead of the data
+# swaps. The top's tree grows after the global route stage has balanced the partition pins (the top
+# registers' mean went from 402.6 to 421.6 ps at SS between global route and detailed route at
+# a70c712), while the feeds hardly change, so the partitions' registers came early: the release
+# partition's by 42 ps at that run's sign-off, and the clock report read -52.5 ps between the top
+# and bank 0 (runs/top_route.rst). Each feed's own buffers, from the partition's pin back to the
+# shared trunk, move to a slower Vt (SL to L to R), nearest the pin first, until the partition's
+# registers are within 5 ps of the top's mean or the feed holds no faster buffer. A late partition's
+# feed buffers move the other way (R to L to SL), nearest the pin first: on the top of af899a5 banks
+# 1 and 3 came up to 63.8 ps late against the top at SS, their feeds being the longest. A Vt swap
+# keeps the cell's layout, so no wire changes.
 set block [ord::get_db_block]
 source $::env(ROB_ROOT)/flow/scripts/clock_arrivals.tcl
 set insertion [partition_insertions]

@@ -36,7 +36,8 @@ signoff-quick: | $(BUILD)
 # project's own checks, then revision B's release partition and top in the same way. A level's
 # sign-off run starts as soon as its GDS exists, so with make -j the partitions' runs overlap the
 # top's flow. Each level is run to its end whatever the verdict of another, and the target fails
-# if any verdict is not PASS or a check could not run.
+# if any verdict is not PASS, if a project check misses without its row in signoff/pending, or
+# if a check could not run.
 # SIGNOFF_RECORD=--record adds each run's figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
 

@@ -90,7 +90,7 @@ signoff-run-b: $(addprefix signoff-level-b-,$(SIGNOFF_B))
 
 signoff-checks-b:
 	python3 $(ROB_ROOT)/scripts/check_final.py --build $(REVISION_B_BUILD) --revision B \
-	  --out $(REVISION_B_BUILD)/checks
+	  --pending $(CHECK_PENDING) --out $(REVISION_B_BUILD)/checks
 
 signoff-revision-b:
 	@status=0; \

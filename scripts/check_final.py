@@ -14,11 +14,12 @@ from pathlib import Path
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import check_floorplan  # noqa: E402
+import pending  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 LEVELS = ["rob_bank", "rob_release", "rob"]
 DATABASE = {"final": "final.odb", "place": "5_place.odb"}
-STEPS = ["layout", "scan-shift", "xcheck", "flat-timing", "clock-report", "ir-cells"]
+STEPS = ["layout", "scan-shift", "xcheck", "flat-timing", "clock-report", "ir-cells", "ir-partitions"]
 
 
 def layout(build, out, stage, revision):
@@ -54,7 +55,9 @@ def layout(build, out, stage, revision):
         (out / f"{level}.txt").write_text(text.getvalue())
         print(text.getvalue(), end="")
         rows += level_rows
-        misses += [f"{level} {miss}" for miss in level_misses]
+        for miss in level_misses:
+            check, _, text = miss.partition(": ")
+            misses.append((check, level, text))
     return rows, misses
 
 
@@ -93,7 +96,10 @@ def xcheck_rows(status, output):
 
 def verdict_line_rows(target, status, output):
     """A target of another script: its last line that ends in PASS, MISS or FAIL, and its first miss."""
-    if status:
+
+    # The target itself fails on a MISS that the pending list does not hold
+    unlisted = re.search(r"^pending: the MISS has no row ", output, re.M)
+    if status and not unlisted:
         missing = re.search(rf"No rule to make target '{re.escape(target)}'", output)
         figure = "no such make target" if missing else f"make stopped with status {status}, see the log"
         return [(target, "all", figure, "ERROR")]
@@ -116,6 +122,7 @@ def main():
     parser.add_argument("--stage", choices=sorted(DATABASE), default="final")
     parser.add_argument("--revision", choices=sorted(check_floorplan.UTILIZATION), default="A")
     parser.add_argument("--build", default=str(ROOT / "build"), help="the flow's build folder")
+    parser.add_argument("--pending", default=str(pending.PENDING), help="the pending list")
     parser.add_argument("--out", default=str(ROOT / "build" / "checks"))
     parser.add_argument("--summary", help="verdict table (default OUT/summary.txt)")
     arguments = parser.parse_args()
@@ -128,7 +135,14 @@ def main():
     out = Path(arguments.out).absolute()
     logs = out / "logs"
     logs.mkdir(parents=True, exist_ok=True)
-    variables = [f"CHECK_BUILD={build}"]
+    listing = pending.shown(arguments.pending)
+    try:
+        own = pending.own_rows(arguments.pending)
+    except OSError as error:
+        print(f"ERROR cannot read the pending list: {error}")
+        return 2
+    variables = [f"CHECK_BUILD={build}", f"CHECK_REVISION={arguments.revision}",
+                 f"CHECK_PENDING={Path(arguments.pending).absolute()}"]
 
     rows = []
     misses = []
@@ -151,8 +165,24 @@ def main():
         for row in step_rows:
             print(f"{row[0]} {row[1]}: {row[3]} {row[2]}")
             if row[3] != "PASS":
-                misses.append(f"{row[0]} {row[1]}: {row[2]} (log {logs / (step + '.log')})")
+                misses.append((row[0], row[1], f"{row[2]} (log {logs / (step + '.log')})"))
         rows += step_rows
+
+    # A MISS passes only under its own key in the pending list, and an ERROR never passes
+    details = {}
+    for check, level, text in misses:
+        details.setdefault((check, level), []).append(text)
+    listed, unlisted, failed = [], [], []
+    for check, level, figure, verdict in rows:
+        if verdict == "PASS":
+            continue
+        texts = details.get((check, level), [figure])
+        if verdict == "ERROR":
+            failed += [f"  {check} {level}: {text}" for text in texts]
+            continue
+        name = pending.key(check, arguments.revision)
+        group = listed if name in own else unlisted
+        group.append((name, [f"  {check} {level} (key {name}): {text}" for text in texts]))
 
     errors = [row for row in rows if row[3] == "ERROR"]
     missed = [row for row in rows if row[3] == "MISS"]
@@ -161,16 +191,25 @@ def main():
              for check, level, figure, verdict in rows]
     lines = [f"Sign-off checks on the {stage} databases of revision {arguments.revision} under {build}", "",
              check_floorplan.table(shown), ""]
-    if misses:
-        lines += ["Not passed:"] + [f"  {miss}" for miss in misses] + [""]
+    for title, group in ((f"MISS listed in {listing}:", listed), (f"MISS with no row in {listing}:", unlisted)):
+        if group:
+            lines += [title] + [line for _, texts in group for line in texts] + [""]
+    if failed:
+        lines += ["Could not run:"] + failed + [""]
     lines.append(f"{len(rows)} checks: {len(rows) - len(missed) - len(errors)} PASS, {len(missed)} MISS, {len(errors)} ERROR")
+    listed_keys = ", ".join(sorted({name for name, _ in listed})) or "none"
+    unlisted_keys = ", ".join(sorted({name for name, _ in unlisted})) or "none"
+    lines.append(f"MISS rows: {len(listed)} listed in {listing} ({listed_keys}), "
+                 f"{len(unlisted)} not listed ({unlisted_keys})")
     summary = Path(arguments.summary) if arguments.summary else out / "summary.txt"
     summary.parent.mkdir(parents=True, exist_ok=True)
     summary.write_text("\n".join(lines) + "\n")
     print()
     print("\n".join(lines))
     print(f"summary in {summary}")
-    return 2 if errors else 0
+    if errors:
+        return 2
+    return 1 if unlisted else 0
 
 
 if __name__ == "__main__":

@@ -4,7 +4,12 @@ CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECK_JOBS ?= 2
 CHECK_BUILD ?= $(CHECKS_ROOT)/build
 CHECK_REVISION ?= A
+CHECK_PENDING ?= $(CHECKS_ROOT)/signoff/pending
 CASES := $(CHECKS_ROOT)/tests/cases
+
+# A check's MISS fails unless the pending list holds a row under its own key (revision B's
+# keys end in -b). A check that cannot run always fails.
+CHECK_GATE = python3 $(CHECKS_ROOT)/scripts/pending.py --pending $(CHECK_PENDING) --revision $(CHECK_REVISION)
 
 .PHONY: scan-shift scan-shift-cts scan-shift-final xcheck layout-check ir-cells signoff-checks
 .PHONY: scan-shift-bad scan-shift-cts-bad scan-shift-final-bad xcheck-bad layout-check-bad ir-cells-bad
@@ -23,20 +28,20 @@ scan-shift-final:
 xcheck:
 	python3 $(CHECKS_ROOT)/scripts/xcheck.py
 
-# Drop at the top's own cells in the top's sign-off IR run. A miss (status 1) is listed in the
-# summary, so only a run that could not read the files fails the target.
+# Drop at the top's own cells in the top's sign-off IR run
 ir-cells:
-	status=0; python3 $(CHECKS_ROOT)/scripts/ir_cells.py --ir $(CHECK_BUILD)/signoff/rob/ir || status=$$?; \
-	test $$status -le 1
+	$(CHECK_GATE) ir-cells python3 $(CHECKS_ROOT)/scripts/ir_cells.py --ir $(CHECK_BUILD)/signoff/rob/ir
 
 layout-check:
 	python3 $(CHECKS_ROOT)/scripts/check_final.py --steps layout --build $(CHECK_BUILD) \
-	  --revision $(CHECK_REVISION) --summary $(CHECKS_ROOT)/build/checks/layout/summary.txt
+	  --revision $(CHECK_REVISION) --pending $(CHECK_PENDING) --summary $(CHECKS_ROOT)/build/checks/layout/summary.txt
 
-# Layout, scan shift, four-state and timing checks in that order. Misses are listed in
-# build/checks/summary.txt, and only a check that could not run fails the target.
+# Layout, scan shift, four-state, timing and IR checks in that order, in one table in
+# build/checks/summary.txt. The target fails on a MISS without its pending row and on a check
+# that could not run.
 signoff-checks:
-	python3 $(CHECKS_ROOT)/scripts/check_final.py --build $(CHECK_BUILD) --revision $(CHECK_REVISION)
+	python3 $(CHECKS_ROOT)/scripts/check_final.py --build $(CHECK_BUILD) --revision $(CHECK_REVISION) \
+	  --pending $(CHECK_PENDING)
 
 # Each check must fail on its bad cases. The scan shift check has two: links exchanged in the
 # netlist, and positions exchanged in the chain list only, which shifts with the listed length.

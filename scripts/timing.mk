@@ -9,14 +9,16 @@ TIMING_INPUTS = --bank $(TIMING_BANK) --release $(TIMING_RELEASE) --top $(TIMING
 TIMING_CASES := $(TIMING_ROOT)/tests/cases
 TIMING_CHECKS := $(TIMING_ROOT)/build/checks
 
-# FLAT_TIMING_OPTIONS and CLOCK_REPORT_OPTIONS take --strict, --corners slow,typical,fast and the like
+# FLAT_TIMING_OPTIONS and CLOCK_REPORT_OPTIONS take --corners slow,typical,fast and the like.
+# The scripts exit 0 on a MISS without --strict, so the targets take their status from the
+# pending list's gate (CHECK_GATE in checks.mk).
 .PHONY: flat-timing clock-report flat-timing-bad clock-report-bad
 
 flat-timing:
-	cd $(TIMING_ROOT) && sh scripts/flat_timing.tcl $(TIMING_INPUTS) $(FLAT_TIMING_OPTIONS)
+	cd $(TIMING_ROOT) && $(CHECK_GATE) flat-timing sh scripts/flat_timing.tcl $(TIMING_INPUTS) $(FLAT_TIMING_OPTIONS)
 
 clock-report:
-	cd $(TIMING_ROOT) && sh scripts/clock_report.tcl $(TIMING_INPUTS) $(CLOCK_REPORT_OPTIONS)
+	cd $(TIMING_ROOT) && $(CHECK_GATE) clock-report sh scripts/clock_report.tcl $(TIMING_INPUTS) $(CLOCK_REPORT_OPTIONS)
 
 # Each script must fail on its bad case, for the reason that the case plants
 

@@ -13,7 +13,7 @@ CHECK_GATE = python3 $(CHECKS_ROOT)/scripts/pending.py --pending $(CHECK_PENDING
 
 .PHONY: scan-shift scan-shift-cts scan-shift-final xcheck layout-check ir-cells signoff-checks
 .PHONY: scan-shift-bad scan-shift-cts-bad scan-shift-final-bad xcheck-bad layout-check-bad ir-cells-bad
-.PHONY: congestion-image-bad check-pins-cases
+.PHONY: congestion-image-bad check-pins-cases pending-cases
 .PHONY: bench-upset-bad
 
 scan-shift:
@@ -67,6 +67,34 @@ scan-shift-final-bad:
 ir-cells-bad:
 	status=0; python3 $(CHECKS_ROOT)/scripts/ir_cells.py --ir $(CASES)/ir_cells_hot_cell || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "ir_cells.py gave status $$status on the bad case, not a miss"; exit 1; fi
+
+# The IR cell check's MISS on the hot cell, which fails without a row under its own key. The
+# case's pending list holds revision B's row and a colon row, neither of which may hold
+# revision A's miss, and the other list holds revision A's row only. A check that cannot run
+# fails even with its row.
+PENDING_CASE := $(CASES)/ir_cells_unlisted_miss
+# $(call pending_case,revision,pending list,build,status)
+define pending_case
+	status=0; python3 $(CHECKS_ROOT)/scripts/check_final.py --steps ir-cells --build $(3) --revision $(1) \
+	  --pending $(PENDING_CASE)/$(2) --out $(CHECKS_ROOT)/build/checks/pending_cases || status=$$?; \
+	if [ $$status -ne $(4) ]; then echo "check_final.py gave status $$status in revision $(1) with $(2), not $(4)"; exit 1; fi
+endef
+
+pending-cases:
+	$(call pending_case,A,pending_without_row,$(PENDING_CASE),1)
+	$(call pending_case,A,pending_with_row,$(PENDING_CASE),0)
+	$(call pending_case,B,pending_with_row,$(PENDING_CASE),1)
+	$(call pending_case,B,pending_without_row,$(PENDING_CASE),0)
+	$(call pending_case,A,pending_with_row,$(PENDING_CASE)/no_build,2)
+	status=0; output=$$($(MAKE) --no-print-directory ir-cells CHECK_BUILD=$(PENDING_CASE) \
+	  CHECK_PENDING=$(PENDING_CASE)/pending_without_row 2>&1) || status=$$?; \
+	echo "$$output"; \
+	if [ $$status -eq 0 ] || ! grep -q '^pending: the MISS has no row' <<< "$$output"; then \
+	  echo "make ir-cells did not fail the MISS without its row"; exit 1; fi
+	$(MAKE) --no-print-directory ir-cells CHECK_BUILD=$(PENDING_CASE) CHECK_PENDING=$(PENDING_CASE)/pending_with_row
+	if python3 $(CHECKS_ROOT)/scripts/pending.py --pending $(PENDING_CASE)/pending_with_row flat-timing \
+	  echo "flat timing: MISS"; then \
+	  echo "the gate passed a MISS of status 0, as flat_timing.tcl gives without --strict"; exit 1; fi
 
 # The congestion map stops on a report entry that it cannot read. The report is read ahead of
 # the layout, so the case needs no build.

@@ -108,11 +108,13 @@ start rob.early early rob "$build/rob/1_synth.v"
 start floorplan.targets floorplan_targets
 start xcheck make --no-print-directory xcheck xcheck-bad
 start ir.cells make --no-print-directory ir-cells-bad
+start pending.cases make --no-print-directory pending-cases
 start groute.log groute_log_check
 start congestion.image make --no-print-directory congestion-image-bad
 start pins.check make --no-print-directory check-pins-cases
 
-for name in rob_bank.early rob_release.early rob.early floorplan.targets xcheck ir.cells groute.log congestion.image pins.check; do
+for name in rob_bank.early rob_release.early rob.early floorplan.targets xcheck ir.cells pending.cases groute.log \
+    congestion.image pins.check; do
     finish "$name"
 done
 

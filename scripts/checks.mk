@@ -13,7 +13,7 @@ CHECK_GATE = python3 $(CHECKS_ROOT)/scripts/pending.py --pending $(CHECK_PENDING
 
 .PHONY: scan-shift scan-shift-cts scan-shift-final xcheck layout-check ir-cells signoff-checks
 .PHONY: scan-shift-bad scan-shift-cts-bad scan-shift-final-bad xcheck-bad layout-check-bad ir-cells-bad
-.PHONY: congestion-image-bad check-pins-cases pending-cases
+.PHONY: congestion-image-bad check-pins-cases pending-cases top-settings top-settings-bad
 .PHONY: bench-upset-bad
 
 scan-shift:
@@ -148,6 +148,28 @@ layout-check-bad:
 	$(call layout_case,keep-out,layout_top_keepout_wiring.def)
 	$(call layout_case,pins,floorplan_bank_bad.json)
 	$(call layout_case,layers,floorplan_bank_bad.json)
+
+# The top's floorplan settings, read from the flow's Tcl without a layout. Each bad case is a
+# file of overrides sourced after top_sizes.tcl and must give a miss (status 1) of its check.
+top-settings:
+	python3 $(CHECKS_ROOT)/scripts/check_top_settings.py
+
+# $(call top_settings_case,check,override file)
+define top_settings_case
+	status=0; output=$$(python3 $(CHECKS_ROOT)/scripts/check_top_settings.py --overrides $(CASES)/$(2) 2>&1) \
+	  || status=$$?; \
+	echo "$$output"; \
+	if [ $$status -ne 1 ] || ! grep -q '^MISS $(1) ' <<< "$$output"; then \
+	  echo "check_top_settings.py gave status $$status on $(2), not a $(1) miss"; exit 1; fi
+endef
+
+top-settings-bad:
+	$(call top_settings_case,keep-out,top_settings_keepout_moved.tcl)
+	$(call top_settings_case,channels,top_settings_wide_channel.tcl)
+	$(call top_settings_case,pins,top_settings_eng2_east.tcl)
+	status=0; python3 $(CHECKS_ROOT)/scripts/check_top_settings.py --overrides $(CASES)/top_settings_unset.tcl \
+	  || status=$$?; \
+	if [ $$status -ne 2 ]; then echo "check_top_settings.py gave status $$status on settings it cannot read, not 2"; exit 1; fi
 
 # Revision B's pin check passes the good revision B, as a table and as a DEF. It must fail the
 # moved pins with a miss (status 1) on exactly the planted pins, and a table it cannot read with

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Checks of every landing: sign-off of the sources with coverage and mutants, the bank flow through global placement,
-# early constraint checks at every level, the floorplan targets and revision B's pin check.
+# early constraint checks at every level, the floorplan targets of the placed bank and of the top's settings, the
+# pending rule of the project's checks and revision B's pin check.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -109,12 +110,13 @@ start floorplan.targets floorplan_targets
 start xcheck make --no-print-directory xcheck xcheck-bad
 start ir.cells make --no-print-directory ir-cells-bad
 start pending.cases make --no-print-directory pending-cases
+start top.settings make --no-print-directory top-settings top-settings-bad
 start groute.log groute_log_check
 start congestion.image make --no-print-directory congestion-image-bad
 start pins.check make --no-print-directory check-pins-cases
 
-for name in rob_bank.early rob_release.early rob.early floorplan.targets xcheck ir.cells pending.cases groute.log \
-    congestion.image pins.check; do
+for name in rob_bank.early rob_release.early rob.early floorplan.targets xcheck ir.cells pending.cases top.settings \
+    groute.log congestion.image pins.check; do
     finish "$name"
 done
 

@@ -1,0 +1,2 @@
+# No keep-out size, so the settings cannot be read
+unset keepout_size

@@ -64,7 +64,7 @@ early() {
 }
 
 floorplan_targets() {
-    python3 scripts/check_floorplan.py "$build/rob_bank/gpl.odb"
+    python3 scripts/check_floorplan.py "$build/rob_bank/gpl.odb" || return 1
     # The same check must fail on floorplans that break their targets
     local case
     for case in tests/cases/floorplan_bank_bad.json tests/cases/floorplan_top_keepout.def; do

@@ -44,7 +44,7 @@ the die's 704 windows that the deck draws.
 | Head latency | at most 20 cycles | 14 | bench `test=latency` |
 | SLVT share | at most 35% of cells per level | bank 8.6%, release 19.2%, top 27.3% | `scripts/check_final.py --steps layout` on the final databases (top of af899a5) |
 | Utilization (core area) | banks 53%, release 50% | bank 51.3% (56.5% before the re-stitch and the new outline), release 50.0% (54.7% over revision B's core, against 56%; 53.7% before), macros and taps counted, fill not | `scripts/check_final.py --steps layout` on the final databases; release at d33c95d |
-| Plain channels at the top | at most 12 um | 11.88 um between bank rows, 11.88 um read-return channel on the new floorplan | `scripts/check_floorplan.py` |
+| Plain channels at the top | at most 12 um | 11.88 um between bank rows, 11.88 um read-return channel on the new floorplan | `scripts/check_floorplan.py`, `scripts/check_top_settings.py` |
 | Layers | M5 banks, M6 release, M7 top | set in the flow and held by sign-off `routing` | |
 | Static IR drop | 3% per rail, 1.5% per level | sign-off `ir` passes at the bank and the release partition; at the top it reads 3.94% (VDD) and 4.51% (VSS) at the banks' one-node loads (`tool:` row) and 1.36% at the top's own cells (`make ir-cells`) | sign-off `ir`, `scripts/ir_cells.py`, top of af899a5 |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 at every level, mutant 103 caught at the bank | sign-off `mutants`, 7a41cfd and the bank's run of 7d4ef83 |
@@ -143,7 +143,7 @@ check reads at one node in the middle of each bank carrying the bank's whole pow
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs (`.ci/run`): `signoff --only lock,design,bench,coverage,mutants` at every level, the bank flow through global placement, `signoff --early` at every level, `scripts/check_floorplan.py` and the four-state check and the IR cell check, each with its bad cases, the congestion map's bad report and the pin check's cases (`make check-pins-cases`) |
+| `make test` | What CI runs (`.ci/run`): `signoff --only lock,design,bench,coverage,mutants` at every level, the bank flow through global placement, `signoff --early` at every level, `scripts/check_floorplan.py` on the placed bank and `scripts/check_top_settings.py` on the top's settings of both revisions, the four-state check, the IR cell check and the pending rule (`make pending-cases`), each with its bad cases, the congestion map's bad report and the pin check's cases (`make check-pins-cases`) |
 | `make place` | Every level through placement; stages rerun only when their inputs' content changes |
 | `make model` | The Murphi ordering models (outside CI) |
 | `make signoff-quick` | `signoff --only lock,design,bench` at every level |
@@ -157,11 +157,19 @@ check reads at one node in the middle of each bank carrying the bank's whole pow
 | `make revision-b` | Revision B's release partition and top in `build/B` (`REVISION=B`), from revision A's netlists, bank and final databases, then their hand-off beside revision A's and `make check-pins`; `REVISION_B_BUILD` moves the folder (`runs/revision_b.rst`) |
 | `make signoff-revision-b` | Revision B's whole sign-off runs (`signoff/rob_release_b.toml`, `signoff/rob_b.toml`) into `build/B/signoff/`, and the project's checks on `build/B` with revision B's targets |
 | `make signoff` | Every level to GDS and its whole sign-off run as soon as its GDS exists (with `-j3`, the partitions' runs overlap the top's flow), then the project's own checks (`make signoff-checks`), then `make signoff-revision-b`; `SIGNOFF_RECORD=--record` adds the figures to `runs/signoff.csv` |
-| `make signoff-checks` | Utilization, channels, keep-out, pin sides, SLVT share, scan shift on the final netlists, the four-state check, flat timing, the clock report and the drop at the top's own cells, in one table (`build/checks/summary.txt`) |
+| `make signoff-checks` | Utilization, channels, keep-out, pin sides, SLVT share, scan shift on the final netlists, the four-state check, flat timing, the clock report and the drop at the top's own cells, in one table (`build/checks/summary.txt`), under the pending rule below |
 | `make ir-cells` | Worst static drop at the top's own cells, read from the top's sign-off IR run, against 1.5% |
 | `make flat-timing` | Flat timing across the hierarchy from every level's sign-off output, every mode and corner |
+| `make top-settings` | The top's keep-out, plain channels, port edges and partition places in `flow/scripts/sizes.tcl` and `top_sizes.tcl` against the floorplan targets, in both revisions, without a layout |
 
 `build/` holds everything that is built. It may be a link to a folder elsewhere.
+
+A MISS of one of the project's own checks fails `make signoff-checks`, `make signoff-checks-b`, `make ir-cells`,
+`make flat-timing` and `make clock-report` unless `signoff/pending` holds a row under the check's own key. The key is
+the check's name as the summary prints it (`flat-timing`, `keep-out`, `ir-cells`), with `-b` added in revision B, and
+the rows whose key holds a colon belong to the `signoff` command. A check that could not run always fails.
+`scripts/check_final.py` exits 1 on a MISS without its row and 2 on a check that could not run, and its summary lists
+each MISS with its key and whether it is listed.
 
 ## Hand-off
 

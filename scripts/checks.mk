@@ -4,11 +4,16 @@ CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECK_JOBS ?= 2
 CHECK_BUILD ?= $(CHECKS_ROOT)/build
 CHECK_REVISION ?= A
+CHECK_PENDING ?= $(CHECKS_ROOT)/signoff/pending
 CASES := $(CHECKS_ROOT)/tests/cases
+
+# A check's MISS fails unless the pending list holds a row under its own key (revision B's
+# keys end in -b). A check that cannot run always fails.
+CHECK_GATE = python3 $(CHECKS_ROOT)/scripts/pending.py --pending $(CHECK_PENDING) --revision $(CHECK_REVISION)
 
 .PHONY: scan-shift scan-shift-cts scan-shift-final xcheck layout-check ir-cells ir-partitions signoff-checks
 .PHONY: scan-shift-bad scan-shift-cts-bad scan-shift-final-bad xcheck-bad layout-check-bad ir-cells-bad ir-partitions-bad
-.PHONY: congestion-image-bad check-pins-cases
+.PHONY: congestion-image-bad check-pins-cases pending-cases top-settings top-settings-bad
 .PHONY: bench-upset-bad
 
 scan-shift:
@@ -23,20 +28,20 @@ scan-shift-final:
 xcheck:
 	python3 $(CHECKS_ROOT)/scripts/xcheck.py
 
-# Drop at the top's own cells in the top's sign-off IR run. A miss (status 1) is listed in the
-# summary, so only a run that could not read the files fails the target.
+# Drop at the top's own cells in the top's sign-off IR run
 ir-cells:
-	status=0; python3 $(CHECKS_ROOT)/scripts/ir_cells.py --ir $(CHECK_BUILD)/signoff/rob/ir || status=$$?; \
-	test $$status -le 1
+	$(CHECK_GATE) ir-cells python3 $(CHECKS_ROOT)/scripts/ir_cells.py --ir $(CHECK_BUILD)/signoff/rob/ir
 
 layout-check:
 	python3 $(CHECKS_ROOT)/scripts/check_final.py --steps layout --build $(CHECK_BUILD) \
-	  --revision $(CHECK_REVISION) --summary $(CHECKS_ROOT)/build/checks/layout/summary.txt
+	  --revision $(CHECK_REVISION) --pending $(CHECK_PENDING) --summary $(CHECKS_ROOT)/build/checks/layout/summary.txt
 
-# Layout, scan shift, four-state and timing checks in that order. Misses are listed in
-# build/checks/summary.txt, and only a check that could not run fails the target.
+# Layout, scan shift, four-state, timing and IR checks in that order, in one table in
+# build/checks/summary.txt. The target fails on a MISS without its pending row and on a check
+# that could not run.
 signoff-checks:
-	python3 $(CHECKS_ROOT)/scripts/check_final.py --build $(CHECK_BUILD) --revision $(CHECK_REVISION)
+	python3 $(CHECKS_ROOT)/scripts/check_final.py --build $(CHECK_BUILD) --revision $(CHECK_REVISION) \
+	  --pending $(CHECK_PENDING)
 
 # Each check must fail on its bad cases. The scan shift check has two: links exchanged in the
 # netlist, and positions exchanged in the chain list only, which shifts with the listed length.
@@ -62,6 +67,34 @@ scan-shift-final-bad:
 ir-cells-bad:
 	status=0; python3 $(CHECKS_ROOT)/scripts/ir_cells.py --ir $(CASES)/ir_cells_hot_cell || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "ir_cells.py gave status $$status on the bad case, not a miss"; exit 1; fi
+
+# The IR cell check's MISS on the hot cell, which fails without a row under its own key. The
+# case's pending list holds revision B's row and a colon row, neither of which may hold
+# revision A's miss, and the other list holds revision A's row only. A check that cannot run
+# fails even with its row.
+PENDING_CASE := $(CASES)/ir_cells_unlisted_miss
+# $(call pending_case,revision,pending list,build,status)
+define pending_case
+	status=0; python3 $(CHECKS_ROOT)/scripts/check_final.py --steps ir-cells --build $(3) --revision $(1) \
+	  --pending $(PENDING_CASE)/$(2) --out $(CHECKS_ROOT)/build/checks/pending_cases || status=$$?; \
+	if [ $$status -ne $(4) ]; then echo "check_final.py gave status $$status in revision $(1) with $(2), not $(4)"; exit 1; fi
+endef
+
+pending-cases:
+	$(call pending_case,A,pending_without_row,$(PENDING_CASE),1)
+	$(call pending_case,A,pending_with_row,$(PENDING_CASE),0)
+	$(call pending_case,B,pending_with_row,$(PENDING_CASE),1)
+	$(call pending_case,B,pending_without_row,$(PENDING_CASE),0)
+	$(call pending_case,A,pending_with_row,$(PENDING_CASE)/no_build,2)
+	status=0; output=$$($(MAKE) --no-print-directory ir-cells CHECK_BUILD=$(PENDING_CASE) \
+	  CHECK_PENDING=$(PENDING_CASE)/pending_without_row 2>&1) || status=$$?; \
+	echo "$$output"; \
+	if [ $$status -eq 0 ] || ! grep -q '^pending: the MISS has no row' <<< "$$output"; then \
+	  echo "make ir-cells did not fail the MISS without its row"; exit 1; fi
+	$(MAKE) --no-print-directory ir-cells CHECK_BUILD=$(PENDING_CASE) CHECK_PENDING=$(PENDING_CASE)/pending_with_row
+	if python3 $(CHECKS_ROOT)/scripts/pending.py --pending $(PENDING_CASE)/pending_with_row flat-timing \
+	  echo "flat timing: MISS"; then \
+	  echo "the gate passed a MISS of status 0, as flat_timing.tcl gives without --strict"; exit 1; fi
 
 # The congestion map stops on a report entry that it cannot read. The report is read ahead of
 # the layout, so the case needs no build.
@@ -116,6 +149,28 @@ layout-check-bad:
 	$(call layout_case,pins,floorplan_bank_bad.json)
 	$(call layout_case,layers,floorplan_bank_bad.json)
 
+# The top's floorplan settings, read from the flow's Tcl without a layout. Each bad case is a
+# file of overrides sourced after top_sizes.tcl and must give a miss (status 1) of its check.
+top-settings:
+	python3 $(CHECKS_ROOT)/scripts/check_top_settings.py
+
+# $(call top_settings_case,check,override file)
+define top_settings_case
+	status=0; output=$$(python3 $(CHECKS_ROOT)/scripts/check_top_settings.py --overrides $(CASES)/$(2) 2>&1) \
+	  || status=$$?; \
+	echo "$$output"; \
+	if [ $$status -ne 1 ] || ! grep -q '^MISS $(1) ' <<< "$$output"; then \
+	  echo "check_top_settings.py gave status $$status on $(2), not a $(1) miss"; exit 1; fi
+endef
+
+top-settings-bad:
+	$(call top_settings_case,keep-out,top_settings_keepout_moved.tcl)
+	$(call top_settings_case,channels,top_settings_wide_channel.tcl)
+	$(call top_settings_case,pins,top_settings_eng2_east.tcl)
+	status=0; python3 $(CHECKS_ROOT)/scripts/check_top_settings.py --overrides $(CASES)/top_settings_unset.tcl \
+	  || status=$$?; \
+	if [ $$status -ne 2 ]; then echo "check_top_settings.py gave status $$status on settings it cannot read, not 2"; exit 1; fi
+
 # Revision B's pin check passes the good revision B, as a table and as a DEF. It must fail the
 # moved pins with a miss (status 1) on exactly the planted pins, and a table it cannot read with
 # status 2.
@@ -137,7 +192,8 @@ check-pins-cases:
 # The top's drop at the partitions' supply pins, with each partition's power from its own sign-off
 # run spread over the vias that reach its pins
 ir-partitions:
-	python3 $(CHECKS_ROOT)/scripts/ir_partitions.py $(CHECK_BUILD)/rob/final.odb --signoff $(CHECK_BUILD)/signoff
+	$(CHECK_GATE) ir-partitions python3 $(CHECKS_ROOT)/scripts/ir_partitions.py $(CHECK_BUILD)/rob/final.odb \
+	  --signoff $(CHECK_BUILD)/signoff
 
 ir-partitions-bad:
 	status=0; python3 $(CHECKS_ROOT)/scripts/ir_partitions.py $(CASES)/ir_partitions_thin_grid.json \

@@ -17,7 +17,7 @@ rob,synth_cells,11766
 rob,timed_endpoints,18732
 rob,wire_length_um,557636
 rob_bank,bench_bank_writes_per_cycle,1
-rob_bank,bench_head_latency_cycles,14
+rob_bank,bench_head_latency_cycles,13
 rob_bank,bench_lone_domain_headers_per_cycle,0.5
 rob_bank,bench_multi_domain_headers_per_cycle,1
 rob_bank,cell_area_um2,1958.4

@@ -302,8 +302,6 @@ def main():
     parser.add_argument("--setrc", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                          "platforms", "asap7", "setRC.tcl"))
     parser.add_argument("--limit", type=float, default=1.5, help="drop limit in percent of the supply")
-    parser.add_argument("--one-node", action="store_true",
-                        help="load each partition at the one pin point nearest its centre instead")
     arguments = parser.parse_args()
 
     if arguments.dump:
@@ -326,16 +324,10 @@ def main():
             if not fed:
                 raise ValueError(f"{net} has no M7 stripe of the top to feed it")
             currents = [0.0] * len(network.nodes)
-            places = {index: (key[1], key[2]) for key, index in network.nodes.items()}
             for owner, nodes in loads.items():
                 master = next((p["master"] for p in grid["partitions"] if p["name"] == owner), "top")
                 if not nodes:
                     raise ValueError(f"no via of {net} reaches {owner}")
-                if arguments.one_node and owner != "top":
-                    # The whole current at the pin point nearest the partition's centre, for comparison
-                    box = next(p["box"] for p in grid["partitions"] if p["name"] == owner)
-                    centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
-                    nodes[:] = [min(nodes, key=lambda n: (places[n][0] - centre[0]) ** 2 + (places[n][1] - centre[1]) ** 2)]
                 for node in nodes:
                     currents[node] += power[master] * 1e-3 / arguments.supply / len(nodes)
             cut_off = floating(network, fed) & {node for nodes in loads.values() for node in nodes}

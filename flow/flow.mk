@@ -247,7 +247,9 @@ ECO_SLEW_SHARE_rob_release := 90
 # does not touch (the west read-return merge nets went from 252 to 338 ps and from 280 to 381 ps at
 # SS, flow of af899a5), but at 75% it buffered 1,327 nets and its route read 1,228 violations after
 # eight iterations (2d524a9), and at 90%, behind a global route repair to 80%, 4,000 after eight,
-# most in and round the west channel (3987187). Both were stopped (runs/top_route.rst).
+# most in and round the west channel (3987187). Both were stopped (runs/top_route.rst). A second
+# repair_design on the ECO's own extracted wires put 108 buffers on 109 nets, most at the west
+# mouth, and their route stood at 436 violations after seven iterations (42e3274, stopped).
 
 # Cell GDS of every Vt, and the partitions' own at the top
 CELL_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -281,7 +283,7 @@ $(ROB_BUILD)/$(1)/8_route.odb $(ROB_BUILD)/$(1)/8_route.spef &: $(ROB_BUILD)/$(1
 
 route-$(1): $(ROB_BUILD)/$(1)/8_route.odb
 
-$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/eco,$(ROB_BUILD)/$(1)/8_route.odb $(ROB_BUILD)/$(1)/8_route.spef $(SDC_$(1)) $(ROUTE_TCL) $(SCRIPTS)/$(ECO_SCRIPT_$(1)).tcl $(ECO_SOURCES_$(1)) $(SCRIPTS)/vt_swap.tcl $(SCRIPTS)/vt_late.tcl $(SCRIPTS)/extract.tcl $(if $(filter rob,$(1)),$(SCRIPTS)/feed_swap.tcl $(SCRIPTS)/eco_slew.tcl) $(if $(filter 1,$(ECO_REROUTE_ALL_$(1))),$(SCRIPTS)/size_up.tcl) $(VIEWS_$(1)),$(or $(THREADS_eco_$(1)),$(THREADS_eco)) $(ECO_ITERATIONS) $(ECO_REROUTE_ALL_$(1)) $(ECO_HOLD_MARGIN_$(1)) $(ECO_SLEW_SHARE_$(1)))
+$(call stamp_rule,$(ROB_BUILD)/$(1)/stamps/eco,$(ROB_BUILD)/$(1)/8_route.odb $(ROB_BUILD)/$(1)/8_route.spef $(SDC_$(1)) $(ROUTE_TCL) $(SCRIPTS)/$(ECO_SCRIPT_$(1)).tcl $(ECO_SOURCES_$(1)) $(SCRIPTS)/vt_swap.tcl $(SCRIPTS)/vt_late.tcl $(SCRIPTS)/extract.tcl $(if $(filter rob,$(1)),$(SCRIPTS)/feed_swap.tcl) $(if $(filter 1,$(ECO_REROUTE_ALL_$(1))),$(SCRIPTS)/size_up.tcl) $(VIEWS_$(1)),$(or $(THREADS_eco_$(1)),$(THREADS_eco)) $(ECO_ITERATIONS) $(ECO_REROUTE_ALL_$(1)) $(ECO_HOLD_MARGIN_$(1)) $(ECO_SLEW_SHARE_$(1)))
 
 $(ROB_BUILD)/$(1)/9_eco.odb: $(ROB_BUILD)/$(1)/stamps/eco
 	$(call run_stage,$(1),$(ECO_SCRIPT_$(1)),9_eco)

@@ -383,11 +383,6 @@ puts "after the ECO's route: $before_late"
 set swaps_early $swaps
 source $::env(ROB_ROOT)/flow/scripts/vt_swap.tcl
 source $::env(ROB_ROOT)/flow/scripts/vt_late.tcl
-
-# The top's long nets that the ECO's own route pushes over the slew limit
-if { $level == "rob" } {
-  source $::env(ROB_ROOT)/flow/scripts/eco_slew.tcl
-}
 write_db $work/9_eco.odb
 source $::env(ROB_ROOT)/flow/scripts/stage_report.tcl
 set summary [open $prefix.summary.txt a]
@@ -408,7 +403,4 @@ puts $summary "full_reroute $full_reroute"
 puts $summary "reroute_all $reroute_all"
 puts $summary "nets_routed_again [llength $touched]"
 puts $summary "drc_violations $violations"
-if { [info exists slew_pins_before] } {
-  puts $summary "slew_pass $slew_pins_before pins before, $slew_pins_after after, cells added $slew_pass_cells, nets routed again $slew_pass_nets"
-}
 close $summary

@@ -144,7 +144,7 @@ check reads at one node in the middle of each bank carrying the bank's whole pow
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs (`.ci/run`): `signoff --only lock,design,bench,coverage,mutants` at every level, the bank flow through global placement, `signoff --early` at every level, `scripts/check_floorplan.py` on the placed bank and `scripts/check_top_settings.py` on the top's settings of both revisions, the four-state check, the IR cell check and the pending rule (`make pending-cases`), each with its bad cases, the congestion map's bad report and the pin check's cases (`make check-pins-cases`) |
+| `make test` | What CI runs (`.ci/run`): `signoff --only lock,design,bench,coverage,mutants` at every level, the bank flow through global placement, `signoff --early` at every level, `scripts/check_floorplan.py` on the placed bank and `scripts/check_top_settings.py` on the top's settings of both revisions, the four-state check, the two IR checks and the pending rule (`make pending-cases`), each with its bad cases, the congestion map's bad report, the pin check's cases (`make check-pins-cases`) and the abstract's keep-out cases (`make check-abstract-cases`) |
 | `make place` | Every level through placement; stages rerun only when their inputs' content changes |
 | `make model` | The Murphi ordering models (outside CI) |
 | `make signoff-quick` | `signoff --only lock,design,bench` at every level |
@@ -158,8 +158,10 @@ check reads at one node in the middle of each bank carrying the bank's whole pow
 | `make revision-b` | Revision B's release partition and top in `build/B` (`REVISION=B`), from revision A's netlists, bank and final databases, then their hand-off beside revision A's and `make check-pins`; `REVISION_B_BUILD` moves the folder (`runs/revision_b.rst`) |
 | `make signoff-revision-b` | Revision B's whole sign-off runs (`signoff/rob_release_b.toml`, `signoff/rob_b.toml`) into `build/B/signoff/`, and the project's checks on `build/B` with revision B's targets |
 | `make signoff` | Every level to GDS and its whole sign-off run as soon as its GDS exists (with `-j3`, the partitions' runs overlap the top's flow), then the project's own checks (`make signoff-checks`), then `make signoff-revision-b`; `SIGNOFF_RECORD=--record` adds the figures to `runs/signoff.csv` |
-| `make signoff-checks` | Utilization, channels, keep-out, pin sides, SLVT share, scan shift on the final netlists, the four-state check, flat timing, the clock report and the drop at the top's own cells, in one table (`build/checks/summary.txt`), under the pending rule below |
+| `make signoff-checks` | Utilization, channels, keep-out, pin sides, SLVT share, scan shift on the final netlists, the four-state check, flat timing, the clock report, the drop at the top's own cells and at the partitions' supply pins, in one table (`build/checks/summary.txt`), under the pending rule below |
 | `make ir-cells` | Worst static drop at the top's own cells, read from the top's sign-off IR run, against 1.5% |
+| `make ir-partitions` | The top's drop from its M7 straps to each partition's supply pins, with each partition's power from its own sign-off run spread over the vias that reach its pins, against 1.5% (`scripts/ir_partitions.py`) |
+| `make check-abstract` | The hole of the top's hand-off LEF against the keep-out box, in revision A's and revision B's hand-off |
 | `make flat-timing` | Flat timing across the hierarchy from every level's sign-off output, every mode and corner |
 | `make top-settings` | The top's keep-out, plain channels, port edges and partition places in `flow/scripts/sizes.tcl` and `top_sizes.tcl` against the floorplan targets, in both revisions, without a layout |
 
@@ -181,7 +183,7 @@ final database into `build/handoff/REVISION/LEVEL/`. It changes no file of the f
 | File | Contents |
 |---|---|
 | `LEVEL.gds` | The final GDS, with the partitions' merged in at the top. The SRAM cells are empty, since the kit has no layout for them. |
-| `LEVEL.lef` | Abstract, written with the SS model |
+| `LEVEL.lef` | Abstract, written with the SS model. The top's obstructs M1 to M7 over the whole outline but the monitor's keep-out, (94.128, 48) to (118.128, 72) um, which `scripts/lef_keepout.py` cuts out of it and checks in both revisions (`make check-abstract`) |
 | `LEVEL_SS.lib`, `LEVEL_TT.lib`, `LEVEL_FF.lib` | Timing model in mode `func`, one OpenROAD session a corner (`flow/scripts/views.tcl`), from a copy of the SDC without `set_driving_cell` |
 | `LEVEL.v` | Gate-level netlist |
 | `LEVEL_SS.spef`, `LEVEL_TT.spef`, `LEVEL_FF.spef` | Parasitics. The kit has one set of extraction rules, so the three files hold the same extraction. |

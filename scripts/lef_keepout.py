@@ -5,7 +5,6 @@ import argparse
 import re
 import sys
 
-LAYERS = [f"M{n}" for n in range(1, 8)] + [f"V{n}" for n in range(1, 7)]
 METALS = [f"M{n}" for n in range(1, 8)]
 
 
@@ -75,7 +74,8 @@ def uncovered(outline, rects):
 
 
 def cut(text, name, box):
-    """Replace each OBS rectangle that meets the box on M1 to M7 and their vias by its parts outside it."""
+    """Replace each OBS rectangle that meets the box by its parts outside it, on every layer, since the
+    keep-out holds no cell, implant or wire of the block."""
     start = text.index(f"MACRO {name}")
     end = text.index(f"END {name}", start)
     found = re.compile(r"^\s*OBS\s*$", re.M).search(text, start, end)
@@ -89,7 +89,7 @@ def cut(text, name, box):
         words = line.split()
         if words[:1] == ["LAYER"]:
             layer = words[1]
-        if words[:1] == ["RECT"] and layer in LAYERS:
+        if words[:1] == ["RECT"] and layer:
             rect = [float(word) for word in words[1:5]]
             parts = minus(rect, box)
             if parts != [rect]:
@@ -104,7 +104,7 @@ def cut(text, name, box):
 
 
 def check(size, shapes, box):
-    """Failures: a shape in the keep-out, or a hole on M1 to M7 that is not exactly the keep-out."""
+    """Failures: a shape of any layer in the keep-out, or a hole on M1 to M7 that is not exactly the keep-out."""
     failures = []
     outline = [0.0, 0.0, size[0], size[1]]
     if not (0 <= box[0] < box[2] <= size[0] and 0 <= box[1] < box[3] <= size[1]):
@@ -114,7 +114,7 @@ def check(size, shapes, box):
     for section in ("OBS", "PIN"):
         for layer, rects in shapes[section].items():
             inside = [r for r in rects if overlap(r, box) > 1e-6]
-            if inside and layer in LAYERS:
+            if inside:
                 failures.append(f"{len(inside)} {section} rectangles on {layer} reach into the keep-out")
     for layer in METALS:
         rects = shapes["OBS"].get(layer, []) + shapes["PIN"].get(layer, [])

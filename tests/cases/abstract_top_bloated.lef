@@ -24,6 +24,18 @@ MACRO rob
     END
   END VDD
   OBS
+    LAYER LVTN ;
+      RECT 0 -0.009 318.384 212.229 ;
+    LAYER LVTP ;
+      RECT 0 -0.009 318.384 212.229 ;
+    LAYER RVTN ;
+      RECT 0 -0.009 318.384 212.229 ;
+    LAYER RVTP ;
+      RECT 0 -0.009 318.384 212.229 ;
+    LAYER SLVTN ;
+      RECT 0 -0.009 318.384 212.229 ;
+    LAYER SLVTP ;
+      RECT 0 -0.009 318.384 212.229 ;
     LAYER M1 ;
       RECT 0 0 318.384 212.22 ;
     LAYER M2 ;

@@ -7,9 +7,9 @@ cluster. Inside it stand four bank partitions, the release partition and the top
 outline. The chip connects to its signal pins on the west, south and east edges, feeds its M7 supply straps from above,
 drives its clock, reset and scan pins, and leaves a 24 by 24 um keep-out inside the outline to the cluster's monitor.
 
-The block is not signed off. ``rob_bank`` and ``rob_release`` read SIGNOFF PASS, the bank on the flow of 863983a and
-the release partition on the flow of d33c95d. ``rob`` is the top of the flow of af899a5 on those partitions, and reads
-SIGNOFF FAIL, with every open item listed at the end. These are the runs of record that the README names. Every figure
+The block is not signed off. ``rob_bank`` and ``rob_release`` read SIGNOFF PASS, built by the flow at d6fd2d9 with
+the figures of their earlier runs (863983a and d33c95d). ``rob`` is the top of a829d96 on those partitions, and reads
+SIGNOFF OPEN, with every open item listed at the end. These are the runs of record that the README names. Every figure
 below names the run that it comes from, and the files named here are those of the hand-off (README, Hand-off) and the
 project's own sources.
 
@@ -45,7 +45,7 @@ Signal pins
 
 The top has 1,546 signal pins and no pin on its north edge. Each pin is a single rectangle on the die edge. The
 positions below are those of revision A, set by ``floorplan_rob.tcl`` and ``floorplan_rob_release.tcl``, and the
-project's pin check found none of them misplaced on the top of af899a5.
+project's pin check found none of them misplaced on the top of a829d96.
 
 .. list-table::
    :header-rows: 1
@@ -120,24 +120,28 @@ partition on M6, and the top joins them with its M6 and M7 straps.
 The static drop is budgeted at 3% of the supply per rail for the whole block, 1.5% inside a partition and 1.5% at the
 top, because the drops of the two levels add (``signoff/*.limits.toml``, ``ir_drop_pct = 1.5`` at every level).
 Sign-off feeds each level at the supply pins on its highest layer, so the top's figure takes every M7 strap at the
-full supply voltage. At the top, sign-off loads each partition's whole power at one node in its middle, so its figure
-there is not the drop that a cell sees, and the project's own check of the top's cells (``make ir-cells``) stands in.
+full supply voltage. At the top, sign-off loads each partition's whole power at one node, so its figure there is not
+the drop at the partitions' pins. Two project checks stand in. ``make ir-partitions`` solves the top's M5 to M7 grid
+with each partition's power, from its own sign-off run, spread over the vias that reach its supply pins, and reads the
+drop at those pins. ``make ir-cells`` reads the top's own cells from sign-off's run.
 
 =============== ======== ============================================================== ==========
 Level           Limit    Worst static drop, VDD and VSS                                 Run
 =============== ======== ============================================================== ==========
-``rob_bank``    1.5%     0.79% and 1.04%, sign-off passes                               863983a
-``rob_release`` 1.5%     sign-off passes                                                d33c95d
-``rob``         1.5%     1.36% and 0.80% at the top's own cells (``make ir-cells``);    af899a5
-                         sign-off reads 3.94% and 4.51% at the banks' one-node loads
+``rob_bank``    1.5%     0.79% and 1.04%, sign-off passes                               d6fd2d9
+``rob_release`` 1.5%     0.46% and 0.47%, sign-off passes                               d6fd2d9
+``rob``         1.5%     0.48% and 0.48% at the partitions' supply pins                 a829d96
+                         (``make ir-partitions``), 1.39% and 0.80% at the top's own
+                         cells (``make ir-cells``); sign-off reads 3.94% and 4.51% at
+                         the banks' one-node loads
 =============== ======== ============================================================== ==========
 
 The chip must therefore bring VDD and VSS down onto every M7 strap, for example with M8 straps across them and vias at
 each crossing, and hold its own drop to the straps within its own budget, since the block's 3% starts there.
 
 The sign-off power at TT in mode ``func`` (``runs/signoff.csv``, ``power_mw``) is 240.3 mW for the whole block, on the
-top of af899a5. Sign-off adds each partition's power from its own run, 50.2 mW per bank (the bank's recorded run at
-7d4ef83) and 26.3 mW for the release partition (d33c95d), so the top's own cells take about 13 mW. The SRAMs' share is
+top of a829d96. Sign-off adds each partition's power from its own run, 50.2 mW per bank and 26.3 mW for the release
+partition (both at d6fd2d9), so the top's own cells take about 13 mW. The SRAMs' share is
 an estimate (see SRAM model below).
 
 Keep-out
@@ -147,7 +151,7 @@ The cluster's thermal and process monitor sits in a 24 by 24 um square from (94.
 at a third of revision A's width and 60 um up from the south edge. The block places no cell there, and no routing or
 power on any layer from M1 to M7, and keeps its own cells 2.16 um clear of it. Revision B keeps revision A's
 coordinates and does not centre the square again on its narrower die. The project's check found no cell and no shape
-in the keep-out on the top of af899a5.
+in the keep-out on the top of a829d96.
 
 The hand-off abstract of either revision obstructs M1 to M7 over the whole outline except the keep-out, which it leaves
 open on every one of those layers. The hand-off compares that hole with the keep-out box and fails if they differ. The
@@ -172,9 +176,10 @@ the top's registers, and their count), and the hand-off SDC fixes the budgets' r
 mean at SS. The chip should balance at SS and check TT and FF with the Liberty views, since the insertion delay
 differs by corner.
 
-On the top of af899a5 sign-off's clock check passes. At every corner the registers on port paths stand within 45.5 ps
+On the top of a829d96 sign-off's clock check passes. At every corner the registers on port paths stand within 45.5 ps
 (5% of the period) of the registers' mean arrival, and no register clock pin sees more than 60 ps of slew at TT. The
-hand-off has not been run on that top, so its insertion delays are not written yet (Open items).
+top's hand-off of that database reads an insertion delay from the pin to its 3,448 registers of 326.6 to 373.1 ps
+(mean 353.3) at SS, 261.6 ps mean at TT and 209.6 ps mean at FF.
 
 Port budgets
 ------------
@@ -254,11 +259,10 @@ budgets stand in ``signoff/rob.limits.toml`` (``[[timing.port]]``) and ``constra
      - no hold check
      - both
 
-On the top of af899a5 sign-off's timing passes at every corner in both modes, with setup at +10.7 ps at SS. Flat
-timing across the hierarchy (``make signoff-checks``) misses setup by 15.6 ps at SS in mode ``func`` on two inputs:
-``tok_ready`` into the release partition's token registers and ``egr_ready`` into its egress clock gates. Until that is
-closed, ``tok_ready`` and ``egr_ready`` meet their registers at SS only if the chip delivers them that much inside their
-budgets. In the hand-off SDC every budget refers to one register, chosen at SS, and the reports at TT and FF use the
+On the top of a829d96 sign-off's timing passes at every corner in both modes, with setup at +15.0 ps at SS. Flat
+timing across the hierarchy (``make signoff-checks``) misses setup by 11.8 ps at SS in mode ``func`` on ``tok_ready``
+into the release partition's token registers. Until that is closed, ``tok_ready`` meets its registers at SS only if the
+chip delivers it that much inside its budget. In the hand-off SDC every budget refers to one register, chosen at SS, and the reports at TT and FF use the
 same register.
 
 Reset
@@ -282,7 +286,7 @@ Scan
 The block has 24 scan chains with their own ports (``scan_in[23:0]``, ``scan_out[23:0]``) and one shift enable,
 ``scan_en``. Chains 0 to 11 pass straight through the banks' scan pins (bank b holds chains 3b to 3b+2), chains 12 to
 19 through the release partition's, and chains 20 to 23 run through the top's own flip-flops, 861 to 862 of them a
-chain on the top of af899a5.
+chain on the top of a829d96.
 
 The block has two modes. In mode ``func``, ``scan_en`` and ``scan_in`` are held low. In mode ``shift``, ``scan_en`` is
 high, which also opens every clock gate, and ``scan_clk`` (10 ns, 100 MHz) is defined on the ``core_clk`` pin. The
@@ -293,7 +297,7 @@ Every scan flip-flop (SDFH) has an inverted output, so each link of a chain inve
 in its build folder lists every chain's flip-flops in order with the inversion parity. Both partitions stitch their
 chains again by clock leaf after the clock tree, with the same members and lengths in another order. The two
 synchronizer flip-flops stay plain and are in no chain. The project's scan shift simulation passed through every chain
-at every level on the top of af899a5 and its partitions.
+at every level on the top of a829d96 and its partitions.
 
 SRAM model
 ----------
@@ -336,15 +340,13 @@ Open items
 The block is not signed off. The items below stand in ``signoff/pending`` and in the README's list of open items,
 except the chain lists, which this document adds.
 
-* The top reads 16 pins over the slew limit at SS (worst 0.381 ns) and one at TT (af899a5). They are the read-return
-  merge nets from the west channel's mouth to the release partition, which run 145 um with no repeater, and a few
-  write data and ECO buffer nets. The coupling of the ECO's own route took them over the limit, and the next step is a
-  second, small slew pass after that route.
-* Sign-off's static drop at the top is a ``tool:`` row, with the project's check of the top's own cells standing in
-  (Supply above).
-* Flat timing misses on ``tok_ready`` and ``egr_ready`` (Port budgets above). The clock report reads up to 78.6 ps of
-  launch-to-capture difference across the partition boundaries against 30 ps, with banks 1 and 3 late against the top
-  (af899a5).
+* The top reads 13 pins over the slew limit at SS (worst 0.362 ns) and none at TT (a829d96). They are the read-return
+  merge nets from the west channel's mouth to the release partition, which run 145 um with no repeater. The coupling
+  of the ECO's own route takes them over the limit.
+* Sign-off's static drop at the top is a ``tool:`` row, with the project's checks of the partitions' supply pins and
+  of the top's own cells standing in (Supply above).
+* Flat timing misses on ``tok_ready`` (Port budgets above). The clock report reads up to 75.6 ps of launch-to-capture
+  difference across the partition boundaries against 30 ps, with bank 3 latest (a829d96).
 * The release partition passes setup at SS by 0.3 ps (d33c95d), with no margin left against a later change of its
   views.
 * Revision B's release partition is built from revision A's and its pins match, but its sign-off fails. Setup misses
@@ -352,8 +354,8 @@ except the chain lists, which this document adds.
   narrower core, and the ``frozen`` check does not accept the chains that revision B stitches again
   (``runs/revision_b.rst``). Revision B's top waits for revision A's, so revision B has no hand-off and
   ``make check-pins`` fails.
-* The hand-off has been run only on copies of older databases (``runs/handoff.rst``) and not on the runs of record, so
-  their abstract, Liberty views, pin table and insertion delays are not written yet. The scan chain lists are not part
-  of the hand-off set.
+* The top's hand-off was run on the top of a829d96 (``make handoff-rob``), and its abstract passes the keep-out
+  check. The partitions' full hand-off sets and revision B's were not run. The scan chain lists are not part of the
+  hand-off set.
 * ``make signoff`` has not been run from a clean checkout on this floorplan.
 * The slot-life Murphi model is explored to 16 steps and does not reach slot reuse.

@@ -800,6 +800,26 @@ taps and macros) with the utilization over the core.
      - 0 first route
      - route 12,507 ... 0 (25 iterations); ECO route 18,117, 5,081, 4,699, 4,103 ... 3,984 after 8 (stopped)
      - n/r
+   * - Top: second slew pass after the ECO's route (stopped)
+     - ``top_route.rst``
+     - d6fd2d9
+     - rob, ECO
+     - +14.9 after the ECO's route
+     - n/r
+     - +2.6 at FF after the ECO's route
+     - 0 first route
+     - route 0 after 8 iterations; ECO route 0; slew pass 108 buffers, its route 8,683 ... 437, 436 after 7 (stopped)
+     - n/r
+   * - Top without the slew pass, feeds matched both ways (SIGNOFF OPEN)
+     - ``top_route.rst``
+     - a829d96
+     - rob, final
+     - +15.0 (sign-off, SS)
+     - 0.0
+     - +2.8 at FF (sign-off)
+     - 0 first route
+     - 0 (routing, DRC and LVS pass)
+     - die 67,567, SLVT 27.3%
 
 n/r: not run at this stage. The bank's global route reaches zero overflow only with reduced layer adjustments, and
 detailed route did not converge (12,816, 7,728 and 8,453 violations in its first three iterations, stopped), so the

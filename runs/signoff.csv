@@ -1,21 +1,21 @@
 name,figure,value
 rob,bench_bank_writes_per_cycle,1
-rob,bench_head_latency_cycles,14
+rob,bench_head_latency_cycles,13
 rob,bench_lone_domain_headers_per_cycle,0.5
 rob,bench_multi_domain_headers_per_cycle,1
-rob,cell_area_um2,2605.66
+rob,cell_area_um2,2605.59
 rob,core_area_um2,67567.5
 rob,die_area_um2,67567.5
 rob,excepted_endpoints,4
 rob,exceptions,4
-rob,hold_slack_ns,0.002753
+rob,hold_slack_ns,0.002756
 rob,max_delays_ns,0.909
 rob,period_ns,0.909
-rob,power_mw,240.296
-rob,setup_slack_ns,0.010735
+rob,power_mw,240.297
+rob,setup_slack_ns,0.015006
 rob,synth_cells,11766
 rob,timed_endpoints,18732
-rob,wire_length_um,557636
+rob,wire_length_um,556149
 rob_bank,bench_bank_writes_per_cycle,1
 rob_bank,bench_head_latency_cycles,13
 rob_bank,bench_lone_domain_headers_per_cycle,0.5
@@ -33,7 +33,7 @@ rob_bank,synth_cells,9360
 rob_bank,timed_endpoints,14204
 rob_bank,wire_length_um,133692
 rob_release,bench_bank_writes_per_cycle,1
-rob_release,bench_head_latency_cycles,14
+rob_release,bench_head_latency_cycles,13
 rob_release,bench_lone_domain_headers_per_cycle,0.5
 rob_release,bench_multi_domain_headers_per_cycle,1
 rob_release,cell_area_um2,6833.82

@@ -8,122 +8,86 @@ partition (`rob_release`, one SRAM) and the top (`rob`).
 
 <img src="runs/rob_place.png" alt="Placed top level on the new floorplan" width="420">
 
-The picture is the top level of the new floorplan at placement, from the run of the flow at af899a5
-(`runs/top_route.rst`): the four banks in two columns with plain channels between the rows, the crossbar region between
-the columns with the monitor keep-out, the read-return channel and the release partition along the east edge. The die
-is 318.384 by 212.22 um (67,567 um2), sized by the cut-line budget in the specification's Floorplan section.
+The picture is the top level at placement, from the flow at d6fd2d9 (`runs/top_route.rst`): the four banks in two
+columns with plain channels between the rows, the crossbar region between the columns with the monitor keep-out, the
+read-return channel and the release partition along the east edge. The die is 318.384 by 212.22 um (67,567 um2), sized
+by the cut-line budget in the specification's Floorplan section.
 
 ## Targets and results
 
-Figures are from whole sign-off runs with `--record` (in `runs/signoff.csv`), run on 2026-12-24 and 25. The floorplan
-changed at 04ca63a, so each level's figures name the floorplan they come from. The bank's come from its build on the
-new outline, signed off at 7d4ef83 and again with the same figures on the ECO of 863983a. The release partition's come
-from its build with the release loop of 894bb3b on the new outline and the ECO of d33c95d. The top's come from its
-database built by the flow of af899a5 on those partitions, signed off in the main build at 9154f1c and again with
-`--record` at 9e1964a (the same database). Sign-off times the
-layout at SS 0.63 V 100 C for setup and at SS, TT and FF for hold, with its own extraction. Figures that rest on the
-SRAM's typical-only view are estimates. **`rob_bank` and `rob_release` sign off: SIGNOFF PASS** (bank 863983a, release
-d33c95d). **`rob` does not sign off**: on the top of af899a5 sign-off passes slack, clocks, LVS, routing, equivalence
-and gate-level simulation, and fails on 16 slew pins at SS (`electrical`) and on the static drop at the banks' one-node
-loads (`ir`, a `tool:` row; the top's own cells read 1.36%). Both stand in `signoff/pending`. DRC passes on the 141 of
-the die's 704 windows that the deck draws.
+Figures are from whole sign-off runs with `--record` (in `runs/signoff.csv`) on 2026-12-25 and 26, all three levels
+rebuilt from an empty build folder by the flow's scripts at d6fd2d9, the top's ECO and final stages at a829d96 (the
+same scripts but the ECO's, `runs/top_route.rst`). Sign-off times the layout at SS 0.63 V 100 C for setup and at SS,
+TT and FF for hold, with its own extraction. Figures that rest on the SRAM's typical-only view are estimates.
+**`rob_bank` and `rob_release` sign off: SIGNOFF PASS.** **`rob` does not sign off: SIGNOFF OPEN**, with 27 checks
+passed and two open under `signoff/pending`: 13 slew pins at SS (`electrical`) and the static drop at the partitions'
+one-node loads (`ir`, a `tool:` row). DRC passes on the 141 of the die's 704 windows that the deck draws.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| core_clk, setup | 909 ps at SS, 5% OCV, 27 ps uncertainty | bank +5.5 ps, release +0.3 ps (SS), +92.8 ps (TT), +124.5 ps (FF); top +10.7 / +128.2 / +183.5 ps at SS / TT / FF | sign-off `slack`; bank 863983a, release d33c95d, top of af899a5 at 9154f1c |
-| Hold | met at SS, TT and FF | bank +2.2 ps, release +3.4 / +3.5 / +1.1 ps, top +5.3 / +6.1 / +2.8 ps at SS / TT / FF | sign-off `slack`, as above |
-| Routing and DRC | clean | bank and release clean (routing, DRC and LVS pass); top: detailed route 0 violations after 22 iterations, sign-off routing, LVS and DRC pass (DRC on 141 of 704 windows) | sign-off `routing`, `drc`, `lvs`, as above |
-| Slew and capacitance | Liberty's limits | bank and release pass; top 16 pins over at SS (worst 0.381 ns) and 1 at TT, capacitance passes | sign-off `electrical`, as above |
-| Clock | skew within sign-off's bar, clock slew at most 60 ps at TT | bank and release pass; top passes (no register clock pin over 60 ps at TT, 19 at 343947c) | sign-off `clocks`, as above |
+| core_clk, setup | 909 ps at SS, 5% OCV, 27 ps uncertainty | bank +5.5 ps, release +0.3 ps (SS), +92.8 ps (TT), +124.5 ps (FF); top +15.0 / +128.6 / +184.0 ps at SS / TT / FF | sign-off `slack`; bank and release at d6fd2d9, top of a829d96 |
+| Hold | met at SS, TT and FF | bank +2.2 ps, release +3.4 / +3.5 / +1.1 ps, top +5.1 / +6.5 / +2.8 ps at SS / TT / FF | sign-off `slack`, as above |
+| Routing and DRC | clean | every level: routing, DRC (141 of the top's 704 windows) and LVS pass; the top's detailed route 0 violations after 8 iterations | sign-off `routing`, `drc`, `lvs`, as above |
+| Slew and capacitance | Liberty's limits | bank and release pass; top 13 pins over at SS (worst 0.362 ns, the west read-return merge nets), none at TT, capacitance passes | sign-off `electrical`, as above |
+| Clock | skew within sign-off's bar, clock slew at most 60 ps at TT | every level passes | sign-off `clocks`, as above |
 | Die area | at most 70,000 um2 | 67,567 um2 (318.384 by 212.22 um) | sign-off `goals` at the top, `flow/scripts/sizes.tcl` |
-| Top's first global route | no overflow | none on the new floorplan, on the signed-off partitions (1,068 on the first resize) | af899a5, `runs/top_route.rst`, `scripts/check_groute.py` |
+| Top's first global route | no overflow | none | a829d96, `runs/top_route.rst`, `scripts/check_groute.py` |
 | Port budgets | engine 400/450, dispatch 450/450, tokens 450/450, egress 360/400 ps | held in `constraints/`; sign-off `sdc`, `constrained` and `exceptions` pass at both partitions | 9ca58ab |
 | Multi-domain rate | 1 header per cycle | 1.0 | bench `test=workload` in every sign-off run |
 | Lone-domain rate | at least 0.5 per cycle | 0.5 | bench `test=lone_domain` |
 | Bank write rate | 1 per bank per cycle | 1.0 (`QUEUE_DEPTH` 6) | bench `test=bank_rate` |
 | Head latency | at most 20 cycles | 13 | bench `test=latency` |
-| SLVT share | at most 35% of cells per level | bank 8.6%, release 19.2%, top 27.3% | `scripts/check_final.py --steps layout` on the final databases (top of af899a5) |
-| Utilization (core area) | banks 53%, release 50% | bank 51.3% (56.5% before the re-stitch and the new outline), release 50.0% (54.7% over revision B's core, against 56%; 53.7% before), macros and taps counted, fill not | `scripts/check_final.py --steps layout` on the final databases; release at d33c95d |
-| Plain channels at the top | at most 12 um | 11.88 um between bank rows, 11.88 um read-return channel on the new floorplan | `scripts/check_floorplan.py`, `scripts/check_top_settings.py` |
+| SLVT share | at most 35% of cells per level | bank 8.6%, release 19.2%, top 27.3% | `scripts/check_final.py --steps layout` on the final databases |
+| Utilization (core area) | banks 53%, release 50% | bank 51.3%, release 50.0% (54.7% over revision B's core, against 56%), macros and taps counted, fill not | `scripts/check_final.py --steps layout` on the final databases |
+| Plain channels at the top | at most 12 um | 11.88 um between bank rows and in the read-return channel, no cell in them | `scripts/check_floorplan.py`, `scripts/check_top_settings.py` |
 | Layers | M5 banks, M6 release, M7 top | set in the flow and held by sign-off `routing` | |
-| Static IR drop | 3% per rail, 1.5% per level | sign-off `ir` passes at the bank and the release partition; at the top it reads 3.94% (VDD) and 4.51% (VSS) at the banks' one-node loads (`tool:` row) and 1.36% at the top's own cells (`make ir-cells`) | sign-off `ir`, `scripts/ir_cells.py`, top of af899a5 |
+| Static IR drop | 3% per rail, 1.5% per level | sign-off `ir` passes at the bank (0.79% and 1.04%) and the release partition (0.46% and 0.47%); at the top the partitions' supply pins read 0.48% on VDD and VSS (`make ir-partitions`) and the top's own cells 1.39% and 0.80% (`make ir-cells`), while sign-off's one-node loads read 3.94% and 4.51% (`tool:` row) | sign-off `ir`, `scripts/ir_partitions.py`, `scripts/ir_cells.py`, top of a829d96 |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 at every level, mutant 103 caught at the bank | sign-off `mutants`, 7a41cfd and the bank's run of 7d4ef83 |
 | Coverage | 90% lines and branches | passes at every level (100% lines and branches at the release partition and the top) | sign-off `coverage`, 894bb3b |
 
 ## Status
 
 Closed: the port contract and specification (`doc/`), the review table of R1 to R16, S1 to S4, T1 to T5 and V1 to V9,
-the two Murphi ordering models, the reference model and testbench (fifteen runs, all passing), RTL of every level at
-full size, the constraints of every level in modes `func` and `shift`, the flow of every level from synthesis to GDS,
-the hand-off target (`make handoff`), the scan shift simulation through all 24 chains, the four-state check after
-reset, and the project's own checks. `make -j3 signoff` last rebuilt every level from an empty build folder at
-1b701fb, in 4 h 28 min (`runs/signoff_checks.rst`).
+the two Murphi ordering models, the reference model and testbench (`make bench`, twelve runs, all passing), RTL of
+every level at full size, the constraints of every level in modes `func` and `shift`, the flow of every level from
+synthesis to GDS, the hand-off (`make handoff`), the scan shift simulation through all 24 chains, the four-state check
+after reset, and the project's own checks. The RTL freeze is 642f0ed.
 
-The RTL was frozen at f24e68c. The release loop changed at 894bb3b (merged at 642f0ed), with the sign-off report of
-b067656 as its reason: setup missed by 21.2 ps at SS from the link SRAM's read data into the lookup register, with
-every cell on the path SLVT. Each domain now keeps its head's successor in a register, so the link SRAM's read data
-only loads the lookup register, and the complete bit is looked up from registers (`runs/release_lookup.rst`). Head
-latency (13 cycles) and both release rates are unchanged, the release-loop Murphi model was updated and passes, and
-bench, mutants and coverage pass at the release partition and the top. The new freeze commit is 642f0ed.
+All three levels were last built from an empty build folder on 2026-12-25 and 26: the partitions and the top through
+its detailed route by the flow at d6fd2d9, and the top's ECO and final stages at a829d96 (`runs/top_route.rst`). The
+partitions sign off. The top routes clean after eight iterations and its sign-off reads SIGNOFF OPEN: slack, clocks,
+routing, DRC, LVS, equivalence, gate-level simulation, power, levels and goals pass. The project's checks on the final
+databases pass layout, scan shift and the four-state check (24 of 24), `make ir-partitions` and `make ir-cells`, and
+miss flat timing and the clock report, both listed in `signoff/pending`.
 
-This landing changes the floorplan (review finding T1). The crossbar region is sized by a cut-line budget
-(`scripts/cut_budget.tcl`, the specification's Floorplan section): on the first resize 840 nets crossed the keep-out's
-height through 14.2 um east of it (105% of the tracks), and the new die gives 10.9 um west and 34.4 um east of the
-keep-out (31%). The top places no cell over a partition or in a plain channel, global placement reaches its normal
-10% overflow, and on the rebuilt bank the first global route has no overflow with no region adjustment
-(`scripts/check_groute.py` now fails a stage whose first route overflows). The bank was rebuilt on its new outline
-with its chains stitched again by clock leaf and without dummy clock loads (T2), and signs off.
-
-The release partition signs off on the release loop of 894bb3b (T3) and the ECO of d33c95d, which runs its
-threshold-voltage passes again on its own routed and extracted wires, moves clock gates whose enable misses to a faster
-threshold voltage, buffers long nets over 90% of the slew limit halfway to their loads, and repairs hold to 4 ps
-(`runs/release_route.rst`). The bank signs off again on that ECO with its figures unchanged (`runs/bank_route.rst`).
-
-The top now routes clean on the new floorplan (`runs/top_route.rst`). Global placement left about 490 cells of the
-west banks' write and read data over the west channel, and the placement stage stacked them on the east edge of the
-channel mouth's cell-free zone, where the detailed route of feb1686 stalled at 101 violations. They now start east of
-the zone, spread over 12 um, with global placement keeping half the sites free there (343947c), and detailed route
-ends at zero. The routing copy of the bank abstract carries the M5 shapes of each pin's own net as part of the pin
-(nine LVS shorts at 343947c), clock buffers left across the keep-out from their registers move to them (19 register
-clock pins over 60 ps at TT), the west merge gates' output nets are named apart from the gates (the SPEF and netlist
-readers had refused them), and the top's ECO is the repairing one, with slew and hold repair on the routed database
-(af899a5). On that database sign-off passes every check at the top but `electrical` and `ir`, among them slack at
-every corner and mode, clocks, routing, DRC and LVS.
+The top's hand-off abstract leaves the monitor's keep-out open on every layer (`scripts/lef_keepout.py`, checked in
+the top's hand-off rule and by `make check-abstract`). The project's checks fail on a MISS that `signoff/pending` does
+not list, and CI holds the top's floorplan settings to their targets (`make top-settings`). The top's drop from its M7
+straps to the partitions' supply pins is measured with each partition's power spread over its pins (0.48%).
 
 Open:
 
-- The top does not sign off. Sign-off reads 16 pins over the slew limit at SS (worst 0.381 ns) and 1 at TT: the west
-  read-return merge nets, 145 um from their OR2 at the west mouth to the release pins with no repeater, and a few
-  write data and ECO buffer nets. They read 252 to 313 ps on the route stage's extraction and went over when the
-  ECO's own route laid new wires beside them. Buffering more nets in the ECO, at 75% of the limit or at 90% behind a
-  global route repair to 80%, stalled the ECO's route in the full west channel (2d524a9, 3987187, stopped). The next
-  step is a second, small slew pass after the ECO's route on the nets that it leaves over the limit.
-- The top's static drop reads 3.94% at the banks' one-node loads (`tool:` row in `signoff/pending`); the top's own
-  cells read 1.36% against 1.5% (`make ir-cells`).
-- Flat timing and the clock report (`make signoff-checks` on the top of af899a5, T4): flat setup misses by 15.6 ps at
-  SS in `func` on `tok_ready` and `egr_ready` into the release partition (the delay cells that the top's global route
-  stage put on `tok_ready` for hold take 61 ps), and every other mode and corner passes, hold everywhere. The clock
-  report reads up to 78.6 ps of launch-to-capture difference across the partition boundaries against 30 ps: banks 1
-  and 3 come late against the top, and the ECO's feed pass can only slow an early feed. The layout, scan shift and
-  four-state checks pass (24 of 24).
+- The top does not sign off. Sign-off reads 13 pins over the slew limit at SS (worst 0.362 ns), on the west
+  read-return merge nets, 145 um from their OR2 at the west mouth to the release pins with no repeater. The ECO's own
+  route pushes them over through coupling. Buffering them in the ECO put the buffers in the full west mouth, and the
+  ECO's route stalled each time: at 75% of the limit (2d524a9), at 90% behind a global route repair (3987187), and in
+  a second `repair_design` after the ECO's route (42e3274, 436 violations after seven iterations). Next is the merge
+  itself, a repeater at the east bank column's crossing or a stronger OR2, placed ahead of the route.
+- Sign-off's static drop at the top loads each partition at one node on M1 at its centre and reads 3.94% (`tool:` row);
+  the stand-ins pass (0.48% at the partitions' pins, 1.39% at the top's own cells).
+- Flat timing misses by 11.8 ps at SS in `func` on `tok_ready` into the release partition's token registers, behind
+  the delay cells that the top's global route stage puts on the pin for hold from the partition's scalar Liberty arcs.
+  The clock report reads up to 75.6 ps across the partition boundaries against 30 ps, with bank 3 latest. The ECO's
+  feed pass now speeds late feeds too, but banks 1 and 3 have only two buffers each in their feeds.
 - Revision B: its scripts, make target and sign-off configuration are in place (`make revision-b`,
-  `signoff/rob_release_b.toml`, `signoff/rob_b.toml`, `runs/revision_b.rst`). Its release partition was built in the
-  main build from revision A's signed-off release partition: pins match, route clean, utilization 54.8% (at most
-  56%), but the flow's final report read setup -40.9 ps at SS and hold -21.3 ps at FF. Its ECO now estimates the
-  nets that it splits before hold repair (`flow/scripts/eco_b.tcl`), and hold passes at every corner (+0.5 ps at
-  FF, flow of fdffd65). Setup still misses by 47.9 ps on the release loop. Revision B's core is too small for the global
-  placement's target density of 0.65 (GPL-0302, uniform 0.67), which spreads the loop over the whole height, so
-  the partition needs a run from global placement at a density of its own (0.71 kept revision A's net lengths). Its sign-off reads SIGNOFF
-  FAIL on slack and on `frozen`, whose logic check does not accept the scan chains that revision B stitches again
-  (`runs/revision_b.rst`). Its top waits for revision A's top.
-  `make check-pins` fails until revision B is built.
-- The hand-off (`make handoff`) has been run only on copies of the databases of b067656 and 1ee5f84
-  (`runs/handoff.rst`) and not on the runs of record, so the chip has no abstract, views or pin table of them yet
-  (`doc/integration.rst`).
-- `make signoff` has not been run from a clean checkout on this floorplan. The partitions' placement, clock tree and
-  ECO stages and the top's ECO stage in the main build were kept across script edits that cannot change them (code
-  that runs at the top only, or settings that were tried and taken out again), as `runs/top_route.rst` says; the
-  next clean run builds them again.
+  `signoff/rob_release_b.toml`, `signoff/rob_b.toml`, `runs/revision_b.rst`), and the checks of the abstract, the
+  pending rule, the top's settings and the partitions' drop cover it, but it was not built on this session's databases.
+  Its release partition misses setup by 47.9 ps (flow of fdffd65) because its global placement's density of 0.65 is
+  below the narrower core's minimum, and `frozen` fails because revision B stitches its chains again. Its top, its
+  hand-off and `make check-pins` on real hand-offs wait.
+- `make signoff` has not been run end to end with its wall time on this floorplan. The levels were built and signed
+  off target by target in one build folder, and the partitions' ECO stages were kept across the slew pass's removal,
+  which ran at the top only (`runs/top_route.rst`).
 - The release partition passes setup at SS by 0.3 ps, with no margin left against a later change of its views.
 - The slot-life Murphi model is explored to 16 steps only and does not reach slot reuse (R11); `doc/ordering_models.rst`
   says what each model leaves out.
@@ -136,9 +100,9 @@ Icarus Verilog, KLayout for the layout pictures and the congestion map, and Debi
 
 Where the command itself cannot judge the design, the item stays open in `signoff/pending` with a reason that starts
 with `tool:`, and the project's smallest own check stands in. One item is open so: the top's static drop, which the
-check reads at one node in the middle of each bank carrying the bank's whole power. It read 5.37% there up to a70c712,
-0.71% at 1ee5f84 on the earlier bank, and 3.94% on the top of af899a5, where the worst of the top's own cells reads
-1.36%. `scripts/ir_cells.py` (`make ir-cells`) reads the top's own cells from the same run and stands in.
+check reads at one node for each partition, on M1 at its centre, carrying the partition's whole power (3.94% on VDD at
+bank 2 on the top of a829d96). `scripts/ir_partitions.py` (`make ir-partitions`) stands in at the partitions' supply
+pins and `scripts/ir_cells.py` (`make ir-cells`) at the top's own cells.
 
 ## Use
 

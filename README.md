@@ -84,7 +84,8 @@ Open:
   pending rule, the top's settings and the partitions' drop cover it, but it was not built on this session's databases.
   Its release partition misses setup by 47.9 ps (flow of fdffd65) because its global placement's density of 0.65 is
   below the narrower core's minimum, and `frozen` fails because revision B stitches its chains again. Its top, its
-  hand-off and `make check-pins` on real hand-offs wait.
+  hand-off and `make check-pins` on real hand-offs wait, and `make check-pins` and `make check-abstract` fail until
+  revision B is built.
 - `make signoff` has not been run end to end with its wall time on this floorplan. The levels were built and signed
   off target by target in one build folder, and the partitions' ECO stages were kept across the slew pass's removal,
   which ran at the top only (`runs/top_route.rst`).

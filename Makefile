@@ -14,7 +14,7 @@ all: place
 
 help:
 	@echo "make test          what CI runs: sign-off of design and bench, mutants, early constraints, bank flow through global placement"
-	@echo "make bench         the testbench on the RTL (Verilator, every run)"
+	@echo "make bench         the testbenches on the RTL (Verilator, every run of the top's and the bank's)"
 	@echo "make model         the Murphi ordering models (outside CI)"
 	@echo "make place         every level through placement"
 	@echo "make signoff-quick sign-off of lock, design and bench at every level"
@@ -65,7 +65,7 @@ signoff-run: $(addprefix signoff-level-,$(LEVELS))
 	done; \
 	exit $$status
 
-# The testbench on the RTL, every run that sign-off's bench makes
+# The testbenches on the RTL, every run that sign-off's bench makes at the top and at the bank
 BENCH := $(BUILD)/bench
 BENCH_RUNS := workload lone_domain latency bank_rate merge inject config collisions reset ordering
 
@@ -81,7 +81,9 @@ bench: | $(BUILD)
 	  line=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH)/run.log | tail -1); \
 	  echo "$$run: $${line:-no verdict}"; \
 	  grep -q '^BENCH PASS' <<< "$$line" || status=1; \
-	done; exit $$status
+	done; \
+	$(MAKE) --no-print-directory bank-bench CHECK_BUILD=$(abspath $(BUILD)) || status=1; \
+	exit $$status
 
 # Ordering models
 model: | $(BUILD)

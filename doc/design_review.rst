@@ -74,7 +74,7 @@ Findings
        together and the OR corrupts both headers.
      - Minor
      - Every bank's read request and return path has the same number of registers.
-     - ``test=ordering``, ``test=workload``
+     - ``test=ordering``, ``test=workload``, the bank testbench's ``test=read_return``
    * - R9
      - Domain A's head is slot 8 while domain B appends after slot 9. P0 reads row 2 on the edge that the append
        writes it, and lane 0's link is lost.

@@ -704,6 +704,21 @@ Figure                             Run
 ``head_latency_cycles``            ``test=latency``
 ================================== ====================
 
+Bank testbench
+~~~~~~~~~~~~~~
+
+Some faults of a bank cannot show at the top's outputs. The release partition loads ``rd_data`` only on the cycle that
+returns its own read, so a bank that returns a row which no read asked for changes no output of the top. A bank whose
+read request register is set by reset does this on the cycle after reset. ``tb/rob_bank_tb.sv`` therefore drives one
+``rob_bank`` at its own ports and follows its queue, M1, M2 and read port edge by edge, at the edges given in
+Manganite-ROB interface. Its one run, ``test=read_return``, sends initializations, writes with random masks, stages and
+expected counts, drops, back-to-back merges on one row and reads, with two resets in mid-traffic while ``rd_row`` is
+held on a stored row. On every cycle it checks that ``rd_data`` is zero unless a read returns, and that a returned row
+holds the handle and decodes field by field to the data the merge rule kept. It also checks the completion and drop
+events and ``wr_credit``. The bank's sign-off counts it for coverage and mutants on the RTL, and its ``faults`` check
+runs it on a copy of the bank whose read request register is set by reset, where it must fail. Sign-off's gate-level
+simulation runs the top's testbench only.
+
 Sign-off
 ~~~~~~~~
 

@@ -14,7 +14,7 @@ CHECK_GATE = python3 $(CHECKS_ROOT)/scripts/pending.py --pending $(CHECK_PENDING
 .PHONY: scan-shift scan-shift-cts scan-shift-final xcheck layout-check ir-cells ir-partitions signoff-checks
 .PHONY: scan-shift-bad scan-shift-cts-bad scan-shift-final-bad xcheck-bad layout-check-bad ir-cells-bad ir-partitions-bad
 .PHONY: congestion-image-bad check-pins-cases pending-cases top-settings top-settings-bad
-.PHONY: bench-upset-bad
+.PHONY: bench-upset-bad bank-bench bank-bench-bad
 
 scan-shift:
 	python3 $(CHECKS_ROOT)/scripts/scan_shift.py --build $(CHECK_BUILD) --jobs $(CHECK_JOBS)
@@ -132,6 +132,42 @@ bench-upset-bad:
 	if grep -q "^BENCH PASS" $(BENCH_BAD)/run.log; then \
 	  echo "the inject run passed the bad decoder"; exit 1; fi
 	grep "BENCH FAIL .*answer to register 004 reads" $(BENCH_BAD)/run.log
+
+# The bank-level bench, on the RTL and on a copy of rob_bank.sv whose read request register is set
+# by reset. That copy must fail on a read return that no request asked for, which the top's
+# outputs cannot show because the release partition loads rd_data only for its own reads.
+BANK_BENCH := $(CHECK_BUILD)/checks/bank_bench
+BANK_BENCH_RTL = $(filter-out %/rob_bank.sv,$(sort $(wildcard $(CHECKS_ROOT)/rtl/rob_bank*.sv \
+  $(CHECKS_ROOT)/rtl/rob_secded_22_16_*.sv $(CHECKS_ROOT)/rtl/rob_secded_15_10_*.sv))) \
+  $(CHECKS_ROOT)/rtl/rob_sram_128x64.sv $(CHECKS_ROOT)/rtl/rob_clock_gate.sv
+
+# $(call bank_bench_run,folder,rob_bank source)
+define bank_bench_run
+	mkdir -p $(1)
+	cd $(CHECKS_ROOT) && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-UNOPTFLAT --top-module rob_bank_tb --Mdir $(1)/obj -o bench -j $(CHECK_JOBS) \
+	  -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1 models/fakeregfile_128x64.sv models/ICGx1_ASAP7_75t_R.v \
+	  rtl/rob_pkg.sv $(2) $(BANK_BENCH_RTL) tb/rob_bank_tb.sv > $(1)/build.log 2>&1 \
+	  || { tail -20 $(1)/build.log; exit 1; }
+	cd $(CHECKS_ROOT) && $(1)/obj/bench +test=read_return +period_ns=0.909 > $(1)/run.log 2>&1 || true
+endef
+
+bank-bench:
+	rm -rf $(BANK_BENCH)/rtl
+	$(call bank_bench_run,$(BANK_BENCH)/rtl,$(CHECKS_ROOT)/rtl/rob_bank.sv)
+	@line=$$(grep -E "^BENCH (PASS|FAIL)" $(BANK_BENCH)/rtl/run.log | tail -1); echo "bank bench: $${line:-no verdict}"; \
+	grep -q "^BENCH PASS" <<< "$$line"
+
+bank-bench-bad:
+	rm -rf $(BANK_BENCH)/bad
+	mkdir -p $(BANK_BENCH)/bad
+	patch -s -o $(BANK_BENCH)/bad/rob_bank.sv $(CHECKS_ROOT)/rtl/rob_bank.sv < $(CASES)/bank_read_valid_reset_high.patch
+	if cmp -s $(CHECKS_ROOT)/rtl/rob_bank.sv $(BANK_BENCH)/bad/rob_bank.sv; then \
+	  echo "bank_read_valid_reset_high.patch changed nothing in the bank"; exit 1; fi
+	$(call bank_bench_run,$(BANK_BENCH)/bad,$(BANK_BENCH)/bad/rob_bank.sv)
+	if grep -q "^BENCH PASS" $(BANK_BENCH)/bad/run.log; then \
+	  echo "the bank bench passed the bank whose reset sets the read request"; exit 1; fi
+	grep "^BENCH FAIL .*rd_data" $(BANK_BENCH)/bad/run.log
 
 # A layout check passes its bad case only with a miss (status 1), since status 2 means it could not read the case
 define layout_case

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Checks of every landing: sign-off of the sources with coverage and mutants, the bank flow through global placement,
 # early constraint checks at every level, the floorplan targets of the placed bank and of the top's settings, the
-# pending rule of the project's checks and revision B's pin check.
+# pending rule of the project's checks, revision B's pin check and the bank bench on a bank with a bad reset.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -114,9 +114,10 @@ start top.settings make --no-print-directory top-settings top-settings-bad
 start groute.log groute_log_check
 start congestion.image make --no-print-directory congestion-image-bad
 start pins.check make --no-print-directory check-pins-cases check-abstract-cases
+start bank.bench make --no-print-directory bank-bench bank-bench-bad
 
 for name in rob_bank.early rob_release.early rob.early floorplan.targets xcheck ir.cells pending.cases top.settings \
-    groute.log congestion.image pins.check; do
+    groute.log congestion.image pins.check bank.bench; do
     finish "$name"
 done
 

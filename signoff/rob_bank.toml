@@ -6,6 +6,21 @@ synth = "build/rob_bank/1_synth.v"
 odb = "build/rob_bank/final.odb"
 gds = "build/rob_bank/final.gds"
 
+# The bank's own ports, which the top's bench reaches only through the release partition. It
+# loads rd_data only on the cycle of its own read, so a return that no read asked for is seen here.
+# Sign-off counts this bench for coverage and mutants.
+[[extra_bench]]
+top = "rob_bank_tb"
+files = ["rtl/rob_secded_22_16_decode.sv", "tb/rob_bank_tb.sv"]
+plusargs = ["+test=read_return"]
+
+# The bank testbench must catch a read return after reset, which no output of the top shows
+[[fault]]
+name = "bank_read_valid_reset_high"
+patch = "tests/cases/bank_read_valid_reset_high.patch"
+command = "make --no-print-directory bank-bench"
+says = "rd_data is nonzero with no read returning"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]

@@ -48,10 +48,11 @@ one-node loads (`ir`, a `tool:` row). DRC passes on the 141 of the die's 704 win
 ## Status
 
 Closed: the port contract and specification (`doc/`), the review table of R1 to R16, S1 to S4, T1 to T5 and V1 to V9,
-the two Murphi ordering models, the reference model and testbench (`make bench`, twelve runs, all passing), RTL of
-every level at full size, the constraints of every level in modes `func` and `shift`, the flow of every level from
-synthesis to GDS, the hand-off (`make handoff`), the scan shift simulation through all 24 chains, the four-state check
-after reset, and the project's own checks. The RTL freeze is 642f0ed.
+the two Murphi ordering models, the reference model and testbench (`make bench`, twelve runs, all passing), the bank
+testbench at the bank's own ports (`make bank-bench`), RTL of every level at full size, the constraints of every level
+in modes `func` and `shift`, the flow of every level from synthesis to GDS, the hand-off (`make handoff`), the scan
+shift simulation through all 24 chains, the four-state check after reset, and the project's own checks. The RTL freeze
+is 642f0ed.
 
 All three levels were last built from an empty build folder on 2026-12-25 and 26: the partitions and the top through
 its detailed route by the flow at d6fd2d9, and the top's ECO and final stages at a829d96 (`runs/top_route.rst`). The
@@ -90,6 +91,10 @@ Open:
   off target by target in one build folder, and the partitions' ECO stages were kept across the slew pass's removal,
   which ran at the top only (`runs/top_route.rst`).
 - The release partition passes setup at SS by 0.3 ps, with no margin left against a later change of its views.
+- The bank testbench has run on the RTL only, since sign-off's gate-level simulation runs the top's bench alone. It
+  counts for sign-off's mutants and coverage at the bank, but a release run (`signoff --release`) counts the top's
+  bench alone. A mutant that shows only at a bank's own ports, such as the read request register set by reset, would
+  survive there if drawn, because the top's outputs cannot show it.
 - The slot-life Murphi model is explored to 16 steps only and does not reach slot reuse (R11); `doc/ordering_models.rst`
   says what each model leaves out.
 
@@ -109,13 +114,15 @@ pins and `scripts/ir_cells.py` (`make ir-cells`) at the top's own cells.
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs (`.ci/run`): `signoff --only lock,design,bench,coverage,mutants` at every level, the bank flow through global placement, `signoff --early` at every level, `scripts/check_floorplan.py` on the placed bank and `scripts/check_top_settings.py` on the top's settings of both revisions, the four-state check, the two IR checks and the pending rule (`make pending-cases`), each with its bad cases, the congestion map's bad report, the pin check's cases (`make check-pins-cases`) and the abstract's keep-out cases (`make check-abstract-cases`) |
+| `make test` | What CI runs (`.ci/run`): `signoff --only lock,design,bench,coverage,mutants` at every level, the bank flow through global placement, `signoff --early` at every level, `scripts/check_floorplan.py` on the placed bank and `scripts/check_top_settings.py` on the top's settings of both revisions, the four-state check, the two IR checks and the pending rule (`make pending-cases`), each with its bad cases, the congestion map's bad report, the pin check's cases (`make check-pins-cases`), the abstract's keep-out cases (`make check-abstract-cases`), and the bank testbench on the RTL and on its bad bank (`make bank-bench`, `make bank-bench-bad`) |
 | `make place` | Every level through placement; stages rerun only when their inputs' content changes |
 | `make model` | The Murphi ordering models (outside CI) |
 | `make signoff-quick` | `signoff --only lock,design,bench` at every level |
 | `make scan-shift` | Shift patterns through every scan chain of the placed netlists (Icarus), and check that every listed flip-flop holds its position's bit; `make scan-shift-cts` does the same on the clock tree netlists, whose chains are stitched again by clock leaf |
 | `make xcheck` | Four-state RTL simulation: no control output unknown after reset |
 | `make groute-rob` | The top through its global route, with the map of the first route's overflowing routing cells in `runs/rob_congestion.png` |
+| `make bank-bench` | The bank testbench (`tb/rob_bank_tb.sv`, run `test=read_return`) on the bank's RTL. Sign-off's coverage and mutants at `rob_bank` count it, while its `bench` and `gatesim` checks run the top's bench only |
+| `make bank-bench-bad` | The bank testbench on a copy of `rtl/rob_bank.sv` patched with `tests/cases/bank_read_valid_reset_high.patch` (read request register set by reset), which must fail on `rd_data` with no read returning; sign-off's `faults` check at `rob_bank` plants the same patch |
 | `make bench-upset-bad` | The bench's inject run on a copy of the tag decoder edited by `tests/cases/tag_decode_corrected_high.sed`, which must fail on the TAG_CORRECTED read (outside CI) |
 | `make final` | Every level to GDS and hand-off views, partitions first |
 | `make handoff` | Every level's hand-off set from its final database into `build/handoff/A/LEVEL/` (`handoff-LEVEL` for one level, `REVISION=B` for revision B), after `final-LEVEL` |
@@ -176,7 +183,7 @@ vanish. The script prints each difference in a table and exits with 1, or with 2
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `models/` | the project's model of the SRAM macro, with a package through which the bench writes upsets into its contents |
-| `tb/` | the testbench and the reference model |
+| `tb/` | the top's testbench, the bank testbench and the reference model |
 | `model/` | the Murphi ordering models |
 | `constraints/` | one SDC per level, for the flow and the `func` and `shift` modes |
 | `flow/` | ORFS synthesis settings and the OpenROAD stages |

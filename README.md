@@ -61,6 +61,9 @@ routing, DRC, LVS, equivalence, gate-level simulation, power, levels and goals p
 databases pass layout, scan shift and the four-state check (24 of 24), `make ir-partitions` and `make ir-cells`, and
 miss flat timing and the clock report, both listed in `signoff/pending`.
 
+The bank was rebuilt from an empty build folder at 7526221 and its whole sign-off run there passes 29 checks, with
+the bank testbench's `faults` entry, at the recorded figures (`runs/bank_bench.rst`).
+
 The top's hand-off abstract leaves the monitor's keep-out open on every layer (`scripts/lef_keepout.py`, checked in
 the top's hand-off rule and by `make check-abstract`). The project's checks fail on a MISS that `signoff/pending` does
 not list, and CI holds the top's floorplan settings to their targets (`make top-settings`). The top's drop from its M7

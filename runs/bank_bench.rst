@@ -32,9 +32,10 @@ Run                                                    Result
 ``--only lock,design,bench,coverage,mutants``          PASS, coverage 100% lines and branches, mutants 30 of
                                                        30 and 20 of 20 (local CI at 7526221, 18 of 18)
 ``--only faults``                                      PASS, 1 of 1 (the bench fails on the patched copy)
-Whole run at 7526221, on the bank rebuilt from an      SIGNOFF PASS, 29 passed with ``faults``, setup
-empty build folder by the flow                         +5.5 ps at SS, hold +2.2 ps at FF, 50.245 mW, the
-                                                       recorded figures (``record`` passes)
+Whole run at 7526221                                   SIGNOFF PASS, 29 passed with ``faults``, setup
+                                                       +5.5 ps at SS, hold +2.2 ps at FF, 50.245 mW, the
+                                                       recorded figures (``record`` passes), on the bank
+                                                       rebuilt from an empty build folder by the flow
 ====================================================== ===================================================
 
 Not run: the bank testbench on the bank's netlists, because sign-off's ``gatesim`` runs the top's testbench only. The
